@@ -1,0 +1,476 @@
+=======================
+ifdfe specification
+=======================
+
+``ifdfe`` is one channel of the return-link equalizer. It takes blocks of 256
+received symbols with a cyclic tail, equalizes each block in the frequency
+domain with up to two passes of a soft decision-feedback loop, and streams
+6-bit LLRs to the decoder. The block is hardened once in sky130hd and placed
+eight times by the chip top. It runs on ``clk_core`` at 80 MHz, with an APB3
+register file on ``pclk`` at 50 MHz, asynchronous to the core.
+
+What is seen at the ports and registers is specified in the interface
+specification. This document fixes the arithmetic, the schedule, the memories,
+the floorplan and the clocking. The bit-exact reference model in ``model/``
+implements the arithmetic below and is the reference for every expected value
+in the testbench.
+
+Signal model
+============
+
+The front end delivers samples ``r(n) = A (h * x)(n) + w(n)`` with a cyclic
+block, so that one received block is the circular convolution of the channel
+``h`` with 256 symbols ``x``. The constellations have unit energy: QPSK has
+axis levels of ±1/√2, 16QAM ±1/√10 and ±3/√10, both Gray mapped per axis. The
+constants of the interface are:
+
+===================  ==========================================================
+quantity             coding
+===================  ==========================================================
+sample ``r``         12-bit two's complement I and Q, ``A`` = 512 LSB per unit
+channel ``H(k)``     DFT of ``h``, 12-bit two's complement I and Q, 1.0 = 1024
+noise ``beta``       ``chn_noise`` = 65536 · σw² / A², unsigned
+LLR                  6-bit two's complement in half nats, saturated to ±31
+===================  ==========================================================
+
+Note that ``beta`` is the noise variance relative to the symbol energy, so a
+code of 655 means 20 dB.
+
+Processing
+==========
+
+A block is processed in phases, one at a time, because every phase except the
+coefficient computation uses the transform banks.
+
+=====  ==============================================================  ==========================
+phase  work                                                            cycles (budget)
+=====  ==============================================================  ==========================
+F      forward FFT of the block, in place in its incoming region       4 · (64 + L)
+C      feedforward coefficient W(k) of every tone into ``u_ffc``       256 + 24
+M      Y(k) = W(k) R(k) into region A, G(k) = W(k) H(k) into region B  256 + 12
+IA     inverse FFT of region A, giving the equalized block y(n)        4 · (64 + L)
+IB     inverse FFT of region B, giving the taps g(n)                   4 · (64 + L)
+D      decision loop, one symbol every two cycles                      512 + 48
+=====  ==============================================================  ==========================
+
+L is the butterfly's read-to-write latency, at most 10. A block of one pass
+runs F, M, IA, IB and D, with C running beside F. A block of two passes then
+runs C, M, IA, IB and D again. With L = 10 the two-pass sum is
+296 + 280 + 2 · (268 + 296 + 296 + 560) = 3,416 cycles, against the block
+period of 4,096 at the 5 Mbaud symbol rate. The LLRs of the last pass leave
+while its D runs, so with ``llr_ready`` high the last LLR leaves a few cycles
+after D ends.
+
+Pass 1 uses a reliability of zero, so its feedback is zero and its
+feedforward is the linear MMSE filter. Pass 2 uses the mean reliability that
+pass 1's D produced.
+
+Input rate and latency
+----------------------
+
+Samples may arrive faster than the symbol rate. To hold the latency from a
+block's last sample to its last LLR under 4,096 cycles at any input rate, the
+256th sample of a block is accepted only when every earlier block has entered
+the D phase of its last pass. F of the new block then starts at most one D
+phase (560 cycles) later, and the block needs at most 3,416 cycles after that,
+so the latency is at most about 3,980 cycles with the budgets above. The
+measured figure is ``latency_cycles`` of the sustained workload.
+
+Block descriptors
+-----------------
+
+Every block carries a descriptor, written when the block's first sample is
+accepted: pass count, modulation and burst tag (all three taken at the
+burst's ``smp_start``), and a last flag, set when the block is closed by
+``smp_last`` or by a new ``smp_start``. Four blocks can be live at once: two
+whose LLRs wait in the two LLR buffers, one processed up to its last D and
+waiting for a buffer, and one being received. The queue therefore has four
+descriptors, and ``smp_ready`` is held low while all four are in use. A
+register write reaches only bursts that start after it, because every unit
+reads the descriptor of its own block.
+
+Number formats and arithmetic
+=============================
+
+All arithmetic is on integers. Two helper functions are used throughout.
+
+``rs(v, n)``
+   Round half up and shift: ``floor((v + 2^(n-1)) / 2^n)`` for n ≥ 1, and v
+   for n = 0. Negative values are shifted arithmetically.
+
+``satN(v)``
+   Clamp to the signed N-bit range ``[-2^(N-1), 2^(N-1) - 1]``. ``sat6`` and
+   ``sat8`` are the exceptions: they clamp symmetrically to ``[-31, 31]`` and
+   ``[-127, 127]``.
+
+Transform array
+---------------
+
+The four banks ``u_bank0`` to ``u_bank3`` hold 1,024 complex points as four
+regions of 256. A word holds I in bits [15:0] and Q in bits [31:16], 16-bit
+two's complement.
+
+==========  =======================================================
+region      use
+==========  =======================================================
+0 and 1     incoming block, which F turns into the kept spectrum R
+2           working region A (Y, then y)
+3           working region B (G, then g)
+==========  =======================================================
+
+Point ``i`` (0 to 255) of region ``r`` lies in bank
+``(ds(i) + (r == 3)) mod 4`` at address ``64 r + floor(i / 4)``, where
+``ds(i)`` is the sum of the four base-4 digits of ``i``. Points that differ
+in one base-4 digit always lie in four different banks, so every butterfly of
+every stage reads one word from each bank and writes its results back to the
+same places. Region B is rotated by one bank so that the two writes of one
+tone in M go to different banks. Incoming blocks alternate between regions 0
+and 1, in the order of their descriptors.
+
+Sample ``n`` of a block is point ``n`` of its incoming region, with each
+component shifted left by 3 bits. Points that a short block leaves empty are
+written with zero.
+
+Radix-4 butterfly
+-----------------
+
+All transforms are 256-point decimation in frequency, radix 4, in four stages
+``s = 0..3`` with span ``m = 4^(3-s)``. A butterfly takes the points
+``p_q = t + j + q m`` (q = 0 to 3), with ``t`` a multiple of ``4m`` and
+``0 ≤ j < m``. With inputs ``a_q``, the forward transform forms exactly
+
+::
+
+    X0 = a0 + a1 + a2 + a3
+    X1 = a0 - i·a1 - a2 + i·a3
+    X2 = a0 - a1 + a2 - a3
+    X3 = a0 + i·a1 - a2 - i·a3
+
+and the inverse transform swaps X1 and X3. Each ``X_q`` is multiplied exactly
+by the twiddle ``T(e)``, ``e = q · j · 4^s``, whose components are
+
+::
+
+    Tc(e) = round(16384 · cos(2π e / 256))
+    Ts(e) = round(-16384 · sin(2π e / 256))     forward
+    Ts(e) = round(+16384 · sin(2π e / 256))     inverse
+
+with ``round`` to the nearest integer, halves away from zero. ``T(0)`` is
+(16384, 0), so the q = 0 output follows the same formula. The output written
+back to point ``p_q`` is
+
+::
+
+    o_q = sat16(rs(X_q · T(e), 14 + sh_s))       per component
+
+where ``X · T`` is the exact complex product and ``sh_s`` is the stage's
+shift: 2, 2, 2, 2 for the forward transform and 1, 1, 2, 2 for the inverse.
+After four stages, bin ``k`` lies at point ``dr(k)``, the base-4 digit
+reversal of ``k``. Note that ``ds(dr(k)) = ds(k)``.
+
+The scale follows from the shifts. R(k) is the DFT of the samples divided by
+32, and a block of random data keeps it well inside 16 bits. The inverse
+transform divides by 64.
+
+Coefficients (C)
+----------------
+
+For each tone ``k`` in order, from ``H = (Hr, Hi)`` in ``u_chan`` and the
+previous pass's mean reliability ``rho`` (8 bits, 0 in pass 1):
+
+::
+
+    beta = max(chn_noise, 16)
+    P    = Hr² + Hi²                               |H|² = P / 2^20
+    cq   = 256 - floor(rho² / 512)                 1 - a(rho), in 1/256
+    D    = 16 · beta + floor(cq · P / 256)         denominator, in 2^-20
+    e    = bitlength(D) - 1
+    Q    = floor(2^(e + 16) / D)                   reciprocal, 2^15 < Q ≤ 2^16
+    Wr   = sat16(rs( Hr · Q, e - 2))
+    Wi   = sat16(rs(-Hi · Q, e - 2))
+
+W is held with 8 fractional bits, so ``W = (Wr + i Wi) / 256`` is
+``conj(H) / (beta + (1 - a) |H|²)``. The word written to ``u_ffc[k]`` holds
+Wr in bits [15:0] and Wi in bits [31:16].
+
+The floors bound the feedforward gain. Over all ``|H|``, ``|W|`` peaks at
+``1 / (2 sqrt(beta (1 - a)))``, which is below 46 with beta ≥ 2^-12 and
+1 - a ≥ 1/2, so W fits its format. The products of M then fit 16 bits
+without a shift: ``W H`` is at most 2, and at a tone where ``|W|`` is large
+the kept spectrum holds mostly noise, whose RMS after M is at most
+``8 · 128 · sqrt(2)`` ≈ 1,450 codes. Random blocks in the model peak near
+12,300, and M saturates anything beyond. A per-pass shift from the largest
+``|W|`` was considered and dropped, because at 30 dB it cost ``y`` up to five
+bits of resolution and put pass 2 below pass 1 on h = [1, 0.9].
+
+The reliability weight is ``a(rho) = rho² / 2``. The full-cancellation weight
+``a = rho²`` makes pass 2 worse than pass 1, because the loop cancels only
+the post-cursor taps g(1) to g(4) and the larger feedforward gain lets the
+pre-cursor taps grow. With half that weight, the model's SINR of pass 2 is
+never below pass 1's over the test channels of the design review and any
+reliability from 0 to 1 (``model/test_model.py``). The weight also floors
+``1 - a`` at 1/2.
+
+Multiply (M)
+------------
+
+For each tone ``k``, M reads R(k) from point ``dr(k)`` of the block's
+region, W(k) from ``u_ffc[k]`` and H(k) from ``u_chan[k]``, and writes
+
+::
+
+    Y(k) = sat16(rs(W · R, 5))     to point k of region A
+    G(k) = sat16(rs(W · H, 7))     to point k of region B
+
+per component of the exact complex products. After IA and IB, the equalized
+sample ``y(n)`` lies at point ``dr(n)`` of region A and the tap ``g(n)`` at
+point ``dr(n)`` of region B. A tap of 1.0 reads 8,192, and ``y`` is about
+``512 · g(0) · x``.
+
+Decision loop (D)
+-----------------
+
+D first reads ``g(0)`` to ``g(4)`` (points 0, 64, 128, 192 and 16 of region
+B) and the previous pass's soft decisions of symbols 252 to 255 from
+``u_soft``, and computes the pass constants with a sequential divider and one
+multiplier:
+
+::
+
+    g0c  = max(Re g(0), 16)
+    rg   = floor(2^24 / g0c)
+    Kq   = 23170 (QPSK) or 51811 (16QAM)         round(2^14 · √2), round(2^14 · √10)
+    inv  = min(floor(Kq · rg / 2^13), 2^18 - 1)
+    b(j) = sat12(rs(rho · g(j) · rg, 22))        j = 1..4, per component
+    den  = max(8192 - g0c, 1)                    pass 1 only
+    gq   = min(floor(4 · g0c / den), 255)        pass 1 only, SINR in quarters
+    gq5  = floor(205 · gq / 1024)                gq / 5
+    c    = class of g0c against the thresholds below, pass 1 only
+
+In pass 1, ``rho`` is 0, so every ``b(j)`` is zero. ``gq`` and ``c`` come
+from pass 1 and are kept for pass 2 of the same block, because the SINR
+estimate ``g0 / (1 - g0)`` holds only for the linear MMSE filter of pass 1
+(in pass 2, g(0) is near ``1 / (1 - a)``). Pass 2 usually has the higher
+SINR, so its LLRs and soft decisions are slightly conservative. The slope
+class ``c`` (0 to 3) is the number of thresholds that ``g0c`` reaches:
+
+=========  =====  =====  =====
+modulation  c ≥ 1  c ≥ 2  c = 3
+=========  =====  =====  =====
+QPSK       4799   6052   6961
+16QAM      7177   7651   7912
+=========  =====  =====  =====
+
+These are ``S / (1 + S)`` in 2^-13 for ``S = 2^(c - 1/2)`` (QPSK) and
+``5 · 2^(c - 1/2)`` (16QAM), so ``2^c`` is the nearest power of two to the
+slope of the soft decision at zero.
+
+Then for each symbol ``n`` from 0 to 255, per component:
+
+::
+
+    u(n)  = sat12(rs(y(n) · inv, 16))
+    z(n)  = sat12(floor((1024 · u(n) - Σ_j b(j) · s(n - j) + 512) / 1024))
+    v     = sat8(z(n))
+    s(n)  = soft map of v
+
+where the sum runs over j = 1 to 4 with exact complex products. For
+``n - j < 0`` the sum uses the previous pass's ``s(256 + n - j)`` in pass 2,
+and zero in pass 1. In the constellation scale of the loop, one level (1/√2
+for QPSK, 1/√10 for 16QAM) is 32.
+
+The soft map gives the expected symbol per axis as a piecewise-linear
+function of ``v``, with ``k = 2^c``:
+
+::
+
+    QPSK:   |s| = min(32, k |v|)
+    16QAM:  |s| = min(32, k |v|) + min(64, max(0, k (|v| - 64) + 32))
+
+and ``s`` takes the sign of ``v`` (zero for zero). Each stored soft decision
+is 8 bits per component, and ``u_soft[n]`` holds ``s_I`` in bits [7:0] and
+``s_Q`` in bits [15:8], with bits [31:16] zero.
+
+The reliability sum is ``Σ (|s_I(n)| + |s_Q(n)|)`` over the block, and the
+mean reliability for the next pass is ``rho = min(255, sum / 64)`` for QPSK
+and ``min(255, sum / 128)`` for 16QAM (floor). It is one when every soft
+decision sits at the mean level magnitude.
+
+LLRs are formed beside the loop from ``z`` (12 bits, before ``sat8``), per
+component ``v12``:
+
+::
+
+    QPSK:   L  = sat6(rs(v12 · gq, 5))
+    16QAM:  t0 = 4 v12                   if |v12| ≤ 64
+            t0 = 8 (v12 - 32 sgn(v12))   otherwise
+            t1 = 4 (64 - |v12|)
+            L0 = sat6(rs(t0 · gq5, 7))
+            L1 = sat6(rs(t1 · gq5, 7))
+
+L0 is the sign bit and L1 the inner-or-outer bit of the axis. A positive LLR
+favours bit 0, and Gray mapping puts levels -3, -1, +1, +3 (in units) on bit
+pairs (b0, b1) = (1, 1), (1, 0), (0, 0), (0, 1). The LLR word of symbol n in
+its buffer holds, from bit 0 up in 6-bit fields: L0_I, L1_I, L0_Q, L1_Q for
+16QAM, and L_I, L_Q for QPSK, with the unused bits zero. Only the last pass
+writes LLRs.
+
+Burst tag
+---------
+
+Every burst gets the next value of an 8-bit tag counter, which wraps. After a
+core reset the first burst takes ``TAG_BASE``, and each later burst the tag
+before it plus one.
+
+Memories
+========
+
+Every memory is a ``sky130_sram_1kbyte_1rw1r_32x256_8`` behind the wrapper
+``sram_256x32``. Port 0 reads or writes, port 1 only reads, and read data is
+taken at the rising edge after the address.
+
+===============  ==================================  ============================================
+instance         contents                            use
+===============  ==================================  ============================================
+u_bank0..3       transform array                     port 1 reads, port 0 writes (F, M, IA, IB);
+                                                     port 1 reads y and taps in D
+u_chan           H(k), I in [11:0], Q in [23:12]     port 0: written by the channel input, read in C and M
+u_ffc            W(k)                                port 0: written in C, read in M
+u_soft           soft decisions of the last pass     port 0: wrap words read, then written in D
+u_llr0, u_llr1   LLRs of one block each              port 0: written on D's write cycles, read by the LLR output
+===============  ==================================  ============================================
+
+Unused port-1 inputs are tied inactive. The sample input writes the incoming
+region through port 0 of a bank in any cycle in which the transform engine
+does not write that bank. The transform engine leaves the write ports free
+between stages, and M uses two banks a cycle, so the 8-entry sample FIFO
+never overflows at the symbol rate.
+
+Each block's incoming region is free for the next-but-one block once the
+block's last M has read R. Each block's LLR buffer is the one its order
+selects, and its last D starts only when the LLR output has drained the block
+two ahead of it from that buffer.
+
+The channel memory holds one channel. A burst's blocks start only once the
+burst's channel is loaded, and the memory takes a new channel once the last
+block of the burst that uses it has finished its last M and no further block
+of that burst can arrive.
+
+Units
+=====
+
+==========  ===========  =============================================================
+unit        module       job
+==========  ===========  =============================================================
+transform   xform        butterfly, twiddles, addresses, crossbars, the multiplies of M
+coefficient coef         W(k) and the reciprocal pipeline
+decision    dfe_loop     pass constants, the two-cycle recursion, soft store, wrap
+demapper    demap        soft map, LLRs and reliability sum
+sample in   smp_in       port counting, FIFO, writer
+channel in  chn_in       channel memory writes, noise variance
+LLR out     llr_out      buffer reads, packing, tag and last
+sequencer   seq          phase schedule, descriptors, memory port muxes
+registers   apb_regs     APB3 register file on pclk
+crossings   cfg_sync     configuration and status transfer
+wrappers    sram_256x32, clk_gate, sync_2ff, rst_sync
+==========  ===========  =============================================================
+
+The loop's recursion is the critical path. Symbol n takes two cycles. In the
+first, ``z(n-1)`` is saturated and soft mapped, and ``s(n-1)`` is registered
+in Booth-recoded form. In the second, the nearest-tap product
+``b(1) s(n-1)`` is subtracted from the partial sum of the other taps, which
+was formed one cycle ahead, and ``z(n)`` is registered. The soft map stage
+keeps at least 1.5 ns of slack at the slow corner for the ECO's gate.
+
+FB_TAPS, the feedback tap count, is 4. The accepted range is 3 to 5, and it
+moves only the decision loop's size, not the schedule.
+
+Clocks and resets
+=================
+
+=========  ==========  =========================================================
+clock      period      use
+=========  ==========  =========================================================
+clk_core   12.5 ns     everything except the register file
+pclk       20 ns       register file and the pclk side of the crossings
+=========  ==========  =========================================================
+
+In scan shift both clocks run at 40 ns with ``scan_en`` high. The two clocks
+are asynchronous in every mode. The transform engine, the coefficient unit
+and the decision loop each have their own ``clk_gate`` (an ``sdlclkp`` whose
+scan enable is ``scan_en``), enabled while the unit has work. The macros are
+clocked ungated and idled by their chip selects.
+
+Configuration crosses to the core as a snapshot under a toggle handshake. The
+pclk side loads the snapshot from the registers only while no transfer is
+open, and ``presetn`` does not clear it, so a pclk reset during a transfer
+cannot mix old and default bits. The core side captures the snapshot two
+``clk_core`` edges after it sees the request toggle, and answers with its own
+toggle. Status crosses back the same way, with the core's snapshot held
+against ``rst_core_n``. Only ``sync_2ff`` cells receive a signal from the
+other clock.
+
+Each reset asserts asynchronously and releases through its own ``rst_sync``.
+In ``test_mode`` the synchronizers are bypassed.
+
+==========  ==============  =================================================================
+reset       minimum length  effect when asserted alone
+==========  ==============  =================================================================
+rst_core_n  4 clk_core      clears the datapath, the streams, the descriptors, the channel
+                            memory's state and the core side of both crossings. Every ready
+                            and valid output is low until the core has received its first
+                            configuration snapshot after the release. Registers keep their
+                            values.
+presetn     4 pclk          returns the registers to their defaults. An open transfer ends
+                            with the data presented before the reset, and the defaults reach
+                            the core with the next transfer, so bursts that start after it
+                            use them.
+==========  ==============  =================================================================
+
+Four cycles cover the two synchronizer stages and the handshake's own flops.
+Data registers without a reset are qualified by a reset valid bit.
+
+Floorplan
+=========
+
+The macros stand in three columns of three rows, as the data flow places
+them. Column A holds ``u_bank0``, ``u_bank1`` and ``u_ffc`` from south to
+north, column B ``u_bank2``, ``u_bank3`` and ``u_chan``, and column C
+``u_llr0``, ``u_llr1`` and ``u_soft``. The transform engine sits in the
+logic column between A and B at the height of the middle channel, where all
+four banks' read ports face. The decision loop, the demapper and the LLR
+output sit between B and C, near ``u_soft``, the LLR buffers and the LLR
+pins, with the registers, crossings and sequencer at its north end.
+
+The outline is a trial until RTL freeze. It is derived from the standard-cell
+area estimate of 0.55 mm² at 46% utilization (standard-cell area over the
+core area outside the macros, taps included, fill and decap excluded): the
+core needs 0.55 / 0.46 + 1.72 = 2.92 mm², about 2,020 × 1,445 µm at 1.4:1.
+The flow's floorplan script places the macros and pins by query and is the
+reference for the exact figures.
+
+ECO design-in
+=============
+
+The functional ECO that follows netlist freeze feeds back a symbol as zero
+when its largest LLR magnitude is below a 6-bit threshold, in the live
+recursion and in the soft-decision store. The base revision reserves the
+THRESHOLD register and carries no threshold logic. The ECO will add:
+
+* a 6-bit THRESHOLD register on ``pclk``, carried in the configuration
+  snapshot,
+* the threshold in each of the four block descriptors, so that a new burst
+  never changes the threshold of a block in flight,
+* a per-pass bound on ``|z|``, computed in the decision loop's preamble from
+  the threshold and the LLR gain, because the LLRs themselves are formed too
+  late for the recursion,
+* a compare and a zeroing gate on ``s(n-1)`` in the soft map stage.
+
+That is 6 + 6 + 6 + 24 flops, the descriptor multiplexer and some 60 gates,
+inside the ECO's limit of 400 cells. The flops join the existing clock leaves
+of the registers, the crossings, the sequencer and the decision loop. The
+soft map stage keeps 1.5 ns of slack, and the decision loop's region is
+placed at most 65% dense, so that the gate and its cells fit beside their
+clock leaves. The ECO's tests will add a threshold change between
+back-to-back bursts with the second burst's samples arriving while the first
+burst's last block is still in process.
