@@ -38,7 +38,7 @@ apb_penable     in    1      pclk
 apb_pwrite      in    1      pclk
 apb_pwdata      in    32     pclk
 apb_prdata      out   32     pclk
-apb_pready      out   1      pclk      always high
+apb_pready      out   1      pclk      low while the register file is in reset
 apb_pslverr     out   1      pclk
 scan_en         in    1                scan shift enable
 test_mode       in    1                scan test mode, bypasses the reset synchronizers
@@ -70,7 +70,8 @@ A sample is accepted when ``smp_valid`` and ``smp_ready`` are high together.
   configuration snapshot has reached the core,
 * while the input FIFO is full,
 * while four blocks are live (a block is live from its first sample until its
-  last LLR has left),
+  last LLR has left), so a fourth block stops after its first sample until
+  the oldest block has drained,
 * before the 256th sample of a block, until every earlier block has entered
   the decision phase of its last pass.
 
@@ -100,7 +101,7 @@ at a block boundary                         LLRs end without ``llr_last``. Count
 ==========================================  =====================================================
 
 A sample with both ``smp_start`` and ``smp_last`` is a one-sample burst: one
-block, zero filled and marked last.
+block, zero filled, marked last and counted in ``ERRORS.SHORT``.
 
 Channel
 =======
@@ -140,8 +141,10 @@ then stops before the decision phase of the next block. Nothing is lost.
 Registers
 =========
 
-The registers are on ``pclk``. Every access takes two cycles, ``apb_pready``
-is always high, and reads of write-only bits return zero.
+The registers are on ``pclk``. Every access takes two cycles with no wait
+state. ``apb_pready`` is low only while the register file is held in reset and for
+one cycle after, which ends at the third ``pclk`` edge after ``presetn`` is
+released, so an access in that time waits and is not lost.
 
 =======  ==========  ======  =======  ==========================================================
 offset   name        access  reset    fields
@@ -182,7 +185,7 @@ for at least 4 cycles of their own clock. Their release is synchronized
 inside.
 
 A core reset alone ends every stream at once. All ready and valid outputs
-fall in the cycle after the assertion edge, every block in flight is
+fall at the assertion, without waiting for a clock edge, every block in flight is
 dropped, and the tag counter restarts from ``TAG_BASE``. The registers keep
 their values. After the release, ready outputs rise once the core has
 received a configuration snapshot, which takes up to 16 ``clk_core`` cycles.
@@ -191,7 +194,10 @@ An access in the first cycle after the release is therefore not accepted.
 An APB reset alone returns the registers to their defaults and leaves the
 streams running. A transfer between the clocks that it interrupts completes
 with the data presented before the reset, and the defaults reach the core
-with the next transfer, so bursts that start after that use them. While
+with the next transfer, so bursts whose ``smp_start`` is accepted 32 or more
+``clk_core`` cycles after the release use them. STATUS and ERRORS read zero
+until the next status transfer, some 20 ``clk_core`` cycles after the
+release, and then the core's counts again. While
 ``presetn`` is held asserted the core keeps its last snapshot, but after a
 core reset it accepts no stream beats until ``presetn`` is released.
 

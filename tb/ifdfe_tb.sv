@@ -1,0 +1,1499 @@
+// Top-level testbench of ifdfe, checked against the reference model's vectors in tests/cases
+module ifdfe_tb;
+
+  // Register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_TAG_BASE = 12'h008;
+  localparam logic [11:0] ADDR_THRESHOLD = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_ERRORS = 12'h014;
+  localparam logic [31:0] ID_VALUE = 32'h4644_0001;
+  localparam logic [1:0] CTRL_DEFAULT = 2'b01;
+
+  // Interface figures
+  localparam int BLOCK_SAMPLES = 256;
+  localparam int CHANNEL_BEATS = 256;
+  localparam int CONFIG_LEAD = 32;
+  localparam int LATENCY_LIMIT = 4096;
+  localparam int BLOCK_PERIOD = 4096;
+  localparam int STATUS_SETTLE = 100;
+  localparam real PCLK_PERIOD = 20.0;
+
+  // One pass ends at most 1,716 cycles after the block's last sample and two passes need at
+  // least 3,072, so a latency above this value means that the block ran two passes.
+  localparam int TWO_PASS_LATENCY = 2400;
+
+  // Bench limits
+  localparam int PROGRESS_LIMIT = 25000;
+  localparam int MAX_SAMPLES = 1 << 17;
+  localparam int MAX_CHANNEL = 1 << 15;
+  localparam int MAX_BEATS = 1 << 17;
+  localparam int MAX_CONFIG = 1 << 12;
+  localparam int MAX_PRINTED_ERRORS = 25;
+
+  // Clocks and resets
+  real core_period = 12.5;
+  real pclk_phase = 3.0;
+  logic clk_core = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic presetn = 1'b1;
+
+  // Streams
+  logic [23:0] smp_data = '0;
+  logic smp_start = 1'b0;
+  logic smp_last = 1'b0;
+  logic smp_valid = 1'b0;
+  logic smp_ready;
+  logic [23:0] chn_data = '0;
+  logic [15:0] chn_noise = '0;
+  logic chn_valid = 1'b0;
+  logic chn_ready;
+  logic [23:0] llr_data;
+  logic llr_last;
+  logic [7:0] llr_tag;
+  logic llr_valid;
+  logic llr_ready = 1'b0;
+
+  // APB
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [8:0] scan_out;
+
+  ifdfe dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .smp_data(smp_data),
+    .smp_start(smp_start),
+    .smp_last(smp_last),
+    .smp_valid(smp_valid),
+    .smp_ready(smp_ready),
+    .chn_data(chn_data),
+    .chn_noise(chn_noise),
+    .chn_valid(chn_valid),
+    .chn_ready(chn_ready),
+    .llr_data(llr_data),
+    .llr_last(llr_last),
+    .llr_tag(llr_tag),
+    .llr_valid(llr_valid),
+    .llr_ready(llr_ready),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(9'b0),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name = "";
+  string case_override = "";
+  int unsigned seed = 1;
+  longint cycle = 0;
+  longint cycle_limit = 600000;
+  longint last_progress = 0;
+  int error_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= MAX_PRINTED_ERRORS) begin
+      $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("ifdfe_tb: cycle %0d: %s", cycle, message);
+  endfunction
+
+  // Random numbers
+  // The bench keeps its own xorshift generator so that +seed alone selects the sequence.
+  int unsigned random_state = 32'h2545_F491;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // Vector cases
+  class vector_case;
+    string name;
+    logic [25:0] samples[$];
+    logic [39:0] channel[$];
+    logic [32:0] beats[$];
+    logic [7:0] tag_base;
+    logic [1:0] burst_ctrl[$];
+    int burst_first[$];
+    bit whole_blocks;
+    int block_burst[$];
+    int block_sample[$];
+    int block_beat[$];
+  endclass
+
+  logic [31:0] sample_words [MAX_SAMPLES];
+  logic [47:0] channel_words [MAX_CHANNEL];
+  logic [39:0] beat_words [MAX_BEATS];
+  logic [39:0] config_words [MAX_CONFIG];
+
+  function automatic int beats_per_block(logic [1:0] ctrl);
+    return ctrl[1] ? 256 : 128;
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      return 0;
+    end
+    $fclose(descriptor);
+    return 1;
+  endfunction
+
+  task automatic stop_on_broken_case(string message);
+    fail(message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Words are preset to all ones, which no word of the file can be, so the count of words
+  // that $readmemh really loaded can be checked against the header.
+  task automatic load_case(string name, output vector_case loaded);
+    string base;
+    int sample_count;
+    int channel_count;
+    int beat_count;
+    int burst_count;
+    base = {"tests/cases/", name};
+    loaded = new;
+    loaded.name = name;
+    if (!file_exists({base, ".cfg.hex"}) || !file_exists({base, ".smp.hex"}) ||
+        !file_exists({base, ".chn.hex"}) || !file_exists({base, ".llr.hex"})) begin
+      stop_on_broken_case($sformatf("case %s: a vector file is missing in tests/cases", name));
+    end
+
+    // Header and bursts
+    foreach (config_words[i]) config_words[i] = '1;
+    $readmemh({base, ".cfg.hex"}, config_words);
+    if (config_words[4][39:32] != 0) begin
+      stop_on_broken_case($sformatf("case %s: cfg.hex has no full header", name));
+    end
+    sample_count = int'(config_words[0][31:0]);
+    channel_count = int'(config_words[1][31:0]);
+    beat_count = int'(config_words[2][31:0]);
+    loaded.tag_base = config_words[3][7:0];
+    burst_count = int'(config_words[4][31:0]);
+    if (sample_count > MAX_SAMPLES || channel_count > MAX_CHANNEL || beat_count > MAX_BEATS ||
+        burst_count + 5 >= MAX_CONFIG) begin
+      stop_on_broken_case($sformatf("case %s: larger than the bench holds", name));
+    end
+    if ((burst_count > 0 && config_words[4 + burst_count][39:32] != 0) ||
+        config_words[5 + burst_count][39:32] == 0) begin
+      stop_on_broken_case($sformatf("case %s: cfg.hex does not hold %0d bursts", name, burst_count));
+    end
+    for (int b = 0; b < burst_count; b++) begin
+      loaded.burst_ctrl.push_back(config_words[5 + b][1:0]);
+      loaded.burst_first.push_back(int'(config_words[5 + b][31:16]));
+    end
+
+    // Samples
+    foreach (sample_words[i]) sample_words[i] = '1;
+    $readmemh({base, ".smp.hex"}, sample_words);
+    if ((sample_count > 0 && sample_words[sample_count - 1][31:26] != 0) ||
+        (sample_count < MAX_SAMPLES && sample_words[sample_count][31:26] == 0)) begin
+      stop_on_broken_case($sformatf("case %s: smp.hex does not hold %0d samples", name, sample_count));
+    end
+    for (int i = 0; i < sample_count; i++) loaded.samples.push_back(sample_words[i][25:0]);
+
+    // Channel
+    foreach (channel_words[i]) channel_words[i] = '1;
+    $readmemh({base, ".chn.hex"}, channel_words);
+    if ((channel_count > 0 && channel_words[channel_count - 1][47:40] != 0) ||
+        (channel_count < MAX_CHANNEL && channel_words[channel_count][47:40] == 0)) begin
+      stop_on_broken_case($sformatf("case %s: chn.hex does not hold %0d beats", name, channel_count));
+    end
+    for (int i = 0; i < channel_count; i++) loaded.channel.push_back(channel_words[i][39:0]);
+
+    // Expected LLRs
+    foreach (beat_words[i]) beat_words[i] = '1;
+    $readmemh({base, ".llr.hex"}, beat_words);
+    if ((beat_count > 0 && beat_words[beat_count - 1][39:33] != 0) ||
+        (beat_count < MAX_BEATS && beat_words[beat_count][39:33] == 0)) begin
+      stop_on_broken_case($sformatf("case %s: llr.hex does not hold %0d beats", name, beat_count));
+    end
+    for (int i = 0; i < beat_count; i++) loaded.beats.push_back(beat_words[i][32:0]);
+
+    for (int b = 0; b < burst_count; b++) begin
+      int first;
+      first = loaded.burst_first[b];
+      if (first >= sample_count || !loaded.samples[first][24] || (b > 0 && first <= loaded.burst_first[b - 1])) begin
+        stop_on_broken_case($sformatf("case %s: burst %0d does not start at sample %0d", name, b, first));
+      end
+    end
+    find_blocks(loaded);
+    note($sformatf("case %s: %0d samples, %0d bursts, %0d channel beats, %0d LLR beats, %0d whole blocks",
+                   name, sample_count, burst_count, channel_count, beat_count, loaded.block_burst.size()));
+  endtask
+
+  // A case is made of whole blocks when every burst is a multiple of 256 samples with
+  // smp_start on its first and smp_last on its final sample only.
+  function automatic void find_blocks(vector_case c);
+    int beat;
+    bit whole;
+    beat = 0;
+    whole = c.burst_ctrl.size() > 0 && c.burst_first[0] == 0 &&
+            c.channel.size() == CHANNEL_BEATS * c.burst_ctrl.size();
+    for (int b = 0; b < c.burst_ctrl.size() && whole; b++) begin
+      int first;
+      int finish;
+      first = c.burst_first[b];
+      finish = (b + 1 < c.burst_ctrl.size()) ? c.burst_first[b + 1] : c.samples.size();
+      if ((finish - first) % BLOCK_SAMPLES != 0) whole = 0;
+      for (int i = first; i < finish && whole; i++) begin
+        if (c.samples[i][24] != (i == first) || c.samples[i][25] != (i == finish - 1)) whole = 0;
+      end
+      for (int k = 0; k < (finish - first) / BLOCK_SAMPLES && whole; k++) begin
+        c.block_burst.push_back(b);
+        c.block_sample.push_back(first + k * BLOCK_SAMPLES);
+        c.block_beat.push_back(beat);
+        beat += beats_per_block(c.burst_ctrl[b]);
+      end
+    end
+    if (beat != c.beats.size()) whole = 0;
+    if (!whole) begin
+      c.block_burst.delete();
+      c.block_sample.delete();
+      c.block_beat.delete();
+    end
+    c.whole_blocks = whole;
+  endfunction
+
+  function automatic string pick_case(string default_name);
+    return (case_override != "") ? case_override : default_name;
+  endfunction
+
+  task automatic require_whole_blocks(vector_case c);
+    if (!c.whole_blocks) begin
+      stop_on_broken_case($sformatf("case %s: this run needs bursts of whole blocks", c.name));
+    end
+  endtask
+
+  // Stream items
+  typedef struct {
+    logic [23:0] data;
+    logic start;
+    logic last;
+    int burst;
+    bit first_of_burst;
+    bit closes_block;
+  } sample_item;
+
+  typedef struct {
+    logic [23:0] data;
+    logic [7:0] tag;
+    logic last;
+    int index;
+    int block;
+    int beat;
+    bit begins_block;
+    bit ends_block;
+    int symbol_span;
+    bit stall_before;
+    int resume_burst;
+  } beat_item;
+
+  typedef struct {
+    logic [23:0] data;
+    logic [7:0] tag;
+    logic last;
+    longint taken;
+  } captured_beat;
+
+  sample_item sample_queue[$];
+  logic [39:0] channel_queue[$];
+  beat_item expect_queue[$];
+  captured_beat captured[$];
+  bit capture_enable = 1'b0;
+
+  // Bursts of the current plan
+  logic [1:0] burst_ctrl[$];
+  longint burst_ctrl_cycle[$];
+  bit burst_started[$];
+  longint burst_start_cycle[$];
+  bit burst_apb_reset[$];
+  int ctrl_next = 0;
+  int plan_generation = 0;
+  int planned_blocks = 0;
+  logic [7:0] planned_tag = '0;
+  logic [7:0] tag_base_value = '0;
+
+  // Stream settings
+  int sample_gap_percent = 0;
+  int sample_spacing = 1;
+  int channel_gap_percent = 0;
+  int ready_percent = 100;
+  bit ready_hold_low = 1'b0;
+
+  // Stream counters
+  int sample_wait = 0;
+  longint samples_taken = 0;
+  longint sample_stall_cycles = 0;
+  longint channel_taken = 0;
+  longint beats_taken = 0;
+  longint close_cycles[$];
+  longint first_valid_cycle = -1;
+
+  // Block timing
+  longint block_begin_cycle = 0;
+  longint block_end_cycles[$];
+  longint max_latency = 0;
+  longint decision_cycle_sum = 0;
+  longint decision_symbol_sum = 0;
+
+  // Burst boundary stalls
+  bit boundary_stall_active = 1'b0;
+  longint boundary_stall_begin = 0;
+  int boundary_resume_burst = 0;
+  int boundary_stalls = 0;
+
+  function automatic int add_burst(logic [1:0] ctrl);
+    burst_ctrl.push_back(ctrl);
+    burst_ctrl_cycle.push_back(-1);
+    burst_started.push_back(1'b0);
+    burst_start_cycle.push_back(0);
+    burst_apb_reset.push_back(1'b0);
+    return burst_ctrl.size() - 1;
+  endfunction
+
+  // The whole case in file order
+  function automatic void plan_case(vector_case c, bit stall_at_changes = 0);
+    int bursts;
+    int base;
+    int burst;
+    int block;
+    bursts = c.burst_ctrl.size();
+    base = burst_ctrl.size();
+    for (int b = 0; b < bursts; b++) void'(add_burst(c.burst_ctrl[b]));
+
+    // Samples
+    burst = -1;
+    for (int i = 0; i < c.samples.size(); i++) begin
+      sample_item item;
+      if (burst + 1 < bursts && i == c.burst_first[burst + 1]) burst++;
+      item.data = c.samples[i][23:0];
+      item.start = c.samples[i][24];
+      item.last = c.samples[i][25];
+      item.burst = (burst >= 0) ? base + burst : -1;
+      item.first_of_burst = burst >= 0 && i == c.burst_first[burst];
+      item.closes_block = c.whole_blocks && burst >= 0 && (i - c.burst_first[burst] + 1) % BLOCK_SAMPLES == 0;
+      sample_queue.push_back(item);
+    end
+
+    // Channel
+    for (int i = 0; i < c.channel.size(); i++) channel_queue.push_back(c.channel[i]);
+
+    // Expected beats
+    block = -1;
+    for (int j = 0; j < c.beats.size(); j++) begin
+      beat_item item;
+      item.data = c.beats[j][23:0];
+      item.tag = c.beats[j][31:24];
+      item.last = c.beats[j][32];
+      item.index = j;
+      item.block = -1;
+      item.beat = 0;
+      item.begins_block = 0;
+      item.ends_block = 0;
+      item.symbol_span = 0;
+      item.stall_before = 0;
+      item.resume_burst = 0;
+      if (c.whole_blocks) begin
+        int count;
+        int owner;
+        if (block + 1 < c.block_beat.size() && j == c.block_beat[block + 1]) block++;
+        owner = c.block_burst[block];
+        count = beats_per_block(c.burst_ctrl[owner]);
+        item.block = planned_blocks + block;
+        item.beat = j - c.block_beat[block];
+        item.begins_block = item.beat == 0;
+        item.ends_block = item.beat == count - 1;
+        item.symbol_span = (count - 1) * (c.burst_ctrl[owner][1] ? 1 : 2);
+        if (stall_at_changes && item.begins_block && owner + 1 < bursts &&
+            (block + 1 == c.block_burst.size() || c.block_burst[block + 1] != owner) &&
+            c.burst_ctrl[owner + 1] != c.burst_ctrl[owner]) begin
+          item.stall_before = 1;
+          item.resume_burst = base + owner + 1;
+        end
+      end
+      expect_queue.push_back(item);
+    end
+    if (c.whole_blocks) planned_blocks += block + 1;
+    for (int b = 0; b < bursts; b++) planned_tag++;
+  endfunction
+
+  // One block of a case sent as a burst of its own, with the tag that the counter gives it
+  function automatic void plan_block_burst(vector_case c, int block);
+    int owner;
+    int burst;
+    int count;
+    owner = c.block_burst[block];
+    burst = add_burst(c.burst_ctrl[owner]);
+    for (int i = 0; i < CHANNEL_BEATS; i++) channel_queue.push_back(c.channel[CHANNEL_BEATS * owner + i]);
+    for (int i = 0; i < BLOCK_SAMPLES; i++) begin
+      sample_item item;
+      item.data = c.samples[c.block_sample[block] + i][23:0];
+      item.start = i == 0;
+      item.last = i == BLOCK_SAMPLES - 1;
+      item.burst = burst;
+      item.first_of_burst = i == 0;
+      item.closes_block = i == BLOCK_SAMPLES - 1;
+      sample_queue.push_back(item);
+    end
+    count = beats_per_block(c.burst_ctrl[owner]);
+    for (int j = 0; j < count; j++) begin
+      beat_item item;
+      item.data = c.beats[c.block_beat[block] + j][23:0];
+      item.tag = planned_tag;
+      item.last = j == count - 1;
+      item.index = c.block_beat[block] + j;
+      item.block = planned_blocks;
+      item.beat = j;
+      item.begins_block = j == 0;
+      item.ends_block = j == count - 1;
+      item.symbol_span = (count - 1) * (c.burst_ctrl[owner][1] ? 1 : 2);
+      item.stall_before = 0;
+      item.resume_burst = 0;
+      expect_queue.push_back(item);
+    end
+    planned_blocks++;
+    planned_tag++;
+  endfunction
+
+  // Everything in flight is dropped with a core reset, and the tag counter restarts.
+  function automatic void flush_traffic();
+    plan_generation++;
+    sample_queue.delete();
+    channel_queue.delete();
+    expect_queue.delete();
+    close_cycles.delete();
+    captured.delete();
+    burst_ctrl.delete();
+    burst_ctrl_cycle.delete();
+    burst_started.delete();
+    burst_start_cycle.delete();
+    burst_apb_reset.delete();
+    ctrl_next = 0;
+    channel_taken = 0;
+    boundary_stall_active = 0;
+    planned_tag = tag_base_value;
+  endfunction
+
+  // Clocks
+  task automatic run_core_clock();
+    forever begin
+      #(core_period * 0.5 * 1ns);
+      clk_core = 1'b1;
+      #(core_period * 0.5 * 1ns);
+      clk_core = 1'b0;
+    end
+  endtask
+
+  task automatic run_apb_clock();
+    #(pclk_phase * 1ns);
+    forever begin
+      #(PCLK_PERIOD * 0.5 * 1ns);
+      pclk = 1'b1;
+      #(PCLK_PERIOD * 0.5 * 1ns);
+      pclk = 1'b0;
+    end
+  endtask
+
+  // Sample driver
+  // It also runs on the release of rst_core_n, so that a pending sample is offered in the
+  // first cycle after the release.
+  function automatic bit sample_may_go();
+    if (sample_queue.size() == 0 || sample_wait > 0) return 0;
+    if (sample_queue[0].first_of_burst) begin
+      int burst;
+      burst = sample_queue[0].burst;
+      if (burst_ctrl_cycle[burst] < 0 || cycle < burst_ctrl_cycle[burst] + CONFIG_LEAD) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void take_sample();
+    sample_item item;
+    item = sample_queue.pop_front();
+    samples_taken++;
+    last_progress = cycle;
+    if (item.first_of_burst) begin
+      burst_started[item.burst] = 1;
+      burst_start_cycle[item.burst] = cycle;
+    end
+    if (item.closes_block) close_cycles.push_back(cycle);
+  endfunction
+
+  always @(posedge clk_core or posedge rst_core_n) begin : sample_driver
+    bit taken;
+    taken = 0;
+    if (clk_core) begin
+      if (sample_wait > 0) sample_wait--;
+      if (rst_core_n && smp_valid && smp_ready && sample_queue.size() > 0) begin
+        take_sample();
+        taken = 1;
+        sample_wait = sample_spacing - 1;
+      end
+    end
+    if (!rst_core_n) begin
+      smp_valid <= 1'b0;
+      sample_stall_cycles = 0;
+    end else if (clk_core && smp_valid && !taken) begin
+      sample_stall_cycles++;
+    end else if (sample_may_go() && !chance(sample_gap_percent)) begin
+      smp_valid <= 1'b1;
+      smp_data <= sample_queue[0].data;
+      smp_start <= sample_queue[0].start;
+      smp_last <= sample_queue[0].last;
+      sample_stall_cycles = 0;
+    end else begin
+      smp_valid <= 1'b0;
+      sample_stall_cycles = 0;
+    end
+  end
+
+  // Channel driver
+  always @(posedge clk_core or posedge rst_core_n) begin : channel_driver
+    bit taken;
+    taken = 0;
+    if (clk_core && rst_core_n && chn_valid && chn_ready && channel_queue.size() > 0) begin
+      void'(channel_queue.pop_front());
+      channel_taken++;
+      last_progress = cycle;
+      taken = 1;
+    end
+    if (!rst_core_n) begin
+      chn_valid <= 1'b0;
+    end else if (clk_core && chn_valid && !taken) begin
+      chn_valid <= 1'b1;
+    end else if (channel_queue.size() > 0 && !chance(channel_gap_percent)) begin
+      chn_valid <= 1'b1;
+      chn_data <= channel_queue[0][23:0];
+      chn_noise <= channel_queue[0][39:24];
+    end else begin
+      chn_valid <= 1'b0;
+    end
+  end
+
+  // LLR sink and comparison
+  function automatic void time_block(beat_item item);
+    block_end_cycles.push_back(cycle);
+    if (close_cycles.size() > 0) begin
+      longint latency;
+      latency = cycle - close_cycles.pop_front();
+      if (latency > max_latency) max_latency = latency;
+    end
+    decision_cycle_sum += cycle - block_begin_cycle;
+    decision_symbol_sum += item.symbol_span;
+  endfunction
+
+  function automatic void take_beat();
+    beat_item item;
+    beats_taken++;
+    last_progress = cycle;
+    if (capture_enable) begin
+      captured_beat seen;
+      seen.data = llr_data;
+      seen.tag = llr_tag;
+      seen.last = llr_last;
+      seen.taken = cycle;
+      captured.push_back(seen);
+      return;
+    end
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("LLR beat with no beat expected: data %06h tag %02h last %b", llr_data, llr_tag, llr_last));
+      return;
+    end
+    item = expect_queue.pop_front();
+    if (llr_data !== item.data || llr_tag !== item.tag || llr_last !== item.last) begin
+      fail($sformatf("LLR beat %0d of the vectors (block %0d, beat %0d): expected data %06h tag %02h last %b, got data %06h tag %02h last %b",
+                     item.index, item.block, item.beat, item.data, item.tag, item.last, llr_data, llr_tag, llr_last));
+    end
+    if (item.begins_block) block_begin_cycle = cycle;
+    if (item.ends_block) time_block(item);
+  endfunction
+
+  function automatic bit next_ready();
+    if (ready_hold_low) return 0;
+    if (!boundary_stall_active && expect_queue.size() > 0 && expect_queue[0].stall_before) begin
+      boundary_stall_active = 1;
+      boundary_stall_begin = cycle;
+      boundary_resume_burst = expect_queue[0].resume_burst;
+      expect_queue[0].stall_before = 0;
+      boundary_stalls++;
+    end
+    if (boundary_stall_active) begin
+      bit resumed;
+      resumed = boundary_resume_burst < burst_started.size() && burst_started[boundary_resume_burst] &&
+                cycle >= burst_start_cycle[boundary_resume_burst] + BLOCK_PERIOD / 4;
+      if (resumed || cycle >= boundary_stall_begin + 2 * BLOCK_PERIOD) begin
+        boundary_stall_active = 0;
+      end else begin
+        return 0;
+      end
+    end
+    return ready_percent >= 100 || chance(ready_percent);
+  endfunction
+
+  always @(posedge clk_core) begin : llr_sink
+    if (rst_core_n && llr_valid && llr_ready) take_beat();
+    if (rst_core_n && llr_valid && first_valid_cycle < 0) first_valid_cycle = cycle;
+    llr_ready <= next_ready();
+  end
+
+  // Port rules
+  int core_reset_edges = 0;
+  bit waiting_for_apb = 1'b0;
+  bit llr_held = 1'b0;
+  logic [32:0] llr_held_value = '0;
+
+  always @(posedge clk_core) begin : port_rules
+    if (!rst_core_n) begin
+      if (core_reset_edges >= 1 && (smp_ready || chn_ready || llr_valid)) begin
+        fail($sformatf("smp_ready %b chn_ready %b llr_valid %b while rst_core_n is asserted", smp_ready, chn_ready, llr_valid));
+      end
+      core_reset_edges++;
+      llr_held = 0;
+    end else begin
+      if (core_reset_edges > 0) begin
+        if (smp_ready || chn_ready || llr_valid) begin
+          fail($sformatf("smp_ready %b chn_ready %b llr_valid %b in the first cycle after rst_core_n release", smp_ready, chn_ready, llr_valid));
+        end
+        waiting_for_apb = !presetn;
+      end else begin
+        waiting_for_apb = waiting_for_apb && !presetn;
+      end
+      if (waiting_for_apb && (smp_ready || chn_ready || llr_valid)) begin
+        fail("a stream is open after a core reset while presetn is still asserted");
+      end
+      core_reset_edges = 0;
+      if (llr_held && (!llr_valid || {llr_last, llr_tag, llr_data} != llr_held_value)) begin
+        fail($sformatf("LLR beat changed while llr_ready was low: was %09h, now valid %b %09h",
+                       llr_held_value, llr_valid, {llr_last, llr_tag, llr_data}));
+      end
+      llr_held = llr_valid && !llr_ready;
+      llr_held_value = {llr_last, llr_tag, llr_data};
+    end
+  end
+
+  // Watchdog
+  always @(posedge clk_core) begin : watchdog
+    cycle <= cycle + 1;
+    if (cycle >= cycle_limit) begin
+      fail($sformatf("watchdog: the run is still going after %0d cycles", cycle_limit));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (cycle - last_progress > PROGRESS_LIMIT) begin
+      fail($sformatf("watchdog: nothing moved for %0d cycles (%0d samples, %0d channel beats and %0d LLR beats waiting)",
+                     PROGRESS_LIMIT, sample_queue.size(), channel_queue.size(), expect_queue.size()));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (error_count >= 100) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish;
+    end
+  end
+
+  // APB transfers
+  // Nonblocking assignments in an initial block run as blocking ones under Verilator, so the
+  // bus is driven on the falling edge of pclk, clear of the edge at which the design samples it.
+  bit apb_lock = 1'b0;
+  longint apb_done_cycle = 0;
+  event apb_completed;
+
+  task automatic apb_acquire();
+    while (apb_lock) @(posedge pclk);
+    apb_lock = 1'b1;
+  endtask
+
+  // With now set, the setup phase is driven at once, which the caller uses in the first cycle
+  // after presetn is released.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output logic error, input bit now = 0);
+    if (!now) @(negedge pclk);
+    apb_paddr = address;
+    apb_pwrite = write;
+    apb_pwdata = write ? write_data : 32'h0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    @(posedge pclk);
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    while (!apb_pready) @(posedge pclk);
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    apb_done_cycle = cycle;
+    -> apb_completed;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] read_data;
+    logic error;
+    apb_acquire();
+    apb_transfer(1, address, value, read_data, error);
+    apb_lock = 1'b0;
+    if (error) fail($sformatf("APB write of %08h to %03h: pslverr", value, address));
+    if (address == ADDR_TAG_BASE) tag_base_value = value[7:0];
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] value);
+    logic error;
+    apb_acquire();
+    apb_transfer(0, address, 32'h0, value, error);
+    apb_lock = 1'b0;
+    if (error) fail($sformatf("APB read of %03h: pslverr", address));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected, bit expect_error, bit now = 0);
+    logic [31:0] value;
+    logic error;
+    if (!now) apb_acquire();
+    apb_transfer(0, address, 32'h0, value, error, now);
+    if (!now) apb_lock = 1'b0;
+    if (value !== expected || error !== expect_error) begin
+      fail($sformatf("APB read of %03h: expected %08h pslverr %b, got %08h pslverr %b", address, expected, expect_error, value, error));
+    end
+  endtask
+
+  task automatic apb_write_refused(logic [11:0] address, logic [31:0] value);
+    logic [31:0] read_data;
+    logic error;
+    apb_acquire();
+    apb_transfer(1, address, value, read_data, error);
+    apb_lock = 1'b0;
+    if (error !== 1'b1) fail($sformatf("APB write of %08h to %03h completed without pslverr", value, address));
+  endtask
+
+  // An access in the first pclk cycle after presetn is released still meets the register file
+  // in reset, and the interface gives no outcome for it, so a read of either zero or the
+  // default passes. The defaults are read once the synchronizer has let go.
+  task automatic apb_first_read(logic [11:0] address, logic [31:0] default_value);
+    logic [31:0] value;
+    logic error;
+    apb_transfer(0, address, 32'h0, value, error, 1);
+    if ((value !== default_value && value !== 32'h0) || error !== 1'b0) begin
+      fail($sformatf("APB read of %03h in the first cycle after presetn: got %08h pslverr %b", address, value, error));
+    end
+    repeat (2) @(posedge pclk);
+  endtask
+
+  // presetn at its minimum length while the caller holds the bus
+  task automatic pulse_apb_reset();
+    @(negedge pclk);
+    presetn = 1'b0;
+    tag_base_value = '0;
+    repeat (4) @(negedge pclk);
+    presetn = 1'b1;
+    apb_first_read(ADDR_CTRL, {30'h0, CTRL_DEFAULT});
+    apb_expect(ADDR_CTRL, {30'h0, CTRL_DEFAULT}, 0, 1);
+    apb_expect(ADDR_TAG_BASE, 32'h0, 0, 1);
+    apb_expect(ADDR_THRESHOLD, 32'h0, 0, 1);
+    apb_expect(ADDR_ID, ID_VALUE, 0, 1);
+  endtask
+
+  // Configuration writer
+  // CTRL for a burst is written once the burst ahead has started, and the burst's first
+  // sample is then held for CONFIG_LEAD cycles.
+  bit writer_pause = 1'b0;
+  bit writer_busy = 1'b0;
+
+  initial begin : configuration_writer
+    forever begin
+      @(posedge pclk);
+      if (!writer_pause && ctrl_next < burst_ctrl.size()) begin
+        if (burst_ctrl_cycle[ctrl_next] >= 0) begin
+          ctrl_next++;
+        end else if (ctrl_next == 0 || burst_started[ctrl_next - 1]) begin
+          int generation;
+          int index;
+          generation = plan_generation;
+          index = ctrl_next;
+          writer_busy = 1;
+          if (burst_apb_reset[index]) begin
+            apb_acquire();
+            pulse_apb_reset();
+            apb_lock = 1'b0;
+            note($sformatf("presetn pulsed in place of the CTRL write for burst %0d", index));
+          end else begin
+            apb_write(ADDR_CTRL, {30'h0, burst_ctrl[index]});
+          end
+          writer_busy = 0;
+          if (generation == plan_generation) begin
+            burst_ctrl_cycle[index] = apb_done_cycle;
+            ctrl_next++;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic stop_writer();
+    writer_pause = 1;
+    while (writer_busy) @(posedge pclk);
+  endtask
+
+  // Resets
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic start_up(logic [7:0] tag_base, bit write_tag_base = 1);
+    #(1ns);
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    #(8 * PCLK_PERIOD * 1ns);
+    @(negedge pclk);
+    presetn = 1'b1;
+    if (write_tag_base) apb_write(ADDR_TAG_BASE, {24'h0, tag_base});
+    planned_tag = tag_base_value;
+  endtask
+
+  // Resets change a quarter period after the falling edge of clk_core, away from both edges.
+  task automatic core_reset_assert();
+    @(negedge clk_core);
+    #(core_period * 0.25 * 1ns);
+    rst_core_n = 1'b0;
+    flush_traffic();
+  endtask
+
+  task automatic core_reset_release_at_minimum();
+    #(4 * core_period * 1ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge clk_core);
+    #(core_period * 0.25 * 1ns);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic wait_traffic_done();
+    while (sample_queue.size() > 0 || channel_queue.size() > 0 || expect_queue.size() > 0) begin
+      @(posedge clk_core);
+    end
+  endtask
+
+  task automatic wait_samples_taken(longint count);
+    while (samples_taken < count) @(posedge clk_core);
+  endtask
+
+  task automatic finish_run();
+    wait_cycles(400);
+    if (sample_queue.size() > 0 || channel_queue.size() > 0 || expect_queue.size() > 0) begin
+      fail($sformatf("run ended with %0d samples, %0d channel beats and %0d LLR beats outstanding",
+                     sample_queue.size(), channel_queue.size(), expect_queue.size()));
+    end
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", error_count);
+    end
+    $finish;
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    vector_case workload;
+    longint count;
+    longint block_cycles;
+    longint decision_cycles;
+    load_case(pick_case("workload"), workload);
+    require_whole_blocks(workload);
+    cycle_limit = 20000 + 8 * BLOCK_PERIOD * longint'(workload.block_burst.size());
+    start_up(workload.tag_base);
+    plan_case(workload);
+    core_reset_release();
+    wait_traffic_done();
+
+    count = block_end_cycles.size();
+    if (count < 2 || decision_symbol_sum == 0) begin
+      fail("the workload needs at least two blocks");
+      return;
+    end
+    block_cycles = (block_end_cycles[count - 1] - block_end_cycles[0] + (count - 1) / 2) / (count - 1);
+    decision_cycles = (decision_cycle_sum + decision_symbol_sum / 2) / decision_symbol_sum;
+    note($sformatf("workload: %0d blocks, mean decision interval %0.3f cycles", count,
+                   real'(decision_cycle_sum) / real'(decision_symbol_sum)));
+    $display("FIGURE block_cycles %0d", block_cycles);
+    $display("FIGURE latency_cycles %0d", max_latency);
+    $display("FIGURE decision_cycles %0d", decision_cycles);
+  endtask
+
+  task automatic run_symrate();
+    vector_case workload;
+    load_case(pick_case("workload"), workload);
+    require_whole_blocks(workload);
+    cycle_limit = 40000 + 2 * BLOCK_PERIOD * longint'(workload.block_burst.size()) + 20 * longint'(workload.samples.size());
+    sample_spacing = 16;
+    start_up(workload.tag_base);
+    plan_case(workload);
+    core_reset_release();
+    wait_traffic_done();
+    note($sformatf("symbol rate: longest latency %0d cycles over %0d blocks", max_latency, block_end_cycles.size()));
+    if (block_end_cycles.size() == 0) fail("no block was timed");
+    if (max_latency > LATENCY_LIMIT) begin
+      fail($sformatf("latency %0d cycles at the symbol rate is above %0d", max_latency, LATENCY_LIMIT));
+    end
+  endtask
+
+  task automatic run_plain(string default_case);
+    vector_case plain;
+    load_case(pick_case(default_case), plain);
+    cycle_limit = 40000 + 8 * BLOCK_PERIOD * longint'(plain.burst_ctrl.size() + plain.samples.size() / BLOCK_SAMPLES);
+    start_up(plain.tag_base);
+    plan_case(plain);
+    core_reset_release();
+    wait_traffic_done();
+  endtask
+
+  // llr_ready is held low from the last block of a burst until the next burst, which has
+  // another configuration, has started.
+  task automatic run_mixed();
+    vector_case mixed;
+    load_case(pick_case("mixed"), mixed);
+    require_whole_blocks(mixed);
+    cycle_limit = 40000 + 10 * BLOCK_PERIOD * longint'(mixed.block_burst.size());
+    start_up(mixed.tag_base);
+    plan_case(mixed, 1);
+    core_reset_release();
+    wait_traffic_done();
+    note($sformatf("%0d stalls across a configuration change", boundary_stalls));
+    if (boundary_stalls == 0) fail("the case has no configuration change between bursts");
+  endtask
+
+  task automatic run_stalls();
+    vector_case stalled;
+    load_case(pick_case("mixed"), stalled);
+    cycle_limit = 40000 + 16 * BLOCK_PERIOD * longint'(stalled.burst_ctrl.size() + stalled.samples.size() / BLOCK_SAMPLES);
+    sample_gap_percent = random_range(10, 60);
+    channel_gap_percent = random_range(10, 60);
+    ready_percent = random_range(30, 80);
+    note($sformatf("gaps: samples %0d%%, channel %0d%%, llr_ready high %0d%%", sample_gap_percent,
+                   channel_gap_percent, ready_percent));
+    start_up(stalled.tag_base);
+    plan_case(stalled);
+    core_reset_release();
+    wait_traffic_done();
+  endtask
+
+  // Six one-block bursts against a closed output. Two blocks fill the LLR buffers and the third
+  // waits before its last decision phase. The interface lowers smp_ready as soon as the fourth
+  // block is live (after its first sample), while the specification describes that block as
+  // being received (up to its 256th sample, which the latency rule holds), so both stops pass.
+  task automatic run_long_stall();
+    vector_case pool;
+    longint released;
+    load_case(pick_case("mixed"), pool);
+    require_whole_blocks(pool);
+    cycle_limit = 200000;
+    start_up(pool.tag_base);
+    for (int k = 0; k < 6; k++) plan_block_burst(pool, k % pool.block_burst.size());
+    ready_hold_low = 1;
+    core_reset_release();
+
+    while (first_valid_cycle < 0 || cycle < first_valid_cycle + 2 * BLOCK_PERIOD + 200 || sample_stall_cycles < 1000) begin
+      @(posedge clk_core);
+      last_progress = cycle;
+      if (cycle > 120000) begin
+        fail("the stall never reached four live blocks");
+        break;
+      end
+    end
+    released = cycle;
+    note($sformatf("llr_ready low for %0d cycles, %0d samples in, %0d LLR beats out", released - first_valid_cycle,
+                   samples_taken, beats_taken));
+    if (beats_taken != 0) fail("LLR beats were taken while llr_ready was low");
+    if (samples_taken != 3 * BLOCK_SAMPLES + 1 && samples_taken != 4 * BLOCK_SAMPLES - 1) begin
+      fail($sformatf("with four blocks live the input should stop after sample %0d or %0d, but %0d samples were taken",
+                     3 * BLOCK_SAMPLES + 1, 4 * BLOCK_SAMPLES - 1, samples_taken));
+    end
+    if (!llr_valid) fail("llr_valid is low with two blocks waiting in the LLR buffers");
+    ready_hold_low = 0;
+    wait_traffic_done();
+  endtask
+
+  // The sample table, replayed to predict the ERRORS counters and the block count
+  task automatic predict_counters(vector_case c, output int short_count, output int unopened_count,
+                                  output int nolast_count, output int closed_blocks, output int predicted_beats);
+    bit open;
+    int fill;
+    int burst;
+    open = 0;
+    fill = 0;
+    burst = -1;
+    short_count = 0;
+    unopened_count = 0;
+    nolast_count = 0;
+    closed_blocks = 0;
+    predicted_beats = 0;
+    for (int i = 0; i < c.samples.size(); i++) begin
+      bit start;
+      bit last;
+      start = c.samples[i][24];
+      last = c.samples[i][25];
+      if (start) begin
+        if (open && fill > 0) begin
+          short_count++;
+          closed_blocks++;
+          predicted_beats += beats_per_block(c.burst_ctrl[burst]);
+        end else if (open) begin
+          nolast_count++;
+        end
+        open = 1;
+        fill = 0;
+        burst++;
+      end else if (!open) begin
+        unopened_count++;
+        continue;
+      end
+      fill++;
+      if (last || fill == BLOCK_SAMPLES) begin
+        if (fill < BLOCK_SAMPLES) short_count++;
+        closed_blocks++;
+        predicted_beats += beats_per_block(c.burst_ctrl[burst]);
+        fill = 0;
+        if (last) open = 0;
+      end
+    end
+    if (short_count > 255) short_count = 255;
+    if (unopened_count > 255) unopened_count = 255;
+    if (nolast_count > 255) nolast_count = 255;
+  endtask
+
+  task automatic check_registers();
+    // Reset values
+    apb_expect(ADDR_ID, ID_VALUE, 0);
+    apb_expect(ADDR_CTRL, {30'h0, CTRL_DEFAULT}, 0);
+    apb_expect(ADDR_TAG_BASE, 32'h0, 0);
+    apb_expect(ADDR_THRESHOLD, 32'h0, 0);
+    apb_expect(ADDR_STATUS, 32'h0, 0);
+    apb_expect(ADDR_ERRORS, 32'h0, 0);
+
+    // Read and write
+    for (int value = 0; value < 4; value++) begin
+      apb_write(ADDR_CTRL, value);
+      apb_expect(ADDR_CTRL, value, 0);
+    end
+    apb_write(ADDR_TAG_BASE, 32'hA5);
+    apb_expect(ADDR_TAG_BASE, 32'hA5, 0);
+    apb_write(ADDR_TAG_BASE, 32'h5A);
+    apb_expect(ADDR_TAG_BASE, 32'h5A, 0);
+    apb_expect(ADDR_CTRL | 12'h2, 32'h3, 0);
+
+    // THRESHOLD takes writes without an error and reads zero
+    apb_write(ADDR_THRESHOLD, 32'h3F);
+    apb_expect(ADDR_THRESHOLD, 32'h0, 0);
+
+    // Read-only registers and offsets above the map
+    apb_write_refused(ADDR_ID, 32'h0);
+    apb_expect(ADDR_ID, ID_VALUE, 0);
+    apb_write_refused(ADDR_STATUS, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STATUS, 32'h0, 0);
+    apb_write_refused(ADDR_ERRORS, 32'hFFFF_FFFF);
+    apb_expect(ADDR_ERRORS, 32'h0, 0);
+    apb_write_refused(12'h018, 32'h2);
+    apb_write_refused(12'hFFC, 32'h2);
+    apb_expect(12'h018, 32'h0, 1);
+    apb_expect(12'h100, 32'h0, 1);
+    apb_expect(12'hFFC, 32'h0, 1);
+    apb_expect(ADDR_CTRL, 32'h3, 0);
+    apb_expect(ADDR_TAG_BASE, 32'h5A, 0);
+  endtask
+
+  task automatic run_errors();
+    vector_case errors;
+    int short_count;
+    int unopened_count;
+    int nolast_count;
+    int closed_blocks;
+    int predicted_beats;
+    logic [31:0] status;
+    load_case(pick_case("errors"), errors);
+    cycle_limit = 40000 + 8 * BLOCK_PERIOD * longint'(errors.burst_ctrl.size() + errors.samples.size() / BLOCK_SAMPLES);
+    predict_counters(errors, short_count, unopened_count, nolast_count, closed_blocks, predicted_beats);
+    note($sformatf("sample table: %0d short, %0d unopened, %0d without last, %0d blocks", short_count,
+                   unopened_count, nolast_count, closed_blocks));
+    if (predicted_beats != errors.beats.size()) begin
+      fail($sformatf("the sample table gives %0d LLR beats and the vectors %0d", predicted_beats, errors.beats.size()));
+    end
+    start_up(errors.tag_base, 0);
+    core_reset_release();
+    wait_cycles(30);
+    check_registers();
+
+    apb_write(ADDR_TAG_BASE, {24'h0, errors.tag_base});
+    planned_tag = tag_base_value;
+    plan_case(errors);
+    wait_traffic_done();
+
+    wait_cycles(STATUS_SETTLE);
+    apb_expect(ADDR_ERRORS, {8'h0, nolast_count[7:0], unopened_count[7:0], short_count[7:0]}, 0);
+    apb_read(ADDR_STATUS, status);
+    if (status[15:0] != closed_blocks[15:0]) begin
+      fail($sformatf("STATUS.BLOCKS is %0d after %0d blocks", status[15:0], closed_blocks));
+    end
+
+    // A core reset clears both
+    core_reset_assert();
+    core_reset_release_at_minimum();
+    wait_cycles(STATUS_SETTLE);
+    apb_expect(ADDR_STATUS, 32'h0, 0);
+    apb_expect(ADDR_ERRORS, 32'h0, 0);
+    apb_expect(ADDR_TAG_BASE, {24'h0, errors.tag_base}, 0);
+  endtask
+
+  // A core reset in the middle of a channel load, after CTRL already holds the first burst's
+  // configuration, then the whole case from its start
+  task automatic run_core_reset();
+    vector_case restart;
+    int load;
+    longint written;
+    load_case(pick_case("mixed"), restart);
+    cycle_limit = 60000 + 16 * BLOCK_PERIOD * longint'(restart.burst_ctrl.size() + restart.samples.size() / BLOCK_SAMPLES);
+    load = (restart.burst_ctrl.size() > 1) ? 1 : 0;
+    start_up(restart.tag_base);
+    plan_case(restart);
+    core_reset_release();
+
+    while (channel_taken < CHANNEL_BEATS * load + 40) @(posedge clk_core);
+    stop_writer();
+    apb_write(ADDR_CTRL, {30'h0, restart.burst_ctrl[0]});
+    written = apb_done_cycle;
+    while (cycle < written + CONFIG_LEAD) @(posedge clk_core);
+    note($sformatf("core reset after %0d channel beats, %0d samples and %0d LLR beats", channel_taken,
+                   samples_taken, beats_taken));
+    if (channel_taken <= CHANNEL_BEATS * load || channel_taken >= CHANNEL_BEATS * (load + 1)) begin
+      fail($sformatf("the core reset missed channel load %0d", load));
+    end
+
+    core_reset_assert();
+    plan_case(restart);
+    burst_ctrl_cycle[0] = written;
+    writer_pause = 0;
+    core_reset_release_at_minimum();
+    wait_traffic_done();
+  endtask
+
+  // presetn replaces the CTRL write of the first later burst that uses the default
+  // configuration, while the burst ahead streams.
+  task automatic run_apb_reset();
+    vector_case traffic;
+    int chosen;
+    load_case(pick_case("qpsk"), traffic);
+    cycle_limit = 40000 + 8 * BLOCK_PERIOD * longint'(traffic.burst_ctrl.size() + traffic.samples.size() / BLOCK_SAMPLES);
+    chosen = -1;
+    for (int b = traffic.burst_ctrl.size() - 1; b >= 1; b--) begin
+      if (traffic.burst_ctrl[b] == CTRL_DEFAULT) chosen = b;
+    end
+    if (chosen < 0) begin
+      stop_on_broken_case($sformatf("case %s has no burst after the first with CTRL %0d", traffic.name, CTRL_DEFAULT));
+    end
+    start_up(traffic.tag_base);
+    plan_case(traffic);
+    burst_apb_reset[chosen] = 1;
+    core_reset_release();
+    wait_traffic_done();
+    if (burst_ctrl_cycle[chosen] < 0) fail("presetn was never pulsed");
+  endtask
+
+  // Both resets at once at a random cycle, then the whole case again with the registers at
+  // their defaults until TAG_BASE and CTRL are written
+  task automatic both_resets_at_random(vector_case traffic);
+    longint trigger;
+    trigger = random_range(300, 3300);
+    start_up(traffic.tag_base);
+    plan_case(traffic);
+    core_reset_release();
+    while (cycle < trigger) @(posedge clk_core);
+    stop_writer();
+    apb_acquire();
+    note($sformatf("both resets after %0d samples, %0d channel beats and %0d LLR beats", samples_taken,
+                   channel_taken, beats_taken));
+
+    @(negedge clk_core);
+    #(core_period * 0.25 * 1ns);
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    tag_base_value = '0;
+    flush_traffic();
+    planned_tag = traffic.tag_base;
+    plan_case(traffic);
+    fork
+      #(4 * core_period * 1ns) rst_core_n = 1'b1;
+      #(4 * PCLK_PERIOD * 1ns) presetn = 1'b1;
+    join
+    apb_first_read(ADDR_CTRL, {30'h0, CTRL_DEFAULT});
+    apb_lock = 1'b0;
+    apb_expect(ADDR_CTRL, {30'h0, CTRL_DEFAULT}, 0);
+    apb_expect(ADDR_TAG_BASE, 32'h0, 0);
+    apb_write(ADDR_TAG_BASE, {24'h0, traffic.tag_base});
+    writer_pause = 0;
+    wait_traffic_done();
+    wait_cycles(200);
+  endtask
+
+  // presetn at each clk_core offset from a CTRL write. The burst that starts while presetn is
+  // asserted must run with the old or the new configuration, whole. The configuration is read
+  // from the block's beat count (modulation) and its latency (passes), and the LLRs are
+  // compared when they must equal the case's.
+  task automatic presetn_sweep(vector_case pool, int offsets);
+    int outcome_old;
+    int outcome_new;
+    outcome_old = 0;
+    outcome_new = 0;
+    for (int offset = 0; offset < offsets; offset++) begin
+      int block;
+      logic [1:0] new_ctrl;
+      logic [1:0] old_ctrl;
+      logic [1:0] seen_ctrl;
+      logic [7:0] tag;
+      longint taken_before;
+      longint closed;
+      longint written;
+      bit during_reset;
+      int expected_count;
+      block = offset % pool.block_burst.size();
+      new_ctrl = pool.burst_ctrl[pool.block_burst[block]];
+      old_ctrl = ~new_ctrl;
+      tag = planned_tag;
+      last_progress = cycle;
+
+      // Channel, then the old configuration in place
+      for (int i = 0; i < CHANNEL_BEATS; i++) begin
+        channel_queue.push_back(pool.channel[CHANNEL_BEATS * pool.block_burst[block] + i]);
+      end
+      apb_write(ADDR_CTRL, {30'h0, old_ctrl});
+      written = apb_done_cycle;
+      while (channel_queue.size() > 0 || cycle < written + CONFIG_LEAD + 8) @(posedge clk_core);
+
+      // New configuration, presetn at the offset, and the burst's first sample under it
+      capture_enable = 1;
+      captured.delete();
+      taken_before = samples_taken;
+      fork
+        apb_write(ADDR_CTRL, {30'h0, new_ctrl});
+        begin
+          @(apb_completed);
+          #((real'(offset) + 0.3) * core_period * 1ns);
+          presetn = 1'b0;
+          tag_base_value = '0;
+          for (int i = 0; i < BLOCK_SAMPLES; i++) begin
+            sample_item item;
+            item.data = pool.samples[pool.block_sample[block] + i][23:0];
+            item.start = i == 0;
+            item.last = i == BLOCK_SAMPLES - 1;
+            item.burst = -1;
+            item.first_of_burst = 0;
+            item.closes_block = 0;
+            sample_queue.push_back(item);
+          end
+          fork
+            #(4 * PCLK_PERIOD * 1ns) presetn = 1'b1;
+            begin
+              wait_samples_taken(taken_before + 1);
+              during_reset = !presetn;
+            end
+          join
+        end
+      join
+      if (!during_reset) fail($sformatf("offset %0d: the first sample was not taken while presetn was asserted", offset));
+      wait_samples_taken(taken_before + BLOCK_SAMPLES);
+      apb_expect(ADDR_CTRL, {30'h0, CTRL_DEFAULT}, 0);
+      closed = cycle;
+      planned_tag++;
+
+      // Outcome
+      while (!(captured.size() > 0 && captured[captured.size() - 1].last) && cycle < closed + 2 * BLOCK_PERIOD) begin
+        @(posedge clk_core);
+      end
+      wait_cycles(20);
+      capture_enable = 0;
+      if (captured.size() != 128 && captured.size() != 256) begin
+        fail($sformatf("offset %0d: %0d LLR beats for one block", offset, captured.size()));
+        continue;
+      end
+      seen_ctrl[1] = captured.size() == 256;
+      seen_ctrl[0] = captured[captured.size() - 1].taken - closed > TWO_PASS_LATENCY;
+      for (int j = 0; j < captured.size(); j++) begin
+        if (captured[j].tag !== tag || captured[j].last !== (j == captured.size() - 1)) begin
+          fail($sformatf("offset %0d: beat %0d has tag %02h last %b, expected tag %02h", offset, j,
+                         captured[j].tag, captured[j].last, tag));
+          break;
+        end
+      end
+      if (seen_ctrl == new_ctrl) begin
+        outcome_new++;
+        expected_count = beats_per_block(new_ctrl);
+        for (int j = 0; j < expected_count; j++) begin
+          if (captured[j].data !== pool.beats[pool.block_beat[block] + j][23:0]) begin
+            fail($sformatf("offset %0d: beat %0d under CTRL %0d: expected data %06h, got %06h", offset, j, new_ctrl,
+                           pool.beats[pool.block_beat[block] + j][23:0], captured[j].data));
+            break;
+          end
+        end
+      end else if (seen_ctrl == old_ctrl) begin
+        outcome_old++;
+      end else begin
+        fail($sformatf("offset %0d: the burst ran with CTRL %0d, which mixes the old %0d and the new %0d",
+                       offset, seen_ctrl, old_ctrl, new_ctrl));
+      end
+    end
+    note($sformatf("presetn sweep over %0d offsets: old configuration %0d times, new %0d times", offsets,
+                   outcome_old, outcome_new));
+  endtask
+
+  // rst_core_n at each clk_core offset from a change of ERRORS.UNOPENED from 7 to 8, with
+  // ERRORS read back to back. Every read must be 7, 8 or the cleared 0, in that order.
+  task automatic core_reset_sweep(int offsets);
+    for (int offset = 0; offset < offsets; offset++) begin
+      logic [31:0] values[$];
+      longint taken_before;
+      bit polling;
+      int stage;
+      taken_before = samples_taken;
+      last_progress = cycle;
+      for (int i = 0; i < 8; i++) begin
+        sample_item item;
+        item.data = 24'(i);
+        item.start = 0;
+        item.last = 0;
+        item.burst = -1;
+        item.first_of_burst = 0;
+        item.closes_block = 0;
+        if (i == 7) begin
+          wait_samples_taken(taken_before + 7);
+          wait_cycles(STATUS_SETTLE);
+          apb_expect(ADDR_ERRORS, 32'h0000_0700, 0);
+        end
+        sample_queue.push_back(item);
+      end
+      polling = 1;
+      fork
+        begin
+          while (polling) begin
+            logic [31:0] value;
+            apb_read(ADDR_ERRORS, value);
+            values.push_back(value);
+          end
+        end
+        begin
+          wait_samples_taken(taken_before + 8);
+          wait_cycles(offset);
+          core_reset_assert();
+          core_reset_release_at_minimum();
+          wait_cycles(STATUS_SETTLE);
+          polling = 0;
+        end
+      join
+      stage = 0;
+      foreach (values[i]) begin
+        int state;
+        case (values[i])
+          32'h0000_0700: state = 0;
+          32'h0000_0800: state = 1;
+          32'h0000_0000: state = 2;
+          default: state = -1;
+        endcase
+        if (state < stage) begin
+          fail($sformatf("offset %0d: ERRORS read %08h after %08h", offset, values[i], (i > 0) ? values[i - 1] : 32'h0));
+          break;
+        end
+        stage = state;
+      end
+      if (stage != 2) fail($sformatf("offset %0d: ERRORS was not cleared by the core reset", offset));
+      apb_expect(ADDR_STATUS, 32'h0, 0);
+    end
+    note($sformatf("core reset sweep over %0d offsets done", offsets));
+  endtask
+
+  task automatic run_both_resets();
+    vector_case traffic;
+    vector_case pool;
+    load_case(pick_case("short"), traffic);
+    load_case("mixed", pool);
+    require_whole_blocks(traffic);
+    require_whole_blocks(pool);
+    cycle_limit = 200000 + 10 * BLOCK_PERIOD * longint'(traffic.block_burst.size()) + 48 * 4 * BLOCK_PERIOD;
+    both_resets_at_random(traffic);
+    presetn_sweep(pool, 41);
+
+    // Start the status sweep with STATUS and ERRORS cleared
+    core_reset_assert();
+    core_reset_release_at_minimum();
+    wait_cycles(STATUS_SETTLE);
+    core_reset_sweep(41);
+  endtask
+
+  // Main sequence
+  initial begin : main
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.5;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("case=%s", case_override)) case_override = "";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0) random_state = 1;
+    pclk_phase = real'(random_range(0, 199)) / 10.0;
+    note($sformatf("test %s, seed %0d, clk_core %0.3f ns, pclk %0.1f ns", test_name, seed, core_period, PCLK_PERIOD));
+    fork
+      run_core_clock();
+      run_apb_clock();
+    join_none
+
+    case (test_name)
+      "workload": run_workload();
+      "symrate": run_symrate();
+      "qpsk": run_plain("qpsk");
+      "mixed": run_mixed();
+      "stalls": run_stalls();
+      "long_stall": run_long_stall();
+      "channels": run_plain("channels");
+      "errors": run_errors();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "both_resets": run_both_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
