@@ -14,6 +14,7 @@
     "rtl/dfe_tap.sv",
     "rtl/ifdfe.sv",
     "rtl/llr_out.sv",
+    "rtl/prefix_add.sv",
     "rtl/recip.sv",
     "rtl/rst_sync.sv",
     "rtl/seq.sv",

@@ -14,7 +14,6 @@ module dfe_loop #(
   input  logic         second_pass,
   input  logic         last_pass,
   input  logic [7:0]   rho_in,
-  input  logic [3:0]   sp,
   output logic         done,
   output logic         active,
   output logic [7:0]   rho_out,
@@ -148,7 +147,6 @@ module dfe_loop #(
   logic       second_pass_q;
   logic       last_pass_q;
   logic [7:0] rho_q;
-  logic [3:0] sp_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,13 +154,11 @@ module dfe_loop #(
       second_pass_q <= 1'b0;
       last_pass_q   <= 1'b0;
       rho_q         <= '0;
-      sp_q          <= '0;
     end else if (start) begin
       qam16_q       <= qam16;
       second_pass_q <= second_pass;
       last_pass_q   <= last_pass;
       rho_q         <= second_pass ? rho_in : 8'd0;
-      sp_q          <= sp;
     end
   end
 
@@ -271,8 +267,8 @@ module dfe_loop #(
     end
   end
 
-  // 2^(13-sp) is below 1 for sp > 13, where den is 1 as it is for any g0c above 2^(13-sp)
-  assign power        = (sp_q <= 4'd13) ? (15'd1 << (4'd13 - sp_q)) : 15'd0;
+  // den is 1 for any g0c at or above 8192
+  assign power        = 15'd8192;
   assign excess       = {2'b00, power} - {2'b00, g0c};
   assign den          = (excess[16] || excess == '0) ? 15'd1 : excess[14:0];
   assign gq_saturated = {6'd0, g0c[14:6]} >= den_q;
@@ -281,29 +277,22 @@ module dfe_loop #(
     den_q <= den;
   end
 
-  // g0c 2^sp, clipped above the largest threshold
-  always_comb begin
-    logic [14:0] shifted;
-    shifted      = g0c;
-    scaled_large = 1'b0;
-    for (int s = 0; s < 4; s++) begin
-      if (sp_q[s]) begin
-        scaled_large = scaled_large | ((shifted >> (15 - (1 << s))) != '0);
-        shifted      = shifted << (1 << s);
-      end
-    end
-    scaled_large = scaled_large | (shifted[14:13] != '0);
-    scaled_g0c   = shifted[12:0];
-  end
+  // g0c, clipped above the largest threshold
+  assign scaled_large = (g0c[14:13] != 2'd0);
+  assign scaled_g0c   = g0c[12:0];
 
   assign threshold[0] = qam16_q ? 13'd7177 : 13'd4799;
   assign threshold[1] = qam16_q ? 13'd7651 : 13'd6052;
   assign threshold[2] = qam16_q ? 13'd7912 : 13'd6961;
 
+  // The slope class and gq of pass 1 are kept for pass 2, because g0 / (1 - g0)
+  // is the SINR only for pass 1's linear filter.
   always_ff @(posedge clk) begin
-    slope <= 2'(scaled_large || scaled_g0c >= threshold[0])
+    if (!second_pass_q) begin
+      slope <= 2'(scaled_large || scaled_g0c >= threshold[0])
            + 2'(scaled_large || scaled_g0c >= threshold[1])
            + 2'(scaled_large || scaled_g0c >= threshold[2]);
+    end
   end
 
   // rg = 2^24 / g0c, then gq = 4 g0c / den
@@ -340,7 +329,7 @@ module dfe_loop #(
   );
 
   always_ff @(posedge clk) begin
-    if (busy && tick == 10'(GQ_CAPTURE)) begin
+    if (busy && tick == 10'(GQ_CAPTURE) && !second_pass_q) begin
       gq <= gq_saturated ? 8'd255 : quotient[7:0];
     end
   end
@@ -437,7 +426,7 @@ module dfe_loop #(
     .sum (product)
   );
 
-  assign inv_scaled = product[35:13] >> sp_q;
+  assign inv_scaled = product[35:13];
 
   // b(j) arrive from j = FB_TAPS down to 1, real part first. Each goes straight to its
   // own register because tap FB_TAPS starts work before b(1) is known.

@@ -156,7 +156,6 @@ module ifdfe (
   logic [7:0]   coef_rho;
   logic         coef_done;
   logic         coef_active;
-  logic [3:0]   sp;
 
   logic         dfe_start;
   logic         dfe_qam16;
@@ -491,7 +490,6 @@ module ifdfe (
     .second_pass (dfe_second_pass),
     .last_pass   (dfe_last_pass),
     .rho_in      (dfe_rho_in),
-    .sp          (sp),
     .done        (dfe_done),
     .active      (dfe_active),
     .rho_out     (dfe_rho_out),
