@@ -251,15 +251,11 @@ module dfe_loop #(
 
   // g0c, gq divisor and slope class
   logic [14:0] g0c;
-  logic [14:0] power;
-  logic [16:0] excess;
   logic [14:0] den;
   logic [14:0] den_q;
   logic        gq_saturated;
   logic [1:0]  slope;
-  logic [12:0] scaled_g0c;
-  logic        scaled_large;
-  logic [12:0] threshold [3];
+  logic [14:0] threshold [3];
 
   always_ff @(posedge clk) begin
     if (busy && tick == 10'(G0_CAPTURE)) begin
@@ -267,31 +263,22 @@ module dfe_loop #(
     end
   end
 
-  // den is 1 for any g0c at or above 8192
-  assign power        = 15'd8192;
-  assign excess       = {2'b00, power} - {2'b00, g0c};
-  assign den          = (excess[16] || excess == '0) ? 15'd1 : excess[14:0];
+  assign den          = (g0c >= 15'd8191) ? 15'd1 : 15'd8192 - g0c;
   assign gq_saturated = {6'd0, g0c[14:6]} >= den_q;
 
   always_ff @(posedge clk) begin
     den_q <= den;
   end
 
-  // g0c, clipped above the largest threshold
-  assign scaled_large = (g0c[14:13] != 2'd0);
-  assign scaled_g0c   = g0c[12:0];
-
-  assign threshold[0] = qam16_q ? 13'd7177 : 13'd4799;
-  assign threshold[1] = qam16_q ? 13'd7651 : 13'd6052;
-  assign threshold[2] = qam16_q ? 13'd7912 : 13'd6961;
+  assign threshold[0] = qam16_q ? 15'd7177 : 15'd4799;
+  assign threshold[1] = qam16_q ? 15'd7651 : 15'd6052;
+  assign threshold[2] = qam16_q ? 15'd7912 : 15'd6961;
 
   // The slope class and gq of pass 1 are kept for pass 2, because g0 / (1 - g0)
   // is the SINR only for pass 1's linear filter.
   always_ff @(posedge clk) begin
     if (!second_pass_q) begin
-      slope <= 2'(scaled_large || scaled_g0c >= threshold[0])
-           + 2'(scaled_large || scaled_g0c >= threshold[1])
-           + 2'(scaled_large || scaled_g0c >= threshold[2]);
+      slope <= 2'(g0c >= threshold[0]) + 2'(g0c >= threshold[1]) + 2'(g0c >= threshold[2]);
     end
   end
 
@@ -350,7 +337,6 @@ module dfe_loop #(
   logic [17:0] inv;
   logic [5:0]  gq5;
   logic [11:0] u;
-  logic [22:0] inv_scaled;
 
   assign kind_next    = busy ? tree_kind(tick_next) : KIND_NONE;
   assign operand_word = rd_word[last_bank];
@@ -426,15 +412,13 @@ module dfe_loop #(
     .sum (product)
   );
 
-  assign inv_scaled = product[35:13];
-
   // b(j) arrive from j = FB_TAPS down to 1, real part first. Each goes straight to its
   // own register because tap FB_TAPS starts work before b(1) is known.
   logic [11:0] tap_b [2 * FB_TAPS];
 
   always_ff @(posedge clk) begin
     if (post_kind_q == KIND_INV) begin
-      inv <= (inv_scaled[22:18] != '0) ? 18'h3ffff : inv_scaled[17:0];
+      inv <= (product[35:31] != '0) ? 18'h3ffff : product[30:13];
     end
     if (post_kind_q == KIND_GQ5) begin
       gq5 <= product[15:10];
