@@ -53,7 +53,7 @@ IB     inverse FFT of region B, giving the taps g(n)                   4 · (64 
 D      decision loop, one symbol every two cycles                      512 + 48
 =====  ==============================================================  ==========================
 
-L is the butterfly's read-to-write latency, at most 10. A block of one pass
+L is the butterfly's read-to-write latency, at most 10 (the engine has L = 7). A block of one pass
 runs F, M, IA, IB and D, with C running beside F. A block of two passes then
 runs C, M, IA, IB and D again. With L = 10 the two-pass sum is
 296 + 280 + 2 · (268 + 296 + 296 + 560) = 3,416 cycles, against the block
@@ -73,8 +73,10 @@ block's last sample to its last LLR under 4,096 cycles at any input rate, the
 256th sample of a block is accepted only when every earlier block has entered
 the D phase of its last pass. F of the new block then starts at most one D
 phase (560 cycles) later, and the block needs at most 3,416 cycles after that,
-so the latency is at most about 3,980 cycles with the budgets above. The
-measured figure is ``latency_cycles`` of the sustained workload.
+so the latency is at most about 3,980 cycles with the budgets above, plus a
+cycle for each hand-over between phases and the LLR tail. The RTL's phases
+take 286 (F, IA, IB), 274 (C), 265 (M) and 549 (D) cycles from start to done,
+and the measured figure is ``latency_cycles`` of the sustained workload.
 
 Block descriptors
 -----------------
@@ -230,9 +232,9 @@ point ``dr(n)`` of region B. A tap of 1.0 reads 8,192, and ``y`` is about
 Decision loop (D)
 -----------------
 
-D first reads ``g(0)`` to ``g(4)`` (points 0, 64, 128, 192 and 16 of region
-B) and the previous pass's soft decisions of symbols 252 to 255 from
-``u_soft``, and computes the pass constants with a sequential divider and one
+D first reads ``g(0)`` to ``g(FB_TAPS)`` (points 0, 64, 128, 192 and 16 of
+region B for four taps) and the previous pass's soft decisions of symbols
+``256 - FB_TAPS`` to 255 from ``u_soft``, and computes the pass constants with a sequential divider and one
 multiplier:
 
 ::
@@ -241,7 +243,7 @@ multiplier:
     rg   = floor(2^24 / g0c)
     Kq   = 23170 (QPSK) or 51811 (16QAM)         round(2^14 · √2), round(2^14 · √10)
     inv  = min(floor(Kq · rg / 2^13), 2^18 - 1)
-    b(j) = sat12(rs(rho · g(j) · rg, 22))        j = 1..4, per component
+    b(j) = sat12(rs(rho · g(j) · rg, 22))        j = 1..FB_TAPS, per component
     den  = max(8192 - g0c, 1)                    pass 1 only
     gq   = min(floor(4 · g0c / den), 255)        pass 1 only, SINR in quarters
     gq5  = floor(205 · gq / 1024)                gq / 5
@@ -251,7 +253,9 @@ In pass 1, ``rho`` is 0, so every ``b(j)`` is zero. ``gq`` and ``c`` come
 from pass 1 and are kept for pass 2 of the same block, because the SINR
 estimate ``g0 / (1 - g0)`` holds only for the linear MMSE filter of pass 1
 (in pass 2, g(0) is near ``1 / (1 - a)``). Pass 2 usually has the higher
-SINR, so its LLRs and soft decisions are slightly conservative. The slope
+SINR, so its LLRs and soft decisions are slightly conservative. This relies on
+the two passes of a block running back to back in the one decision loop,
+which the schedule guarantees. The slope
 class ``c`` (0 to 3) is the number of thresholds that ``g0c`` reaches:
 
 =========  =====  =====  =====
@@ -274,7 +278,7 @@ Then for each symbol ``n`` from 0 to 255, per component:
     v     = sat8(z(n))
     s(n)  = soft map of v
 
-where the sum runs over j = 1 to 4 with exact complex products. For
+where the sum runs over j = 1 to FB_TAPS with exact complex products. For
 ``n - j < 0`` the sum uses the previous pass's ``s(256 + n - j)`` in pass 2,
 and zero in pass 1. In the constellation scale of the loop, one level (1/√2
 for QPSK, 1/√10 for 16QAM) is 32.
@@ -383,7 +387,12 @@ was formed one cycle ahead, and ``z(n)`` is registered. The soft map stage
 keeps at least 1.5 ns of slack at the slow corner for the ECO's gate.
 
 FB_TAPS, the feedback tap count, is 4. The accepted range is 3 to 5, and it
-moves only the decision loop's size, not the schedule.
+moves only the decision loop's size (about 1,000 cells a tap in a generic
+mapping), not the schedule. The first synthesis counted 106,740 cells with the
+flow's delay-oriented mapping, so every tap count in the range lies above the
+estimate of 39,000. Three taps would come nearest, but with three taps pass 2
+falls below pass 1 in the bit-exact model on h = [1, 0.9] at 30 dB with QPSK
+(22.77 dB against 22.76 dB), which breaks review finding F3. We keep four.
 
 Clocks and resets
 =================
