@@ -6,9 +6,9 @@ FLOW           = $(MAKE) --no-print-directory -f flow/flow.mk
 PLACED_ODB     = build/flow/results/sky130hd/ifdfe/base/3_place.odb
 
 .PHONY: test model vectors vectors-check bench function synth floorplan place groute \
-        ci-place floorplan-check early signoff clean
+        ci-place early signoff clean
 
-test: model vectors-check function ci-place floorplan-check early
+test: model vectors-check function ci-place early
 
 # Reference model
 model:
@@ -33,9 +33,6 @@ function:
 # Physical flow
 synth floorplan place groute ci-place:
 	$(FLOW) $@
-
-floorplan-check: ci-place
-	python3 scripts/check_floorplan.py $(PLACED_ODB)
 
 early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early

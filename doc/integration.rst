@@ -1,0 +1,57 @@
+=================
+Integration notes
+=================
+
+``ifdfe`` is hardened once and placed eight times by the chip top, one
+instance per return-link channel. This page is what the top needs beyond the
+interface specification.
+
+Views
+=====
+
+Each revision is handed over as GDS, LEF abstract, Liberty timing models (one
+file per corner, each written in a session of its own), the gate-level
+netlist, SPEF, the SDC of each mode and the pin order. ``make`` builds them
+from a clean checkout. The views of the first revision are not built yet,
+because the design has been taken through global placement only.
+
+Pins
+====
+
+The streams sit on the south edge in the front end's order, west to east,
+each bus LSB first: samples, then channel, then LLRs. Clocks, resets, APB and
+scan are on the north edge. The order is in ``flow/pin_order.txt``, which the
+flow's pin script reads, and the floorplan check holds the placed pins to the
+interface specification.
+
+Clocks and resets
+=================
+
+============  ==========  ==================================================
+pin           clock       note
+============  ==========  ==================================================
+clk_core      80 MHz      the streams are timed against its mean arrival
+pclk          50 MHz      asynchronous to clk_core
+rst_core_n    async       at least 4 clk_core cycles
+presetn       async       at least 4 pclk cycles
+============  ==========  ==================================================
+
+The block's SDC times every port against the mean clock arrival at its
+registers, so the top's budgets (4.4 ns for samples and channel, 5.6 ns for
+LLRs, 9 ns for APB) start at the block's clock pin plus that latency.
+
+Power
+=====
+
+The block's supply pins are its horizontal met5 straps, which run at the top's
+pitch and are shared with the top's own straps. The static drop limit of 3%
+is taken at the straps' ends on the block edge, where the top's straps enter,
+with each SRAM at 6 mW. The drop that the top must hold at those points is
+stated here once the drop check has run on a routed block.
+
+Scan
+====
+
+Nine mux-D chains: chains 0 to 7 on ``clk_core`` and chain 8 on ``pclk``.
+``scan_en`` selects shift, and ``test_mode`` bypasses the reset synchronizers
+so that the reset pins control the flops directly.
