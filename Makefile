@@ -6,9 +6,9 @@ FLOW           = $(MAKE) --no-print-directory -f flow/flow.mk
 PLACED_ODB     = build/flow/results/sky130hd/ifdfe/base/3_place.odb
 
 .PHONY: test model vectors vectors-check bench function synth floorplan place groute \
-        ci-place early signoff clean
+        crossing ci-place early signoff clean
 
-test: model vectors-check function ci-place early
+test: model vectors-check crossing function ci-place early
 
 # Reference model
 model:
@@ -22,6 +22,17 @@ vectors-check:
 	rm -rf build/vectors && mkdir -p build/vectors
 	python3 model/gen_vectors.py --out build/vectors > /dev/null
 	diff -r -q tests/cases build/vectors
+
+# Crossings alone, with random per-bit delays on the handshake wires
+crossing:
+	rm -rf build/crossing
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --top-module cfg_sync_tb \
+	  -Mdir build/crossing -o bench tb/cfg_sync_tb.sv rtl/cfg_sync.sv rtl/sync_2ff.sv rtl/rst_sync.sv > build/crossing.log 2>&1
+	for seed in 1 2 3; do \
+	  build/crossing/bench +verilator+seed+$$seed +verilator+rand+reset+2 +iterations=1500 > build/crossing/run$$seed.log || exit 1; \
+	  grep -q "^PASS" build/crossing/run$$seed.log || { grep -E "ERROR|FAIL" build/crossing/run$$seed.log | head; exit 1; }; \
+	  grep "^PASS" build/crossing/run$$seed.log; \
+	done
 
 # Testbench on the RTL
 bench:
