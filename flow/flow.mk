@@ -1,0 +1,142 @@
+# Physical flow of ifdfe, run from the project root:
+#   make -f flow/flow.mk synth | floorplan | place | groute | ci-place
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(PROJECT_DIR)/flow
+WORK_HOME   ?= $(PROJECT_DIR)/build/flow
+STAMPS      := $(WORK_HOME)/stamps
+VIEWS_DIR   := $(WORK_HOME)/views
+RESULTS     := $(WORK_HOME)/results/sky130hd/ifdfe/base
+LOGS        := $(WORK_HOME)/logs/sky130hd/ifdfe/base
+REPORTS     := $(WORK_HOME)/reports/sky130hd/ifdfe/base
+
+include $(FLOW_DIR)/config.mk
+
+SHELL := /bin/bash
+PLACED := $(RESULTS)/3_place.odb
+
+ORFS = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(WORK_HOME)
+OPENROAD = openroad -no_splash -exit -threads 8
+
+SRAM      = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_DIR  = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LEF  = $(VIEWS_DIR)/$(SRAM).lef
+SRAM_LIB  = $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
+
+RTL_FILES  = $(or $(VERILOG_FILES),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+SDC_FILES  = $(wildcard $(FLOW_DIR)/constraints/*.sdc)
+CONFIG     = $(FLOW_DIR)/config.mk
+SCRIPTS    = $(FLOW_DIR)/scripts
+FLOORPLAN_FILES = $(FLOW_DIR)/pin_order.txt $(addprefix $(SCRIPTS)/,geometry.tcl pins.tcl \
+  floorplan.tcl post_floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl)
+PLACE_FILES  = $(addprefix $(SCRIPTS)/,scan_stitch.tcl tie_padding.tcl supplies.tcl)
+GROUTE_FILES = $(addprefix $(SCRIPTS)/,post_cts.tcl pre_global_route.tcl tie_padding.tcl supplies.tcl \
+  stage_report.tcl stage_images.tcl cell_count.tcl)
+
+.PHONY: synth floorplan place groute views clean FORCE
+.PHONY: ci-place ci-checks check-floorplan check-floorplan-bad signoff-early
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+groute:    $(STAMPS)/groute.done
+
+# Run-time SRAM views
+views: $(SRAM_LEF) $(SRAM_LIB)
+
+$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef
+	@mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+$(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# Content stamps
+# A stage is redone when the hash of its inputs changes, whatever the
+# files' dates. Each key also takes in the key of the stage before it.
+define content_key
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2) | sed 's| $(PROJECT_DIR)/| |'; echo "$(3)"; cat $(4) 2>/dev/null; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)) changed"; fi
+endef
+
+$(STAMPS)/synth.key: FORCE | views
+	$(call content_key,$@,$(RTL_FILES) $(CONFIG) $(SRAM_LIB),,)
+
+$(STAMPS)/floorplan.key: $(STAMPS)/synth.done FORCE
+	$(call content_key,$@,$(SDC_FILES) $(CONFIG) $(SRAM_LEF) $(FLOORPLAN_FILES),,$<)
+
+$(STAMPS)/place.key: $(STAMPS)/floorplan.done FORCE
+	$(call content_key,$@,$(CONFIG) $(PLACE_FILES),,$<)
+
+$(STAMPS)/groute.key: $(STAMPS)/place.done FORCE
+	$(call content_key,$@,$(SDC_FILES) $(CONFIG) $(GROUTE_FILES),,$<)
+
+# Timing by unit, cells by unit and pictures of a stage
+define stage_reports
+	cd $(PROJECT_DIR) && REPORT_DB=$(1) REPORT_AFTER_CTS=$(3) $(OPENROAD) $(SCRIPTS)/stage_report.tcl \
+	  > $(REPORTS)/$(2)_timing.rpt 2>&1
+	cd $(PROJECT_DIR) && CELL_COUNT_DB=$(1) $(OPENROAD) $(SCRIPTS)/cell_count.tcl > $(REPORTS)/$(2)_units.log 2>&1
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen REPORT_DB=$(1) REPORT_GUIDES=$(4) \
+	  REPORT_IMAGE=$(REPORTS)/$(2) $(OPENROAD) $(SCRIPTS)/stage_images.tcl > $(REPORTS)/$(2)_images.log 2>&1
+endef
+
+# Stages
+$(STAMPS)/synth.done: $(STAMPS)/synth.key
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	$(ORFS) synth-report
+	cd $(PROJECT_DIR) && CELL_COUNT_DB=$(RESULTS)/1_synth.odb $(OPENROAD) $(FLOW_DIR)/scripts/cell_count.tcl | tee $(REPORTS)/synth_units.log
+	cp $< $@
+
+# The constraints do not change the netlist, so they enter here.
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
+	cp $(SDC_FILE) $(RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+	cp $< $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.key
+	$(ORFS) do-place
+	$(call stage_reports,$(PLACED),place,0,none)
+	cp $< $@
+
+$(STAMPS)/groute.done: $(STAMPS)/groute.key
+	$(ORFS) do-cts
+	$(ORFS) do-grt
+	$(call stage_reports,$(RESULTS)/5_1_grt.odb,groute,1,$(RESULTS)/route.guide)
+	cp $< $@
+
+# CI through global placement
+ci-place: ci-checks check-floorplan check-floorplan-bad
+
+ci-checks: $(STAMPS)/place.done
+	@for mode in flow func shift; do \
+	  log=$(REPORTS)/ci_$$mode.log; \
+	  cd $(PROJECT_DIR) && CI_MODE=$$mode CI_DB=$(PLACED) $(OPENROAD) $(SCRIPTS)/ci_check.tcl > $$log 2>&1; status=$$?; \
+	  grep "^CI " $$log; \
+	  if sed -n '/^CI_SDC_BEGIN/,/^CI_SDC_END/p' $$log | grep -E '^\[(WARNING|ERROR)'; then \
+	    echo "CI FAIL $$mode: the SDC names something that does not exist"; exit 1; fi; \
+	  if [ $$status -ne 0 ] || ! grep -q "^CI PASS $$mode" $$log; then \
+	    echo "CI FAIL $$mode: see $$log"; exit 1; fi; \
+	done
+
+check-floorplan: $(STAMPS)/place.done
+	set -o pipefail; cd $(PROJECT_DIR) && openroad -python -exit scripts/check_floorplan.py $(PLACED) \
+	  2>&1 | tee $(REPORTS)/check_floorplan.log | grep -v "^\[WARNING ORD-0039\]"
+
+# The check must fail on a pin order with two south pins swapped.
+check-floorplan-bad:
+	@cd $(PROJECT_DIR) && if python3 scripts/check_floorplan.py --settings-only \
+	    --pin-order tests/cases/floorplan_bad/pin_order.txt > $(WORK_HOME)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a swapped pin order"; exit 1; fi
+	@grep "^FAIL settings south order" $(WORK_HOME)/check_floorplan_bad.log
+	@echo "check_floorplan fails the swapped pin order, as it must"
+
+signoff-early: $(STAMPS)/place.done
+	cd $(PROJECT_DIR) && signoff run signoff/ifdfe.toml --early $(PLACED)
+
+clean:
+	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(STAMPS)
+
+FORCE:

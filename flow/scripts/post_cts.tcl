@@ -1,0 +1,11 @@
+# After the clock tree
+# Port budgets count from the mean clock arrival, which exists only now, so
+# the constraints are read again before timing is repaired.
+set ::clock_tree_built 1
+source $::env(IFDFE_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+source $::env(FLOW_DIR)/scripts/tie_padding.tcl
+detailed_placement
+check_placement -verbose
+source $::env(FLOW_DIR)/scripts/supplies.tcl
