@@ -21,7 +21,8 @@ vectors:
 vectors-check:
 	rm -rf build/vectors && mkdir -p build/vectors
 	python3 model/gen_vectors.py --out build/vectors > /dev/null
-	diff -r -q tests/cases build/vectors
+	for file in build/vectors/*.hex; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
+	test $$(ls tests/cases/*.hex | wc -l) -eq $$(ls build/vectors/*.hex | wc -l)
 
 # Crossings alone, with random per-bit delays on the handshake wires
 crossing:
