@@ -82,7 +82,8 @@ record in ``runs/``.
      - medium
      - A piecewise-linear soft map per component on z saturated to 8 bits,
        with the LLRs formed beside the loop.
-     - placed slack of the soft map stage at ss_100C_1v60 (``runs/``)
+     - ``flow/scripts/soft_map_slack.tcl``: 2.64 ns at placement
+       (``runs/soft-map-slack.rst``), routed slack still open
    * - F9
      - The block takes the whole 3% drop while its met5 straps belong to the
        top.
