@@ -20,6 +20,13 @@ module ifdfe_tb;
   localparam int STATUS_SETTLE = 100;
   localparam real PCLK_PERIOD = 20.0;
 
+  // apb_pready rises at the third pclk edge after presetn's release, so an access whose setup
+  // phase is in the first cycle waits at the second and third edges.
+  localparam int RELEASE_EDGES = 3;
+  localparam int RELEASE_WAIT_STATES = RELEASE_EDGES - 1;
+  localparam int APB_WAIT_LIMIT = 8;
+  localparam logic [7:0] RELEASE_TAG_BASE = 8'hC5;
+
   // One pass ends at most 1,716 cycles after the block's last sample and two passes need at
   // least 3,072, so a latency above this value means that the block ran two passes.
   localparam int TWO_PASS_LATENCY = 2400;
@@ -492,6 +499,18 @@ module ifdfe_tb;
     planned_tag++;
   endfunction
 
+  // A sample with no burst open, which ERRORS.UNOPENED counts
+  function automatic void push_stray_sample(logic [23:0] data);
+    sample_item item;
+    item.data = data;
+    item.start = 0;
+    item.last = 0;
+    item.burst = -1;
+    item.first_of_burst = 0;
+    item.closes_block = 0;
+    sample_queue.push_back(item);
+  endfunction
+
   // Everything in flight is dropped with a core reset, and the tag counter restarts.
   function automatic void flush_traffic();
     plan_generation++;
@@ -733,6 +752,7 @@ module ifdfe_tb;
   // bus is driven on the falling edge of pclk, clear of the edge at which the design samples it.
   bit apb_lock = 1'b0;
   longint apb_done_cycle = 0;
+  int apb_wait_states = 0;
   event apb_completed;
 
   task automatic apb_acquire();
@@ -754,7 +774,14 @@ module ifdfe_tb;
     @(negedge pclk);
     apb_penable = 1'b1;
     @(posedge pclk);
-    while (!apb_pready) @(posedge pclk);
+    apb_wait_states = 0;
+    while (!apb_pready) begin
+      apb_wait_states++;
+      if (apb_wait_states == APB_WAIT_LIMIT) begin
+        fail($sformatf("APB access to %03h: apb_pready low for %0d cycles", address, APB_WAIT_LIMIT));
+      end
+      @(posedge pclk);
+    end
     read_data = apb_prdata;
     error = apb_pslverr;
     apb_done_cycle = cycle;
@@ -803,32 +830,67 @@ module ifdfe_tb;
     if (error !== 1'b1) fail($sformatf("APB write of %08h to %03h completed without pslverr", value, address));
   endtask
 
-  // An access in the first pclk cycle after presetn is released still meets the register file
-  // in reset, and the interface gives no outcome for it, so a read of either zero or the
-  // default passes. The defaults are read once the synchronizer has let go.
-  task automatic apb_first_read(logic [11:0] address, logic [31:0] default_value);
-    logic [31:0] value;
+  // An access with its setup phase in the first cycle after presetn's release must wait for the
+  // register file and then complete as usual, and a read must return value.
+  task automatic apb_first_access(bit write, logic [11:0] address, logic [31:0] value);
+    logic [31:0] read_data;
     logic error;
-    apb_transfer(0, address, 32'h0, value, error, 1);
-    if ((value !== default_value && value !== 32'h0) || error !== 1'b0) begin
-      fail($sformatf("APB read of %03h in the first cycle after presetn: got %08h pslverr %b", address, value, error));
+    apb_transfer(write, address, value, read_data, error, 1);
+    if (apb_wait_states != RELEASE_WAIT_STATES) begin
+      fail($sformatf("APB access to %03h in the first cycle after presetn: %0d wait states, expected %0d",
+                     address, apb_wait_states, RELEASE_WAIT_STATES));
     end
-    repeat (2) @(posedge pclk);
+    if (error !== 1'b0) fail($sformatf("APB access to %03h in the first cycle after presetn: pslverr", address));
+    if (!write && read_data !== value) begin
+      fail($sformatf("APB read of %03h in the first cycle after presetn: expected %08h, got %08h", address, value, read_data));
+    end
+    if (write && address == ADDR_TAG_BASE) tag_base_value = value[7:0];
   endtask
 
-  // presetn at its minimum length while the caller holds the bus
-  task automatic pulse_apb_reset();
+  // presetn at its minimum length while the caller holds the bus. It is released on a falling
+  // edge of pclk, so that a transfer started next has its setup phase in the first cycle.
+  task automatic pulse_presetn();
     @(negedge pclk);
     presetn = 1'b0;
     tag_base_value = '0;
     repeat (4) @(negedge pclk);
     presetn = 1'b1;
-    apb_first_read(ADDR_CTRL, {30'h0, CTRL_DEFAULT});
+  endtask
+
+  // In place of a CTRL write while the burst ahead streams
+  task automatic reset_registers_in_traffic();
+    apb_acquire();
+    pulse_presetn();
+    apb_first_access(1, ADDR_TAG_BASE, {24'h0, RELEASE_TAG_BASE});
+    apb_expect(ADDR_TAG_BASE, {24'h0, RELEASE_TAG_BASE}, 0, 1);
     apb_expect(ADDR_CTRL, {30'h0, CTRL_DEFAULT}, 0, 1);
-    apb_expect(ADDR_TAG_BASE, 32'h0, 0, 1);
     apb_expect(ADDR_THRESHOLD, 32'h0, 0, 1);
     apb_expect(ADDR_ID, ID_VALUE, 0, 1);
+    apb_lock = 1'b0;
   endtask
+
+  // Register file ready
+  // apb_pready is judged a quarter period after each falling edge of pclk, clear of both the
+  // design's edge and the bench's presetn changes. Nothing is judged before the first presetn.
+  bit apb_reset_seen = 1'b0;
+  int apb_release_edges = 0;
+
+  always @(posedge pclk or negedge presetn) begin : apb_release_count
+    if (!presetn) begin
+      apb_reset_seen = 1'b1;
+      apb_release_edges = 0;
+    end else if (apb_release_edges < RELEASE_EDGES) begin
+      apb_release_edges++;
+    end
+  end
+
+  always @(negedge pclk) begin : apb_ready_check
+    #(PCLK_PERIOD * 0.25 * 1ns);
+    if (apb_reset_seen && apb_pready !== (presetn && apb_release_edges == RELEASE_EDGES)) begin
+      fail($sformatf("apb_pready %b with presetn %b, %0d pclk edges after its release", apb_pready, presetn,
+                     apb_release_edges));
+    end
+  end
 
   // Configuration writer
   // CTRL for a burst is written once the burst ahead has started, and the burst's first
@@ -849,9 +911,7 @@ module ifdfe_tb;
           index = ctrl_next;
           writer_busy = 1;
           if (burst_apb_reset[index]) begin
-            apb_acquire();
-            pulse_apb_reset();
-            apb_lock = 1'b0;
+            reset_registers_in_traffic();
             note($sformatf("presetn pulsed in place of the CTRL write for burst %0d", index));
           end else begin
             apb_write(ADDR_CTRL, {30'h0, burst_ctrl[index]});
@@ -1100,6 +1160,15 @@ module ifdfe_tb;
     if (nolast_count > 255) nolast_count = 255;
   endtask
 
+  task automatic expect_counters(int blocks, logic [31:0] errors_value);
+    logic [31:0] status;
+    apb_read(ADDR_STATUS, status);
+    if (status[15:0] != blocks[15:0]) begin
+      fail($sformatf("STATUS.BLOCKS is %0d after %0d blocks", status[15:0], blocks));
+    end
+    apb_expect(ADDR_ERRORS, errors_value, 0);
+  endtask
+
   task automatic check_registers();
     // Reset values
     apb_expect(ADDR_ID, ID_VALUE, 0);
@@ -1147,7 +1216,6 @@ module ifdfe_tb;
     int nolast_count;
     int closed_blocks;
     int predicted_beats;
-    logic [31:0] status;
     load_case(pick_case("errors"), errors);
     cycle_limit = 40000 + 8 * BLOCK_PERIOD * longint'(errors.burst_ctrl.size() + errors.samples.size() / BLOCK_SAMPLES);
     predict_counters(errors, short_count, unopened_count, nolast_count, closed_blocks, predicted_beats);
@@ -1167,11 +1235,7 @@ module ifdfe_tb;
     wait_traffic_done();
 
     wait_cycles(STATUS_SETTLE);
-    apb_expect(ADDR_ERRORS, {8'h0, nolast_count[7:0], unopened_count[7:0], short_count[7:0]}, 0);
-    apb_read(ADDR_STATUS, status);
-    if (status[15:0] != closed_blocks[15:0]) begin
-      fail($sformatf("STATUS.BLOCKS is %0d after %0d blocks", status[15:0], closed_blocks));
-    end
+    expect_counters(closed_blocks, {8'h0, nolast_count[7:0], unopened_count[7:0], short_count[7:0]});
 
     // A core reset clears both
     core_reset_assert();
@@ -1214,12 +1278,22 @@ module ifdfe_tb;
     wait_traffic_done();
   endtask
 
-  // presetn replaces the CTRL write of the first later burst that uses the default
-  // configuration, while the burst ahead streams.
+  // presetn four times. It replaces the CTRL write of the first later burst that uses the
+  // default configuration, with a TAG_BASE write in the first cycle after the release. It comes
+  // again in traffic once the first block has left, with a STATUS read in the first cycle, and
+  // twice with the streams idle, with reads of CTRL and ERRORS in the first cycle.
   task automatic run_apb_reset();
     vector_case traffic;
     int chosen;
+    int short_count;
+    int unopened_count;
+    int nolast_count;
+    int closed_blocks;
+    int predicted_beats;
+    logic [31:0] errors_value;
+    logic [31:0] status;
     load_case(pick_case("qpsk"), traffic);
+    require_whole_blocks(traffic);
     cycle_limit = 40000 + 8 * BLOCK_PERIOD * longint'(traffic.burst_ctrl.size() + traffic.samples.size() / BLOCK_SAMPLES);
     chosen = -1;
     for (int b = traffic.burst_ctrl.size() - 1; b >= 1; b--) begin
@@ -1228,12 +1302,53 @@ module ifdfe_tb;
     if (chosen < 0) begin
       stop_on_broken_case($sformatf("case %s has no burst after the first with CTRL %0d", traffic.name, CTRL_DEFAULT));
     end
+    predict_counters(traffic, short_count, unopened_count, nolast_count, closed_blocks, predicted_beats);
+    errors_value = {8'h0, nolast_count[7:0], unopened_count[7:0], short_count[7:0]};
     start_up(traffic.tag_base);
     plan_case(traffic);
     burst_apb_reset[chosen] = 1;
     core_reset_release();
+
+    // Reset in traffic with blocks counted
+    while (!burst_started[burst_started.size() - 1] || block_end_cycles.size() == 0) @(posedge clk_core);
+    wait_cycles(STATUS_SETTLE);
+    apb_read(ADDR_STATUS, status);
+    if (status[15:0] == 0) fail("STATUS.BLOCKS is still zero after the first block has left");
+    if (expect_queue.size() == 0) fail("the traffic ended before the second presetn");
+    apb_acquire();
+    pulse_presetn();
+    apb_first_access(0, ADDR_STATUS, 32'h0);
+    apb_lock = 1'b0;
+    note($sformatf("presetn pulsed again after %0d blocks, %0d LLR beats waiting", block_end_cycles.size(),
+                   expect_queue.size()));
     wait_traffic_done();
-    if (burst_ctrl_cycle[chosen] < 0) fail("presetn was never pulsed");
+    if (burst_ctrl_cycle[chosen] < 0) fail("presetn was never pulsed in place of a CTRL write");
+    wait_cycles(STATUS_SETTLE);
+    expect_counters(closed_blocks, errors_value);
+
+    // Resets with the streams idle
+    // A stray sample between them changes ERRORS once, so that a status handshake that only
+    // moves on a change is met in both of its toggle states.
+    apb_write(ADDR_CTRL, {30'h0, ~CTRL_DEFAULT});
+    apb_acquire();
+    pulse_presetn();
+    apb_first_access(0, ADDR_CTRL, {30'h0, CTRL_DEFAULT});
+    apb_lock = 1'b0;
+    wait_cycles(STATUS_SETTLE);
+    expect_counters(closed_blocks, errors_value);
+
+    push_stray_sample(24'h0);
+    wait_samples_taken(samples_taken + 1);
+    wait_cycles(STATUS_SETTLE);
+    errors_value[15:8] = (unopened_count < 255) ? 8'(unopened_count + 1) : 8'd255;
+    expect_counters(closed_blocks, errors_value);
+
+    apb_acquire();
+    pulse_presetn();
+    apb_first_access(0, ADDR_ERRORS, 32'h0);
+    apb_lock = 1'b0;
+    wait_cycles(STATUS_SETTLE);
+    expect_counters(closed_blocks, errors_value);
   endtask
 
   // Both resets at once at a random cycle, then the whole case again with the registers at
@@ -1262,9 +1377,8 @@ module ifdfe_tb;
       #(4 * core_period * 1ns) rst_core_n = 1'b1;
       #(4 * PCLK_PERIOD * 1ns) presetn = 1'b1;
     join
-    apb_first_read(ADDR_CTRL, {30'h0, CTRL_DEFAULT});
+    apb_first_access(0, ADDR_CTRL, {30'h0, CTRL_DEFAULT});
     apb_lock = 1'b0;
-    apb_expect(ADDR_CTRL, {30'h0, CTRL_DEFAULT}, 0);
     apb_expect(ADDR_TAG_BASE, 32'h0, 0);
     apb_write(ADDR_TAG_BASE, {24'h0, traffic.tag_base});
     writer_pause = 0;
@@ -1393,19 +1507,12 @@ module ifdfe_tb;
       taken_before = samples_taken;
       last_progress = cycle;
       for (int i = 0; i < 8; i++) begin
-        sample_item item;
-        item.data = 24'(i);
-        item.start = 0;
-        item.last = 0;
-        item.burst = -1;
-        item.first_of_burst = 0;
-        item.closes_block = 0;
         if (i == 7) begin
           wait_samples_taken(taken_before + 7);
           wait_cycles(STATUS_SETTLE);
           apb_expect(ADDR_ERRORS, 32'h0000_0700, 0);
         end
-        sample_queue.push_back(item);
+        push_stray_sample(24'(i));
       end
       polling = 1;
       fork
