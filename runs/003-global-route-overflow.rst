@@ -1,6 +1,6 @@
-==================================================
+=======================================================
 003: clock tree and global route on the first floorplan
-==================================================
+=======================================================
 
 The placed design of run 002 went through the clock tree and global route on
 the trial floorplan (die 2,040.1 × 1,468.8 µm, pin channels of 75 and 90 µm
