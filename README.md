@@ -11,8 +11,10 @@ macros, as one flat block that the chip top places eight times.
 ![Placed layout](runs/layout.png)
 
 The design is **not signed off**. It has been taken through synthesis,
-floorplan and global placement. Clock tree, routing, GDS and the full sign-off
-run are the next work.
+floorplan and global placement, which continuous integration repeats. A clock
+tree and global route were tried on the first floorplan, and global route did
+not converge (run 003), so a wider outline with taller pin channels is the
+next trial. Routing, GDS and the full sign-off run follow.
 
 ## Targets
 
@@ -29,6 +31,7 @@ run are the next work.
 | cells | about 39,000 | 84,005 after synthesis | run 001, signoff/pending |
 | outline | about 1.4:1 at 46% utilization | trial die 2,040.1 × 1,468.8 µm (1.39:1) | `flow/config.mk` |
 | static IR drop per rail | 3% | not measured | signoff/pending |
+| global route overflow | none | 13,639 tracks on the first floorplan, not converged | run 003, signoff/pending |
 | signal layers | met1 to met4 | met1 to met4 in the flow settings | floorplan check |
 | south-edge pin order | front end's order | as specified | floorplan check |
 
