@@ -388,9 +388,9 @@ keeps at least 1.5 ns of slack at the slow corner for the ECO's gate.
 
 FB_TAPS, the feedback tap count, is 4. The accepted range is 3 to 5, and it
 moves only the decision loop's size (about 1,000 cells a tap in a generic
-mapping), not the schedule. The first synthesis counted 106,740 cells with the
-flow's delay-oriented mapping, so every tap count in the range lies above the
-estimate of 39,000. Three taps would come nearest, but with three taps pass 2
+mapping), not the schedule. The first synthesis counted 84,005 cells with the
+flow's delay-oriented mapping (run 001), so every tap count in the range lies
+above the estimate of 39,000. Three taps would come nearest, but with three taps pass 2
 falls below pass 1 in the bit-exact model on h = [1, 0.9] at 30 dB with QPSK
 (22.77 dB against 22.76 dB), which breaks review finding F3. We keep four.
 
