@@ -35,8 +35,8 @@ record in ``runs/``.
      - high
      - Routing strips west and east of the outer columns, all four macro
        edges in the pin map.
-     - floorplan check (pin access), global route overflow (run 003:
-       13,639 tracks over, open)
+     - global route overflow (run 003: 13,639 tracks over, open). The
+       floorplan check does not yet test pin access of every macro pin.
    * - F3
      - The full-cancellation weight a = rho² makes pass 2 worse than pass 1
        (h = [0.78, 0.62] at 20 dB: 14.1 dB, then 12.7 dB at rho = 0.95),
@@ -76,8 +76,8 @@ record in ``runs/``.
      - high
      - Logic columns sized from their own units at 62% or less, channels
        open to placement outside a band along the macro pin edges.
-     - floorplan check (density per region), global route overflow (run
-       003, open)
+     - global route overflow (run 003, open). The floorplan check gives
+       utilization over the whole core, not yet per region.
    * - F8
      - A table addressed by two 6-bit LLRs cannot keep the ECO's 1.5 ns
        reserve in the soft map stage.
