@@ -14,21 +14,25 @@ Outline
 
 The specification sizes the core from 0.55 mm² of standard cells at 46%
 utilization (cells and taps over the core area outside the SRAMs). Each
-SRAM is 479.78 × 397.5 µm, so the nine take 1.716 mm² and the core needs
-0.55 / 0.46 + 1.716 = 2.912 mm², or 2,019 × 1,442 µm at 1.4:1.
+SRAM is 479.78 × 397.5 µm, so the nine take 1.716 mm², and the first trial
+core was 0.55 / 0.46 + 1.716 = 2.912 mm², 2,020 × 1,447 µm at 1.4:1.
 
-We round the core to whole sites (0.46 µm) across and whole rows (2.72 µm)
-up, and pick the row count whose top edge suits the SRAM rule below:
+That core failed global route: its channels could not carry the SRAMs'
+buses, and the router spilled about 400 nets over the SRAMs (run 003). It
+also held 0.621 mm² of cells and taps after placement, 51.5%. The present
+trial has taller channels and wider logic columns, and routes globally
+without overflow (run 004). Its sizes are whole sites (0.46 µm) across and
+whole rows (2.72 µm) up:
 
 ==============  ======================================  ====================
 item            value                                   note
 ==============  ======================================  ====================
-die             2,040.10 × 1,468.80 µm                  core plus about
+die             2,113.24 × 1,558.56 µm                  core plus about
                                                         10 µm on each side
-core            (10.12, 10.88) to (2,029.98, 1,457.92)  4,391 sites × 532
+core            (10.12, 10.88) to (2,103.12, 1,547.68)  4,550 sites × 565
                                                         rows
-core size       2,019.86 × 1,447.04 µm, 2.923 mm²       1.40:1
-outside SRAMs   1.206 mm²                               0.55 mm² is 45.6%
+core size       2,093.00 × 1,536.80 µm, 3.216 mm²       1.36:1
+outside SRAMs   1.500 mm²                               0.612 mm² is 40.8%
 ==============  ======================================  ====================
 
 Columns and rows
@@ -41,40 +45,40 @@ carry the routes to the SRAMs' side-edge pins (``addr0[7:1]``, ``csb0`` and
 Rows are cut 2 µm around each SRAM and taps need rows of 14 µm or more, so
 the east strip is 17.02 µm rather than 15.
 
-L1 holds the transform engine and the coefficient unit, about 0.31 mm² of
-cells. At the plan's 62% local density that needs 0.50 mm², which is
-349.6 µm over the full core height. L2 takes what is left, 188.6 µm. It holds
-the decision loop, demapper, LLR output, sequencer, registers and crossings,
-about 0.21 mm², so those units also spread into the channels beside column
-C (0.12 mm² more, 54% over both).
+L1 holds the transform engine and the coefficient unit, 0.38 mm² of cells
+after placement. At 62% local density that needs 0.61 mm², or
+400 µm over the core height. We take 389.6 µm (64%), because some of those
+cells sit in the channels beside L1. L2 takes what is left, 221.7 µm. It
+holds the decision loop, demapper, LLR output, sequencer, registers and
+crossings, 0.18 mm², so it is 52% dense.
 
 =====  ============  ===========
 item   west edge µm  width µm
 =====  ============  ===========
 A      35.42         479.78
-L1     515.20        349.60
-B      864.80        479.78
-L2     1,344.58      188.60
-C      1,533.18      479.78
+L1     515.20        389.62
+B      904.82        479.78
+L2     1,384.60      221.72
+C      1,606.32      479.78
 =====  ============  ===========
 
 Global routing works on cells of 6.9 µm from the die origin. SRAMs whose top
 edge lies 0.8 µm above a cell boundary routed cleanly, and 2.5 or 3.6 µm
-above one overflowed. The north row stands 1.22 µm below the core top, so no
+above one overflowed. The north row stands 1.28 µm below the core top, so no
 row of cells fits above it, and each channel is the least height at or above
 its minimum that keeps every top edge on the rule. The channel between rows
-1 and 2 (C12) carries the four banks' read data to L1, 128 routes, with the
+1 and 2 (C12) carries the four banks' read data to L1 and to L2, with the
 read addresses and both LLR buffers' port 0, so it gets the largest minimum,
-90 µm. The channel between rows 2 and 3 (C23) carries the write ports of
+125 µm. The channel between rows 2 and 3 (C23) carries the write ports of
 banks 1 and 3 and port 0 of ``u_ffc``, ``u_chan`` and ``u_soft``, with a
-minimum of 75 µm. The south channel (S) takes the rest.
+minimum of 110 µm. The south channel (S) takes the rest.
 
 =======  ===========  =========  ============
 row      bottom µm    top µm     channel below
 =======  ===========  =========  ============
-3        1,059.20     1,456.70   C23, 78.60 µm
-2        583.10       980.60     C12, 92.40 µm
-1        93.20        490.70     S, 82.32 µm
+3        1,148.90     1,546.40   C23, 113.10 µm
+2        638.30       1,035.80   C12, 126.90 µm
+1        113.90       511.40     S, 103.02 µm
 =======  ===========  =========  ============
 
 SRAM slots
@@ -145,32 +149,32 @@ computed from that.
 Almost all of the drop is in the met5 straps, because they are fed only at
 their ends, 1 mm from the middle of the block. A strap of width ``w`` at
 pitch ``p`` for its net collects the current of a band ``p`` high, spread
-along its length ``L`` of 2,040 µm. Fed from both ends, its drop at the
+along its length ``L`` of 2,113 µm. Fed from both ends, its drop at the
 middle is
 
 ::
 
-    dV5 = J p L² ρ5 / (8 w)        J = 58 mA / 3.00 mm², ρ5 = 0.0285 Ω/sq
+    dV5 = J p L² ρ5 / (8 w)        J = 58 mA / 3.29 mm², ρ5 = 0.0285 Ω/sq
 
 which stays under 54 mV for ``p / w`` up to about 190. We take ``w`` = 1.6 µm
 (the layer's least width) and ``p`` = 54.4 µm (16 met5 tracks), ``p / w`` =
 34. With the SRAMs' current at their side stripes instead of spread, a
 one-dimensional model of the strap gives 10.2 mV (0.57%). That leaves the
 larger part of the 3% to the top, which the integration notes state as the
-drop allowed at the strap ends. Each strap end carries about 1.1 mA, well
+drop allowed at the strap ends. Each strap end carries about 1.0 mA, well
 under met5's 16 mA and a via4's 2.5 mA.
 
 The met4 straps stand in VDD and VSS pairs, 1.6 µm wide and 1.6 µm apart, so
 that even the strips hold both nets. The pairs are spread evenly from the
 middle of the west strip to the middle of the east strip at no more than
-the met5 pitch, which gives 37 gaps of 54.07 µm. Their drop, for the logic's
+the met5 pitch, which gives 39 gaps of 53.18 µm. Their drop, for the logic's
 current over the 54.4 µm between met5 straps, is
 
 ::
 
-    dV4 = J' p4 p5² ρ4 / (8 w4) = 0.01 mV        J' = 28 mA / 1.206 mm², ρ4 = 0.047 Ω/sq
+    dV4 = J' p4 p5² ρ4 / (8 w4) = 0.01 mV        J' = 28 mA / 1.500 mm², ρ4 = 0.047 Ω/sq
 
-and the met1 rails, 0.48 µm wide, add about the same over the 54 µm between
+and the met1 rails, 0.48 µm wide, add about the same over the 53 µm between
 met4 pairs. Both are negligible, so the met4 pitch is set by routing room
 rather than drop.
 

@@ -47,8 +47,8 @@ export SYNTH_ARGS              = -noabc
 export ABC_CLOCK_PERIOD_IN_PS  = 5900
 
 # Floorplan
-export DIE_AREA          = 0 0 2040.1 1468.8
-export CORE_AREA         = 10.12 10.88 2029.98 1457.92
+export DIE_AREA          = 0 0 2113.24 1558.56
+export CORE_AREA         = 10.12 10.88 2103.12 1547.68
 export FOOTPRINT_TCL     = $(FLOW_DIR)/scripts/pins.tcl
 export PIN_ORDER_FILE    = $(FLOW_DIR)/pin_order.txt
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
@@ -62,8 +62,8 @@ export IO_PLACER_V       = met2
 
 # Placement
 export PLACE_DENSITY            = 0.60
-# Routability mode diverged on this floorplan; congestion is judged at global
-# route instead.
+# Routability-driven placement diverged (GPL-0323) on the first trial
+# floorplan, so congestion is judged at global route instead.
 export GPL_ROUTABILITY_DRIVEN   = 0
 export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL     = $(FLOW_DIR)/scripts/tie_padding.tcl
@@ -82,5 +82,15 @@ export IFDFE_SDC              = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.1
 
 # Global route
+# A congested global route still writes its database, so that the floorplan
+# can be judged from it. flow.mk fails the stage afterwards.
+export GENERATE_ARTIFACTS_ON_FAILURE = 1
+# Timing meets after the tree, and the stock repair at global route rerouted
+# its changes into a congestion error (GRT-0232), so it is skipped.
+export SKIP_INCREMENTAL_REPAIR = 1
+# The routes clear their overflow only after many extra iterations, and the
+# incremental reroute after antenna diodes stops with GRT-0232. Antennas are
+# left to the detailed-routing stage.
+export SKIP_ANTENNA_REPAIR     = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/supplies.tcl

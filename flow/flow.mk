@@ -78,7 +78,7 @@ define stage_reports
 	cd $(PROJECT_DIR) && REPORT_DB=$(1) REPORT_AFTER_CTS=$(3) $(OPENROAD) $(SCRIPTS)/stage_report.tcl \
 	  > $(REPORTS)/$(2)_timing.rpt 2>&1
 	cd $(PROJECT_DIR) && CELL_COUNT_DB=$(1) $(OPENROAD) $(SCRIPTS)/cell_count.tcl > $(REPORTS)/$(2)_units.log 2>&1
-	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen REPORT_DB=$(1) REPORT_GUIDES=$(4) \
+	cd $(PROJECT_DIR) && QT_QPA_PLATFORM=offscreen REPORT_DB=$(1) \
 	  REPORT_IMAGE=$(REPORTS)/$(2) $(OPENROAD) $(SCRIPTS)/stage_images.tcl > $(REPORTS)/$(2)_images.log 2>&1
 endef
 
@@ -98,13 +98,15 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
 
 $(STAMPS)/place.done: $(STAMPS)/place.key
 	$(ORFS) do-place
-	$(call stage_reports,$(PLACED),place,0,none)
+	$(call stage_reports,$(PLACED),place,0)
 	cp $< $@
 
 $(STAMPS)/groute.done: $(STAMPS)/groute.key
 	$(ORFS) do-cts
 	$(ORFS) do-grt
-	$(call stage_reports,$(RESULTS)/5_1_grt.odb,groute,1,$(RESULTS)/route.guide)
+	$(call stage_reports,$(RESULTS)/5_1_grt.odb,groute,1)
+	@if grep -q "finished with congestion" $(LOGS)/5_1_grt.log; then \
+	  echo "Global route left overflow: see $(REPORTS)/congestion.rpt"; exit 1; fi
 	cp $< $@
 
 # CI through global placement
@@ -127,6 +129,7 @@ check-floorplan: $(STAMPS)/place.done
 
 # The check must fail on a pin order with two south pins swapped.
 check-floorplan-bad:
+	@mkdir -p $(WORK_HOME)
 	@cd $(PROJECT_DIR) && if python3 scripts/check_floorplan.py --settings-only \
 	    --pin-order tests/cases/floorplan_bad/pin_order.txt > $(WORK_HOME)/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a swapped pin order"; exit 1; fi

@@ -5,7 +5,7 @@
 The first synthesis of the complete RTL kept every module as its own
 hierarchy (``SYNTH_HIERARCHICAL = 1``, ``SYNTH_MINIMUM_KEEP_SIZE = 0``) so that
 cells could be counted per unit. It gave 106,790 cells and 0.571 mm² of cell
-area, against the plan's 39,000 cells and 0.55 mm² after scan, tree and
+area, against the size estimate of 39,000 cells and 0.55 mm² after scan, tree and
 repair. The floorplan step then tied off thousands of pins one by one::
 
     [INFO RSZ-0042] Inserted 5693 tie sky130_fd_sc_hd__conb_1 instances.

@@ -2,5 +2,8 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 001,synth,106790 cells,,,,,,0.571,,units kept whole; 5693 ties inserted at floorplan
 001,synth,84005 cells,,,,,,0.470,,SYNTH_OPT_HIER=1
 002,place,106790 cells,,,,,,,,detailed placement failed DPL-0011 on tie padding
-002,place,84005 cells,0.00,0.00,0.45,,,0.621,51.5,func mode ss placement parasitics ideal clocks; flow SDC -4.38/-2885.83 before the scan-control constraint
+002,place,84005 cells,0.00,0.00,0.00,,,0.621,51.5,hold worst +0.45 ns; func mode ss placement parasitics ideal clocks; flow SDC -4.38/-2885.83 before the scan-control constraint
 003,groute,84005 cells,-2.13,-67.30,,13639 tracks (not converged),,,,after the clock tree before repair; global route stopped after 30 extra iterations
+004,groute,84005 cells,,,,90,,,,second trial core 2093.00x1536.80; met1/met2 reserve 0.3/0.25
+004,groute,84005 cells,0.00,0.00,0.00,0,,,,hold worst +0.38 ns; second trial; reserve 0.2/0.2; worst setup +0.82 ns; no repair after the tree; slew limit missed on clock port and gate enables
+004,groute,84005 cells,0.00,0.00,0.00,0,,0.637,42.5,hold worst +0.38 ns; second trial with repair_design after the tree; worst setup +0.90 ns; clk_core port net slew 2.14 ns; clk_core skew 3.86 ns

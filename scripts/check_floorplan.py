@@ -23,6 +23,8 @@ GCELL_UM = 6.9
 TOP_OFFSET_UM = 0.8
 NORTH_GAP_UM = 10.0
 CORE_CHAINS = 8
+# Non-inverting single-input cells that repair puts on a net, A to X
+BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
 
 results = []
 odb = None
@@ -411,7 +413,7 @@ def fanout(net):
             cell = iterm.getInst()
             if iterm.getMTerm().getName() == "SCD":
                 cells.append(cell)
-            elif "__buf_" in cell.getMaster().getName() and iterm.getMTerm().getName() == "A":
+            elif BUFFER.search(cell.getMaster().getName()) and iterm.getMTerm().getName() == "A":
                 stack.append(cell.findITerm("X").getNet())
     return cells, ports
 
@@ -423,7 +425,7 @@ def buffered_source(net):
         if source is None or isinstance(source, odb.dbBTerm):
             return net
         cell = source.getInst()
-        if "__buf_" not in cell.getMaster().getName():
+        if not BUFFER.search(cell.getMaster().getName()):
             return cell
         net = cell.findITerm("A").getNet()
     return None

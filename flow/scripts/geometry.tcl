@@ -17,7 +17,7 @@ set core_uy [expr {[$core yMax] / double($dbu)}]
 # strip keeps rows of 14 um or more beside the 2 um halo, so they get taps.
 set west_strip 25.3
 set east_strip 17.02
-set logic1_width 349.6
+set logic1_width 389.62
 set column_x(A) [expr {$core_lx + $west_strip}]
 set column_x(L1) [expr {$column_x(A) + $sram_width}]
 set column_x(B) [expr {$column_x(L1) + $logic1_width}]
@@ -32,12 +32,13 @@ set column_width(L2) [expr {$column_x(C) - $column_x(L2)}]
 # Rows
 # Global routing cells are 6.9 um square from the die origin. An SRAM whose
 # top edge lies 0.8 um above a cell boundary leaves its pins a nearly free
-# row of cells. The north row is flush with the core top, and each channel
-# is the least height at or above its minimum that keeps the rule.
+# row of cells. The north row takes the highest such place under the core
+# top, and each channel is the least height at or above its minimum that
+# keeps the rule.
 set gcell 6.9
 set top_offset 0.8
-set channel_min(C23) 75.0
-set channel_min(C12) 90.0
+set channel_min(C23) 110.0
+set channel_min(C12) 125.0
 set row_top(3) [expr {floor(($core_uy - $top_offset) / $gcell) * $gcell + $top_offset}]
 foreach {row channel} {2 C23 1 C12} {
   set above [expr {$row + 1}]

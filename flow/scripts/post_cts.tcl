@@ -4,6 +4,7 @@
 set ::clock_tree_built 1
 source $::env(IFDFE_SDC)
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 source $::env(FLOW_DIR)/scripts/tie_padding.tcl
 detailed_placement

@@ -1,10 +1,7 @@
-# Pictures of a stage for the run records: the layout, and routing
-# congestion when the stage has global route guides
+# Pictures of a stage for the run records: the layout, and the estimated
+# routing congestion (RUDY) of its placement
 
 read_db $::env(REPORT_DB)
-if {[file exists $::env(REPORT_GUIDES)]} {
-  read_guides $::env(REPORT_GUIDES)
-}
 
 # The GUI runs offscreen for the pictures and closes after them.
 set pictures {
@@ -14,9 +11,10 @@ set pictures {
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   save_image -width 1000 ${prefix}_layout.png
-  if {[file exists $::env(REPORT_GUIDES)]} {
-    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-    save_image -width 1000 ${prefix}_congestion.png
-  }
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+  gui::set_heatmap RUDY ShowLegend 1
+  save_image -width 1000 ${prefix}_congestion.png
 }
 gui::show $pictures false

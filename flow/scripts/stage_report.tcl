@@ -26,7 +26,8 @@ proc unit_of {pin} {
 }
 
 set groups {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0.0] {
+# Endpoints within the 1.5 ns that the soft map keeps for the ECO
+foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 1.5] {
   set from [unit_of [get_property $path_end startpoint]]
   set to [unit_of [get_property $path_end endpoint]]
   set slack [get_property $path_end slack]
@@ -36,7 +37,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endp
   }
   dict set groups $key [lreplace [dict get $groups $key] 1 1 [expr {[lindex [dict get $groups $key] 1] + 1}]]
 }
-puts "\nFailing setup endpoints by units (worst first)"
+puts "\nSetup endpoints under 1.5 ns of slack, by units (worst first)"
 puts [format "%-28s %10s %8s  %s" "from -> to" "worst ns" endpoints "worst path"]
 set rows {}
 dict for {key value} $groups {
