@@ -35,8 +35,10 @@ record in ``runs/``.
      - high
      - Routing strips west and east of the outer columns, all four macro
        edges in the pin map.
-     - global route overflow (run 003: 13,639 tracks over, open). The
-       floorplan check does not yet test pin access of every macro pin.
+     - global route on the second trial outline with no overflow (run
+       004), and the floorplan check's SRAM pin access item (every
+       connected SRAM pin faces open die, its own layer free at the edge),
+       seen failing on a moved SRAM and a blocked pin edge.
    * - F3
      - The full-cancellation weight a = rho² makes pass 2 worse than pass 1
        (h = [0.78, 0.62] at 20 dB: 14.1 dB, then 12.7 dB at rho = 0.95),
@@ -76,8 +78,11 @@ record in ``runs/``.
      - high
      - Logic columns sized from their own units at 62% or less, channels
        open to placement outside a band along the macro pin edges.
-     - global route overflow (run 003, open). The floorplan check gives
-       utilization over the whole core, not yet per region.
+     - global route with no overflow (run 004), and the floorplan check's
+       density per region (every region at or below 62%; L1 52.9% at
+       placement), seen failing with 0.1 mm² of cells added to L2. It is an
+       average per region, so a hot spot inside one shows only at global
+       route.
    * - F8
      - A table addressed by two 6-bit LLRs cannot keep the ECO's 1.5 ns
        reserve in the soft map stage.

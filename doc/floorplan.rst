@@ -33,7 +33,13 @@ core            (10.12, 10.88) to (2,103.12, 1,547.68)  4,550 sites × 565
                                                         rows
 core size       2,093.00 × 1,536.80 µm, 3.216 mm²       1.36:1
 outside SRAMs   1.500 mm²                               0.612 mm² is 40.8%
+die ratio       1.356:1                                 1.35 to 1.45
 ==============  ======================================  ====================
+
+The requirement asks for a rectangle of about 1.4:1 and gives the ratio to
+one decimal place, so we hold the die's width over its height to 1.35 to
+1.45. The present die is near the lower end, so a taller outline also needs
+a wider one.
 
 Columns and rows
 ================
@@ -80,6 +86,17 @@ row      bottom µm    top µm     channel below
 2        638.30       1,035.80   C12, 126.90 µm
 1        113.90       511.40     S, 103.02 µm
 =======  ===========  =========  ============
+
+The density of a region is its cell area, taps included, over the area of
+its rows, so halos are not free area. The strips and logic columns run the
+full core height, and the channels S, C12 and C23 lie between the SRAM rows
+within columns A, B and C. Every region must stay at or below 62%, the
+density at which the logic columns are sized. The placer aims at 60%
+(``PLACE_DENSITY``), so a region over 62% after placement holds more logic
+than the placer could spread, and its routes then compete with the SRAM
+buses beside it. The clock tree and repair add about two points later (L1
+goes from 52.2% after global placement to 54.7% at global route in run
+004).
 
 SRAM slots
 ==========
@@ -190,11 +207,57 @@ north along the east half, so both its ends lie near its ports on the north
 edge. A synchronizer's stages are kept together in shift order, so a chain
 never ends on a first stage, and flops on the falling edge shift first.
 
+Clock tree
+==========
+
+``clk_core`` enters on the north edge and drives four kinds of sink: the
+ungated registers (sequencer, stream units, crossings), three clock gates
+(transform engine, coefficient unit, decision loop) with some 1,000 to
+1,600 registers behind each, and the two clock pins of each SRAM. The tree
+builder gives macro sinks a tree of their own and balances it against the
+registers only coarsely. In run 004 the gates sat on that macro tree, so
+the gated registers were clocked about 1.4 ns before the ungated ones and
+the SRAMs.
+
+The flow therefore takes the SRAM clock pins off ``clk_core`` before the
+tree is built (``pre_cts.tcl``). The tree builder then balances the three
+gated trees against the ungated registers, with delay buffers on the
+shorter branches. Afterwards ``clock_branches.tcl`` puts a clkbuf_16 at
+each clock port, because the port's driving cell cannot drive the wire to
+the tree's root, and builds a separate tree for the 18 SRAM clock pins from
+a root at their centre. That branch is delayed by clkbuf_16 stages until
+its mean arrival is within half a stage of the mean arrival of the
+``clk_core`` registers. ``pclk`` has about 100 sinks in L2 and gets one
+level of buffers.
+
+Targets, at ss_100C_1v60 in functional mode:
+
+======================  =============================================
+item                    target
+======================  =============================================
+SRAM clock pins         within ±0.50 ns of the mean arrival of the
+                        registers that drive or capture the SRAM
+port registers          spread at most 0.80 ns within each interface
+                        (streams on ``clk_core``, APB on ``pclk``)
+insertion delay         at most 4.50 ns at any register or SRAM pin
+======================  =============================================
+
+Half a nanosecond is 4% of the ``clk_core`` period, which the SRAM's
+address setup and read paths absorb without a change of pipeline. The
+port spread is that of the registers themselves; the port budgets count
+from their mean arrival, so the spread shows up at the chip top as skew
+between the block's ports. The insertion limit keeps the latency that the
+chip top must match at each of the eight instances below a third of the
+period. ``scripts/check_clocks.tcl`` (``make check-clocks``) measures all
+three on the tree and on the final database, and ``make check-clocks-bad``
+runs it with one SRAM's ``clk0`` moved to the net after the port buffer,
+where it must fail.
+
 Checks
 ======
 
-``scripts/check_floorplan.py`` reads the placed database and the flow's
-settings and checks them against this document, the interface
+``scripts/check_floorplan.py`` reads the placed or routed database and the
+flow's settings and checks them against this document, the interface
 specification and the sign-off limits. It prints PASS or FAIL for each item
 and a verdict line, and exits non-zero on any failure or if it cannot run.
 
@@ -204,6 +267,8 @@ item                   rule
 settings               top routing layer equal to the limit (met4), pins
                        on met2 or met3, the pin order file's south edge
                        equal to the interface specification's
+outline                die width over height 1.4 ± 0.05, in the settings
+                       and in the database
 pins                   every south port on the south edge in that order,
                        every other port on the north edge, none above met4
 SRAMs                  nine, each in its slot and orientation above, fixed,
@@ -212,8 +277,16 @@ SRAMs                  nine, each in its slot and orientation above, fixed,
                        10 µm of the core edge
 keep-outs              no row or cell within the 2 µm halo, a soft
                        blockage along every SRAM edge that faces a channel
+SRAM pin access        every SRAM pin on a net with another terminal faces
+                       15 µm of die (5 µm on an SRAM edge with four
+                       connected pins or fewer), clear of the die edge and
+                       of other SRAMs and their halos, with its own layer
+                       free of supply wires and blockages for one track
+                       pitch and one spacing beyond the edge
 utilization            46% ± 15 points at the trial stage, ± 2 points from
-                       RTL freeze (``--stage freeze``)
+                       RTL freeze (``--stage freeze``), fill and decap
+                       left out
+density                every region at or below 62%
 routing                no signal wire or route guide above met4
 scan                   no flop without scan, every SCE on ``scan_en``, nine
                        chains from ``scan_in[i]`` to ``scan_out[i]``,
@@ -223,7 +296,30 @@ scan                   no flop without scan, every SCE on ``scan_en``, nine
 =====================  ====================================================
 
 The trial band is loose because the cell area is not known before the RTL
-is complete. It narrows to the freeze band once the outline is fixed.
+is complete. It narrows to the freeze band once the outline is fixed. On
+the routed database (``--db-stage final``) the check leaves out the
+pin-edge bands and the density, which steer placement only, and says so in
+its output.
+
+The pin access rule is geometric. It asks for the depth of the pin-edge
+band in front of each pin and for room to drop a via before the first
+strap, but it does not count the tracks that a crowded edge needs or see
+the cells and routes in front of a pin, which are left to global and
+detailed routing. SRAM outputs that drive nothing are left out. The density
+is an average over each region, so a hot spot inside a region shows only in
+the congestion report. Signal routes may use the die margin outside the
+core, so the room in front of a pin is measured to the die edge. The north
+edges of ``u_ffc``, ``u_chan`` and ``u_soft`` carry only ``clk1`` and
+``addr1[0]`` (port 1 of these SRAMs is unused, but its clock comes from the
+wrapper and its address is tied to zero). They stand 1.28 µm below the core
+top and 12.16 µm from the die edge, which passes the sparse-edge rule and
+would fail the 15 µm one.
+
 ``make -f flow/flow.mk check-floorplan-bad`` runs the check on a pin order
-file with two south pins swapped (``tests/cases/floorplan_bad/``) and
-passes only if the check fails on it.
+file with two south pins swapped. ``check-floorplan-outline-bad``,
+``check-floorplan-access-bad`` and ``check-floorplan-density-bad`` run it
+on a die with width and height swapped, on the placed database with
+``u_llr1`` moved 10 µm east and a met3 blockage beside the west pins of
+``u_bank0``, and on the placed database with 0.1 mm² of buffers added to L2.
+The cases are in ``tests/cases/floorplan_bad/``, and each target passes
+only if the check fails on its case.

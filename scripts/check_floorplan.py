@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Hold a placed ifdfe and the flow's settings to the floorplan and scan targets.
+"""Hold a placed or routed ifdfe and the flow's settings to the floorplan and scan targets.
 
 Run under OpenROAD's Python:
     openroad -python -exit scripts/check_floorplan.py build/flow/results/sky130hd/ifdfe/base/3_place.odb
 """
 
 import argparse
+import bisect
 import math
 import os
 import re
@@ -23,6 +24,15 @@ GCELL_UM = 6.9
 TOP_OFFSET_UM = 0.8
 NORTH_GAP_UM = 10.0
 CORE_CHAINS = 8
+ASPECT_TARGET = 1.4
+ASPECT_TOLERANCE = 0.05
+PIN_CLEARANCE_UM = 15.0
+# An SRAM edge with a few connected pins needs only room for their vias and
+# jogs. Routing may use the die margin outside the core.
+SPARSE_EDGE_PINS = 4
+SPARSE_CLEARANCE_UM = 5.0
+DENSITY_LIMIT = 62.0
+FILL = re.compile(r"__(fill|decap)_\d+$")
 # Non-inverting single-input cells that repair puts on a net, A to X
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
 
@@ -129,6 +139,12 @@ def check_settings(args):
            f"MAX_ROUTING_LAYER {layer}, limit {top_layer}")
     pin_layers = {config.get("IO_PLACER_H"), config.get("IO_PLACER_V")}
     record(pin_layers <= {"met2", "met3"}, "settings pin layers", " ".join(sorted(map(str, pin_layers))))
+    die = re.fullmatch(r"\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s*", config.get("DIE_AREA", ""))
+    if die:
+        x1, y1, x2, y2 = map(float, die.groups())
+        check_outline("settings outline", x2 - x1, y2 - y1)
+    else:
+        record(False, "settings outline", f"DIE_AREA {config.get('DIE_AREA')} is not four numbers")
 
     order = read_pin_order(args.pin_order)
     expected = south_order()
@@ -149,10 +165,21 @@ def check_settings(args):
     return expected, north, top_layer
 
 
+def check_outline(name, width, height):
+    ratio = width / height
+    ok = abs(ratio - ASPECT_TARGET) <= ASPECT_TOLERANCE
+    record(ok, name, f"die {width:.2f} x {height:.2f} um, {ratio:.3f}:1, "
+           f"requirement {ASPECT_TARGET}:1 +- {ASPECT_TOLERANCE}")
+
+
 # The placed design
 
 def microns(block, value):
     return value / block.getDbUnitsPerMicron()
+
+
+def is_fill(master):
+    return master.isFiller() or FILL.search(master.getName()) is not None
 
 
 def check_pins(block, south, north, top_layer):
@@ -240,7 +267,7 @@ def check_macros(block, slots):
     return srams, height
 
 
-def check_keepouts(block, srams):
+def check_keepouts(block, srams, bands=True):
     halo = int(HALO_UM * block.getDbUnitsPerMicron())
     grown = []
     for inst in srams:
@@ -258,6 +285,9 @@ def check_keepouts(block, srams):
                  and any(inside(inst.getBBox(), area) for area in grown)]
     record(not intruders, "cells under halos", f"{len(intruders)} cells, first {intruders[:3]}" if intruders
            else "none")
+    if not bands:
+        print("note: pin-edge bands not checked, because soft blockages steer global placement only")
+        return
     soft = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
     core = block.getCoreArea()
     bare = []
@@ -274,28 +304,237 @@ def check_keepouts(block, srams):
            else f"{len(soft)} soft blockages cover every pinned edge")
 
 
+def grow(box, margin):
+    return (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def fixed_shapes(block):
+    """Supply wires, supply vias and routing blockages as (layer, box)."""
+    shapes = []
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                box = (wire.xMin(), wire.yMin(), wire.xMax(), wire.yMax())
+                if wire.isVia():
+                    via = wire.getBlockVia() or wire.getTechVia()
+                    shapes.append((via.getBottomLayer().getName(), box))
+                    shapes.append((via.getTopLayer().getName(), box))
+                else:
+                    shapes.append((wire.getTechLayer().getName(), box))
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        shapes.append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    return shapes
+
+
+def pin_edge(inst, shape):
+    box = inst.getBBox()
+    if shape.yMin() == box.yMin():
+        return "south"
+    if shape.yMax() == box.yMax():
+        return "north"
+    if shape.xMin() == box.xMin():
+        return "west"
+    if shape.xMax() == box.xMax():
+        return "east"
+    return None
+
+
+def pin_exit(block, inst, layer, shape, keepouts, blockers, clearance_um):
+    """Why a pin shape on an SRAM edge cannot be reached, or None."""
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getDieArea()
+    box = inst.getBBox()
+    depth = round(clearance_um * dbu)
+    spacing = layer.getSpacing()
+    reach = layer.getPitch() + spacing
+    x1, y1, x2, y2 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+
+    # Zone in front of the pin, and the stub that must stay free on the pin's
+    # own layer so that a via to the next layer fits before any strap
+    if y1 == box.yMin():
+        room = y1 - core.yMin()
+        zone = (x1, y1 - depth, x2, y1)
+        stub = (x1 - spacing, y1 - reach, x2 + spacing, y1)
+    elif y2 == box.yMax():
+        room = core.yMax() - y2
+        zone = (x1, y2, x2, y2 + depth)
+        stub = (x1 - spacing, y2, x2 + spacing, y2 + reach)
+    elif x1 == box.xMin():
+        room = x1 - core.xMin()
+        zone = (x1 - depth, y1, x1, y2)
+        stub = (x1 - reach, y1 - spacing, x1, y2 + spacing)
+    elif x2 == box.xMax():
+        room = core.xMax() - x2
+        zone = (x2, y1, x2 + depth, y2)
+        stub = (x2, y1 - spacing, x2 + reach, y2 + spacing)
+    else:
+        return "not on an edge"
+
+    if room < depth:
+        return f"die edge at {room / dbu:.2f} um"
+    for other, area in keepouts.items():
+        if other != inst.getName() and overlaps(zone, area):
+            return f"faces {other.split('/')[0]}"
+    for name, blocker in blockers:
+        if name == layer.getName() and overlaps(stub, blocker):
+            return f"{name} blocked at the edge"
+    return None
+
+
+def check_pin_access(block, srams):
+    dbu = block.getDbUnitsPerMicron()
+    halo = round(HALO_UM * dbu)
+    keepouts = {inst.getName(): grow(inst.getBBox(), halo) for inst in srams}
+    shapes = fixed_shapes(block)
+    checked = 0
+    unreachable = []
+    for inst in srams:
+        near = grow(inst.getBBox(), halo + dbu)
+        blockers = [(name, box) for name, box in shapes if overlaps(box, near)]
+        connected = []
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            # An output that drives nothing needs no route.
+            if len(net.getITerms()) + len(net.getBTerms()) < 2:
+                continue
+            connected.append(iterm)
+        edge_pins = {}
+        for iterm in connected:
+            edges = {pin_edge(inst, shape) for _, shape in iterm.getGeometries()}
+            for edge in edges:
+                edge_pins[edge] = edge_pins.get(edge, 0) + 1
+        for iterm in connected:
+            checked += 1
+            reasons = []
+            for layer, shape in iterm.getGeometries():
+                edge = pin_edge(inst, shape)
+                sparse = edge_pins.get(edge, 0) <= SPARSE_EDGE_PINS
+                clearance = SPARSE_CLEARANCE_UM if sparse else PIN_CLEARANCE_UM
+                reasons.append(pin_exit(block, inst, layer, shape, keepouts, blockers, clearance))
+            if not reasons or all(reasons):
+                unreachable.append((inst.getName(), iterm.getMTerm().getName(),
+                                    reasons[0] if reasons else "no pin shape"))
+    unreachable.sort()
+    counts = {}
+    for name, _, _ in unreachable:
+        wrapper = name.split("/")[0]
+        counts[wrapper] = counts.get(wrapper, 0) + 1
+    first = ", ".join(f"{name}/{pin} ({reason})" for name, pin, reason in unreachable[:4])
+    if checked == 0:
+        record(False, "SRAM pin access", "no connected SRAM pins found")
+    elif unreachable:
+        record(False, "SRAM pin access", f"{len(unreachable)} of {checked} connected pins unreachable "
+               f"({', '.join(f'{wrapper} {count}' for wrapper, count in counts.items())}), first {first}")
+    else:
+        record(True, "SRAM pin access", f"{checked} connected pins, each facing {PIN_CLEARANCE_UM:.0f} um "
+               f"of open die ({SPARSE_CLEARANCE_UM:.0f} um on an edge with {SPARSE_EDGE_PINS} pins or fewer) "
+               f"with its own layer free at the edge")
+
+
+# Density by region
+
+def region_grid(block, srams, slots):
+    """Grid lines at the core and SRAM edges, and the region of each grid cell."""
+    columns, rows = {}, {}
+    for inst in srams:
+        wrapper = re.split(r"[./]", inst.getName())[0]
+        if wrapper not in slots:
+            continue
+        column, row, _ = slots[wrapper]
+        box = inst.getBBox()
+        x1, x2 = columns.get(column, (box.xMin(), box.xMax()))
+        columns[column] = (min(x1, box.xMin()), max(x2, box.xMax()))
+        y1, y2 = rows.get(row, (box.yMin(), box.yMax()))
+        rows[row] = (min(y1, box.yMin()), max(y2, box.yMax()))
+    if sorted(columns) != ["A", "B", "C"] or sorted(rows) != [1, 2, 3]:
+        raise ValueError("an SRAM column or row is empty, so the regions are not defined")
+    core = block.getCoreArea()
+    xs = [core.xMin(), *columns["A"], *columns["B"], *columns["C"], core.xMax()]
+    ys = [core.yMin(), *rows[1], *rows[2], *rows[3], core.yMax()]
+    if xs != sorted(xs) or ys != sorted(ys):
+        raise ValueError("SRAM columns or rows overlap, so the regions are not defined")
+
+    # Strips and logic columns run the full core height. Channels lie between
+    # the SRAM rows inside the SRAM columns, and the SRAMs themselves belong to
+    # no region.
+    names = {0: "west strip", 2: "L1", 4: "L2", 6: "east strip"}
+    channels = {0: "S", 2: "C12", 4: "C23"}
+    regions = {}
+    for i in range(7):
+        for j in range(7):
+            regions[i, j] = names.get(i) or (channels.get(j) if i in (1, 3, 5) else None)
+    return xs, ys, regions
+
+
+def spread(box, xs, ys, regions, totals):
+    """Add the area of box to the regions that it covers."""
+    x1, y1, x2, y2 = box
+    for i in range(max(bisect.bisect_right(xs, x1) - 1, 0), min(bisect.bisect_left(xs, x2), len(xs) - 1)):
+        for j in range(max(bisect.bisect_right(ys, y1) - 1, 0), min(bisect.bisect_left(ys, y2), len(ys) - 1)):
+            name = regions[i, j]
+            if name:
+                width = min(x2, xs[i + 1]) - max(x1, xs[i])
+                height = min(y2, ys[j + 1]) - max(y1, ys[j])
+                if width > 0 and height > 0:
+                    totals[name] = totals.get(name, 0) + width * height
+
+
+def check_density(block, srams, slots):
+    xs, ys, regions = region_grid(block, srams, slots)
+    free, cells = {}, {}
+    for row in block.getRows():
+        box = row.getBBox()
+        spread((box.xMin(), box.yMin(), box.xMax(), box.yMax()), xs, ys, regions, free)
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or is_fill(master) or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        spread((box.xMin(), box.yMin(), box.xMax(), box.yMax()), xs, ys, regions, cells)
+    dbu2 = block.getDbUnitsPerMicron() ** 2
+    for name in ("L1", "L2", "C12", "C23", "S", "west strip", "east strip"):
+        if not free.get(name):
+            record(False, f"density {name}", "no rows in the region")
+            continue
+        density = 100.0 * cells.get(name, 0) / free[name]
+        record(density <= DENSITY_LIMIT, f"density {name}",
+               f"{density:.1f}% ({cells.get(name, 0) / dbu2 / 1e6:.4f} mm2 of cells and taps over "
+               f"{free[name] / dbu2 / 1e6:.4f} mm2 of rows), limit {DENSITY_LIMIT:.0f}%")
+
+
 def check_utilization(block, srams, stage):
     core = block.getCoreArea()
     core_area = core.dx() * core.dy()
     macro_area = sum(inst.getBBox().getDX() * inst.getBBox().getDY() for inst in srams)
-    cells = 0
+    cells = fill = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or master.isFiller() or master.getName().startswith("sky130_fd_sc_hd__decap"):
+        if master.isBlock():
             continue
-        cells += master.getWidth() * master.getHeight()
+        if is_fill(master):
+            fill += master.getWidth() * master.getHeight()
+        else:
+            cells += master.getWidth() * master.getHeight()
     utilization = 100.0 * cells / (core_area - macro_area)
     band = TRIAL_BAND if stage == "trial" else FREEZE_BAND
     ok = abs(utilization - UTILIZATION_TARGET) <= band
     dbu2 = block.getDbUnitsPerMicron() ** 2
     record(ok, "utilization", f"{utilization:.1f}% ({cells / dbu2 / 1e6:.3f} mm2 of cells and taps over "
-           f"{(core_area - macro_area) / dbu2 / 1e6:.3f} mm2 outside the SRAMs), {stage} band "
-           f"{UTILIZATION_TARGET:.0f} +- {band:.0f}%")
+           f"{(core_area - macro_area) / dbu2 / 1e6:.3f} mm2 outside the SRAMs, {fill / dbu2 / 1e6:.3f} mm2 "
+           f"of fill and decap left out), {stage} band {UTILIZATION_TARGET:.0f} +- {band:.0f}%")
 
 
 def check_routing(block, top_layer):
     top = block.getDataBase().getTech().findLayer(top_layer).getRoutingLevel()
     high = set()
+    wired = 0
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
@@ -305,6 +544,7 @@ def check_routing(block, top_layer):
         wire = net.getWire()
         if wire is None:
             continue
+        wired += 1
         decoder = odb.dbWireDecoder()
         decoder.begin(wire)
         while decoder.next() != odb.dbWireDecoder.END_DECODE:
@@ -313,6 +553,7 @@ def check_routing(block, top_layer):
                 high.add(net.getName())
     record(not high, "signal layers", f"{len(high)} nets above {top_layer}" if high
            else f"no signal wire or route guide above {top_layer}")
+    return wired
 
 
 # Scan
@@ -433,14 +674,19 @@ def buffered_source(net):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("odb", nargs="?", help="placed database")
+    parser.add_argument("odb", nargs="?", help="placed or routed database")
     parser.add_argument("--config", default=ROOT / "flow/config.mk")
     parser.add_argument("--pin-order", default=ROOT / "flow/pin_order.txt")
     parser.add_argument("--stage", choices=["trial", "freeze"], default="trial")
     parser.add_argument("--settings-only", action="store_true",
                         help="check the settings alone, without a database")
     parser.add_argument("--no-chains", action="store_true", help="before the chains are stitched")
+    parser.add_argument("--db-stage", choices=["place", "final"], default="place",
+                        help="flow stage that wrote the database")
+    parser.add_argument("--edit", type=Path, help="Python file run on the loaded block before the checks")
     args = parser.parse_args()
+    if args.edit and args.settings_only:
+        parser.error("--edit needs a database")
 
     # The layout checks need OpenROAD's Python, so run again under it.
     if not args.settings_only:
@@ -461,11 +707,25 @@ def main():
             db = odb.dbDatabase.create()
             db = odb.read_db(db, str(args.odb))
             block = db.getChip().getBlock()
+            if args.edit:
+                exec(compile(args.edit.read_text(), str(args.edit), "exec"), {"block": block, "odb": odb})
+                print(f"note: database edited by {args.edit} before the checks")
+            placed = args.db_stage == "place"
             check_pins(block, south, north, top_layer)
-            srams, _ = check_macros(block, macro_slots())
-            check_keepouts(block, srams)
+            die = block.getDieArea()
+            check_outline("outline", microns(block, die.dx()), microns(block, die.dy()))
+            slots = macro_slots()
+            srams, _ = check_macros(block, slots)
+            check_keepouts(block, srams, bands=placed)
+            check_pin_access(block, srams)
             check_utilization(block, srams, args.stage)
-            check_routing(block, top_layer)
+            if placed:
+                check_density(block, srams, slots)
+            else:
+                print("note: density by region not checked, because its limit is a placement target")
+            wired = check_routing(block, top_layer)
+            if not placed and wired == 0:
+                record(False, "routed wires", "none in a database given as final")
             if args.no_chains:
                 print("note: scan chains not checked (--no-chains)")
             else:
