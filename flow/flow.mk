@@ -1,5 +1,5 @@
 # Physical flow of ifdfe, run from the project root:
-#   make -f flow/flow.mk synth | floorplan | place | groute | ci-place
+#   make -f flow/flow.mk synth | floorplan | place | cts | groute | route | final | ci-place
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DIR    := $(PROJECT_DIR)/flow
@@ -31,15 +31,20 @@ SCRIPTS    = $(FLOW_DIR)/scripts
 FLOORPLAN_FILES = $(FLOW_DIR)/pin_order.txt $(addprefix $(SCRIPTS)/,geometry.tcl pins.tcl \
   floorplan.tcl post_floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl)
 PLACE_FILES  = $(addprefix $(SCRIPTS)/,scan_stitch.tcl tie_padding.tcl supplies.tcl)
-GROUTE_FILES = $(addprefix $(SCRIPTS)/,post_cts.tcl pre_global_route.tcl tie_padding.tcl supplies.tcl \
-  stage_report.tcl stage_images.tcl cell_count.tcl)
+REPORT_FILES = $(addprefix $(SCRIPTS)/,stage_report.tcl stage_images.tcl cell_count.tcl)
+CTS_FILES    = $(addprefix $(SCRIPTS)/,pre_cts.tcl post_cts.tcl clock_branches.tcl tie_padding.tcl supplies.tcl) $(REPORT_FILES)
+GROUTE_FILES = $(addprefix $(SCRIPTS)/,pre_global_route.tcl tie_padding.tcl supplies.tcl) $(REPORT_FILES)
 
-.PHONY: synth floorplan place groute views clean FORCE
-.PHONY: ci-place ci-checks check-floorplan check-floorplan-bad signoff-early
+.PHONY: synth floorplan place cts groute route final views clean FORCE
+.PHONY: ci-place ci-checks check-floorplan check-floorplan-bad signoff-early run-openroad
+.PHONY: check-floorplan-outline-bad check-floorplan-access-bad check-floorplan-density-bad check-floorplan-final
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
 groute:    $(STAMPS)/groute.done
+route:     $(STAMPS)/route.done
+final:     $(STAMPS)/final.done
 
 # Run-time SRAM views
 views: $(SRAM_LEF) $(SRAM_LIB)
@@ -70,8 +75,21 @@ $(STAMPS)/floorplan.key: $(STAMPS)/synth.done FORCE
 $(STAMPS)/place.key: $(STAMPS)/floorplan.done FORCE
 	$(call content_key,$@,$(CONFIG) $(PLACE_FILES),,$<)
 
-$(STAMPS)/groute.key: $(STAMPS)/place.done FORCE
-	$(call content_key,$@,$(SDC_FILES) $(CONFIG) $(GROUTE_FILES),,$<)
+$(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
+	$(call content_key,$@,$(SDC_FILES) $(CONFIG) $(CTS_FILES),,$<)
+
+$(STAMPS)/groute.key: $(STAMPS)/cts.done FORCE
+	$(call content_key,$@,$(CONFIG) $(GROUTE_FILES),,$<)
+
+$(STAMPS)/route.key: $(STAMPS)/groute.done FORCE
+	$(call content_key,$@,$(CONFIG),,$<)
+
+$(STAMPS)/final.key: $(STAMPS)/route.done FORCE
+	$(call content_key,$@,$(CONFIG) $(REPORT_FILES),,$<)
+
+# One of the project's OpenROAD scripts with the flow's settings
+run-openroad:
+	@cd $(PROJECT_DIR) && $(OPENROAD) $(SCRIPT)
 
 # Timing by unit, cells by unit and pictures of a stage
 define stage_reports
@@ -101,16 +119,33 @@ $(STAMPS)/place.done: $(STAMPS)/place.key
 	$(call stage_reports,$(PLACED),place,0)
 	cp $< $@
 
-$(STAMPS)/groute.done: $(STAMPS)/groute.key
+$(STAMPS)/cts.done: $(STAMPS)/cts.key
 	$(ORFS) do-cts
+	$(call stage_reports,$(RESULTS)/4_cts.odb,cts,1)
+	cp $< $@
+
+$(STAMPS)/groute.done: $(STAMPS)/groute.key
 	$(ORFS) do-grt
 	$(call stage_reports,$(RESULTS)/5_1_grt.odb,groute,1)
 	@if grep -q "finished with congestion" $(LOGS)/5_1_grt.log; then \
 	  echo "Global route left overflow: see $(REPORTS)/congestion.rpt"; exit 1; fi
 	cp $< $@
 
+# Detailed route with the flow's antenna repair, and fill cells
+$(STAMPS)/route.done: $(STAMPS)/route.key
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $< $@
+
+# Metal fill, final reports, netlist, parasitics and GDS
+$(STAMPS)/final.done: $(STAMPS)/final.key
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(call stage_reports,$(RESULTS)/6_final.odb,final,1)
+	cp $< $@
+
 # CI through global placement
-ci-place: ci-checks check-floorplan check-floorplan-bad
+ci-place: ci-checks check-floorplan check-floorplan-bad check-floorplan-outline-bad \
+  check-floorplan-access-bad check-floorplan-density-bad
 
 ci-checks: $(STAMPS)/place.done
 	@for mode in flow func shift; do \
@@ -135,6 +170,36 @@ check-floorplan-bad:
 	  echo "check_floorplan passed a swapped pin order"; exit 1; fi
 	@grep "^FAIL settings south order" $(WORK_HOME)/check_floorplan_bad.log
 	@echo "check_floorplan fails the swapped pin order, as it must"
+
+# It must also fail on a die with width and height swapped, on SRAM pins that
+# lack room or face a blockage, and on L2 filled past the density limit.
+# The last two edit the placed database in memory and skip the scan chains.
+check-floorplan-outline-bad:
+	@mkdir -p $(WORK_HOME)
+	@cd $(PROJECT_DIR) && if python3 scripts/check_floorplan.py --settings-only \
+	    --config tests/cases/floorplan_bad/config.mk > $(WORK_HOME)/check_floorplan_outline_bad.log 2>&1; then \
+	  echo "check_floorplan passed a die with width and height swapped"; exit 1; fi
+	@grep "^FAIL settings outline" $(WORK_HOME)/check_floorplan_outline_bad.log
+	@echo "check_floorplan fails the swapped die, as it must"
+
+check-floorplan-access-bad: $(STAMPS)/place.done
+	@cd $(PROJECT_DIR) && if openroad -python -exit scripts/check_floorplan.py --no-chains \
+	    --edit tests/cases/floorplan_bad/pin_access.py $(PLACED) > $(WORK_HOME)/check_floorplan_access_bad.log 2>&1; then \
+	  echo "check_floorplan passed SRAM pins without access"; exit 1; fi
+	@grep -E "^FAIL SRAM pin access: .*u_bank0 [0-9]+.*u_llr1 [0-9]+" $(WORK_HOME)/check_floorplan_access_bad.log
+	@echo "check_floorplan fails the blocked and moved SRAM pins, as it must"
+
+check-floorplan-density-bad: $(STAMPS)/place.done
+	@cd $(PROJECT_DIR) && if openroad -python -exit scripts/check_floorplan.py --no-chains \
+	    --edit tests/cases/floorplan_bad/density.py $(PLACED) > $(WORK_HOME)/check_floorplan_density_bad.log 2>&1; then \
+	  echo "check_floorplan passed an overfilled L2"; exit 1; fi
+	@grep "^FAIL density L2" $(WORK_HOME)/check_floorplan_density_bad.log
+	@echo "check_floorplan fails the overfilled L2, as it must"
+
+# The routed database, without the checks that apply to placement only
+check-floorplan-final: $(STAMPS)/final.done
+	set -o pipefail; cd $(PROJECT_DIR) && openroad -python -exit scripts/check_floorplan.py --db-stage final \
+	  $(RESULTS)/6_final.odb 2>&1 | tee $(REPORTS)/check_floorplan_final.log | grep -v "^\[WARNING ORD-0039\]"
 
 signoff-early: $(STAMPS)/place.done
 	cd $(PROJECT_DIR) && signoff run signoff/ifdfe.toml --early $(PLACED)

@@ -1,4 +1,7 @@
 # After the clock tree
+
+source $::env(FLOW_DIR)/scripts/clock_branches.tcl
+
 # Port budgets count from the mean clock arrival, which exists only now, so
 # the constraints are read again before timing is repaired.
 set ::clock_tree_built 1
