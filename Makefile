@@ -1,14 +1,16 @@
 # ifdfe: model, bench, flow and sign-off, from the project root.
 # `make test` is what continuous integration runs.
 
+SHELL          = /bin/bash
 SIGNOFF_CONFIG = signoff/ifdfe.toml
 FLOW           = $(MAKE) --no-print-directory -f flow/flow.mk
 PLACED_ODB     = build/flow/results/sky130hd/ifdfe/base/3_place.odb
 
-.PHONY: test model vectors vectors-check bench function synth floorplan place groute \
-        crossing ci-place early signoff clean
+.PHONY: test model vectors vectors-check bench function synth floorplan place cts groute \
+        route final crossing ci-place early signoff check-clocks check-clocks-bad \
+        power-sources power-sources-check clean
 
-test: model vectors-check crossing function ci-place early
+test: model vectors-check crossing function ci-place power-sources-check early
 
 # Reference model
 model:
@@ -40,18 +42,47 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Physical flow
-synth floorplan place groute ci-place:
+synth floorplan place cts groute route final ci-place:
 	$(FLOW) $@
+
+# Feed points of the static drop check, from the floorplan's met5 straps
+FLOORPLAN_ODB = build/flow/results/sky130hd/ifdfe/base/2_floorplan.odb
+
+power-sources: floorplan
+	openroad -python -exit scripts/power_sources.py $(FLOORPLAN_ODB) signoff/power_sources.toml
+
+# The committed feed points must be what the floorplan gives now.
+power-sources-check: floorplan
+	openroad -python -exit scripts/power_sources.py $(FLOORPLAN_ODB) build/power_sources.toml
+	cmp build/power_sources.toml signoff/power_sources.toml
 
 early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
-# Full sign-off
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# Full sign-off on the final database
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/ifdfe
+
+# Clock arrival at the port registers and SRAM clock pins, after the tree and
+# on the final database with its parasitics
+RESULTS = build/flow/results/sky130hd/ifdfe/base
+CHECK_CLOCKS = $(FLOW) run-openroad SCRIPT=scripts/check_clocks.tcl
+
+check-clocks: final
+	set -o pipefail; CLOCK_DB=$(RESULTS)/4_cts.odb $(CHECK_CLOCKS) | tee build/check_clocks_cts.log
+	set -o pipefail; CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(RESULTS)/6_final.spef $(CHECK_CLOCKS) \
+	  | tee build/check_clocks_final.log
+
+# The check must fail with one SRAM clocked from the net after the port buffer.
+check-clocks-bad: cts
+	@if CLOCK_DB=$(RESULTS)/4_cts.odb CLOCK_EDIT=tests/cases/clocks_bad/early_sram.tcl \
+	    $(CHECK_CLOCKS) > build/check_clocks_bad.log 2>&1; then \
+	  echo "check_clocks passed an SRAM clocked ahead of its registers"; exit 1; fi
+	@grep "^FAIL SRAM" build/check_clocks_bad.log
+	@echo "check_clocks fails the early SRAM clock, as it must"
 
 clean:
 	rm -rf build/flow build/signoff build/vectors

@@ -1,10 +1,16 @@
-include = "signoff/ifdfe.limits.toml"
+include = ["signoff/ifdfe.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-[files]
-synth = "build/flow/results/sky130hd/ifdfe/base/1_2_yosys.v"
+# The database can be named on the command line (-D odb=...) to judge an
+# earlier stage's netlist.
+[vars]
+results = "build/flow/results/sky130hd/ifdfe/base"
 odb = "build/flow/results/sky130hd/ifdfe/base/6_final.odb"
-gds = "build/flow/results/sky130hd/ifdfe/base/6_final.gds"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$odb"
+gds = "$results/6_final.gds"
 
 # Modes
 [[mode]]
@@ -66,3 +72,40 @@ name = "apb_*"
 modes = ["shift"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
+
+# Crossings
+# Configuration and status each cross by a toggle handshake (specification,
+# section on clocks and resets). The data stays in hold flops that change
+# only while no transfer is open.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_sync.config_request", "u_cfg_sync.config_acknowledge", "u_cfg_sync.status_request", "u_cfg_sync.status_acknowledge"]
+reason = "request and acknowledge toggles of the two handshakes, each through a two-flop synchroniser on the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.config_hold"]
+to = ["u_cfg_sync.cfg_two_pass", "u_cfg_sync.cfg_qam16", "u_cfg_sync.cfg_tag_base"]
+reason = "configuration held on pclk while its request is open; clk_core captures it only after the request toggle has passed u_config_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_sync.status_hold"]
+to = ["u_cfg_sync.status_blocks", "u_cfg_sync.status_rho", "u_cfg_sync.status_short", "u_cfg_sync.status_unopened", "u_cfg_sync.status_nolast"]
+reason = "status held on clk_core while its request is open; pclk captures it only after the request toggle has passed u_status_request_sync"
+
+# Resets are asserted asynchronously and released through two flops. Test
+# mode bypasses the synchronisers, so the entries hold in functional mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core.first_stage", "u_rst_core.second_stage"]
+modes = ["func"]
+reason = "core reset, released through the two-flop reset synchroniser u_rst_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_rst_apb.first_stage", "u_rst_apb.second_stage"]
+modes = ["func"]
+reason = "APB reset, released through the two-flop reset synchroniser u_rst_apb"
