@@ -84,5 +84,76 @@ check-clocks-bad: cts
 	@grep "^FAIL SRAM" build/check_clocks_bad.log
 	@echo "check_clocks fails the early SRAM clock, as it must"
 
+# Gate-level simulations of the final netlist in Icarus, with the functional
+# cell models and unit delay on the flops
+.PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
+
+GATE_NETLIST = $(RESULTS)/6_final.v
+SCAN_REPORT  = build/flow/reports/sky130hd/ifdfe/base/scan_chains.txt
+GATESIM      = build/gatesim
+CELL_MODELS  = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+GATE_COMPILE = iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1 $(CELL_MODELS)/primitives.v \
+               $(CELL_MODELS)/sky130_fd_sc_hd.v tb/sram_model.sv
+
+# Every chain against the chain report's lengths and the netlist's scan cell count
+SCAN_SHIFT_DIR = $(GATESIM)/scan_shift
+
+scan-shift:
+	rm -rf $(SCAN_SHIFT_DIR) && mkdir -p $(SCAN_SHIFT_DIR)
+	test -s $(GATE_NETLIST)
+	test $$(grep -c '^chain ' $(SCAN_REPORT)) -eq 9
+	$(GATE_COMPILE) -s scan_shift_tb -o $(SCAN_SHIFT_DIR)/bench.vvp tb/scan_shift_tb.sv $(GATE_NETLIST)
+	timeout 900 vvp -n $(SCAN_SHIFT_DIR)/bench.vvp \
+	  $$(awk '/^chain /{printf "+length%d=%d ", $$2, $$4}' $(SCAN_REPORT)) \
+	  +scan_flops=$$(grep -cE '^ *sky130_fd_sc_hd__s(e)?df[a-z]+_[0-9]+ ' $(GATE_NETLIST)) \
+	  > $(SCAN_SHIFT_DIR)/run.log 2>&1; \
+	grep -E '^ *chain|^SCAN' $(SCAN_SHIFT_DIR)/run.log; \
+	grep -q '^SCAN SHIFT PASS' $(SCAN_SHIFT_DIR)/run.log
+
+# Must fail with one link of chain 3 tied low, and with chains 2 and 6 crossed
+# at the same position, which keeps every length.
+scan-shift-bad:
+	rm -rf $(GATESIM)/scan_shift_bad && mkdir -p $(GATESIM)/scan_shift_bad
+	python3 scripts/netlist_fault.py $(GATE_NETLIST) $(GATESIM)/scan_shift_bad/break.v --break-chain 3 200
+	python3 scripts/netlist_fault.py $(GATE_NETLIST) $(GATESIM)/scan_shift_bad/swap.v --swap-chains 2 6 100
+	for fault in break swap; do \
+	  $(MAKE) --no-print-directory scan-shift GATE_NETLIST=$(GATESIM)/scan_shift_bad/$$fault.v \
+	    SCAN_SHIFT_DIR=$(GATESIM)/scan_shift_bad/$$fault > $(GATESIM)/scan_shift_bad/$$fault.log 2>&1 & \
+	done; wait
+	grep -qx 'SCAN SHIFT FAIL: 1 of 9 chains' $(GATESIM)/scan_shift_bad/break/run.log
+	grep -q '^chain 3 .* never reached' $(GATESIM)/scan_shift_bad/break/run.log
+	grep -qx 'SCAN SHIFT FAIL: 2 of 9 chains' $(GATESIM)/scan_shift_bad/swap/run.log
+	grep -qE '^chain 2 .* [1-9][0-9]* mismatches' $(GATESIM)/scan_shift_bad/swap/run.log
+	grep -qE '^chain 6 .* [1-9][0-9]* mismatches' $(GATESIM)/scan_shift_bad/swap/run.log
+	@echo "scan-shift fails the broken and the crossed chains, as it must"
+
+# Control outputs known after both resets, from an unknown start state
+RESET_X_DIR = $(GATESIM)/reset_x
+RESET_X_ARGS =
+
+reset-x:
+	rm -rf $(RESET_X_DIR) && mkdir -p $(RESET_X_DIR)
+	test -s $(GATE_NETLIST)
+	$(GATE_COMPILE) -s reset_x_tb -o $(RESET_X_DIR)/bench.vvp tb/reset_x_tb.sv $(GATE_NETLIST)
+	timeout 600 vvp -n $(RESET_X_DIR)/bench.vvp $(RESET_X_ARGS) > $(RESET_X_DIR)/run.log 2>&1; \
+	grep -v 'finish called' $(RESET_X_DIR)/run.log; \
+	grep -q '^RESET X PASS' $(RESET_X_DIR)/run.log
+
+# Must fail with the reset of the llr_valid flop held inactive, and with
+# chn_valid left at X.
+reset-x-bad:
+	rm -rf $(GATESIM)/reset_x_bad && mkdir -p $(GATESIM)/reset_x_bad
+	python3 scripts/netlist_fault.py $(GATE_NETLIST) $(GATESIM)/reset_x_bad/open_reset.v --open-reset llr_valid
+	$(MAKE) --no-print-directory reset-x GATE_NETLIST=$(GATESIM)/reset_x_bad/open_reset.v \
+	  RESET_X_DIR=$(GATESIM)/reset_x_bad/open_reset > $(GATESIM)/reset_x_bad/open_reset.log 2>&1 & \
+	$(MAKE) --no-print-directory reset-x GATE_NETLIST=$(GATE_NETLIST) RESET_X_ARGS=+unknown=chn_valid \
+	  RESET_X_DIR=$(GATESIM)/reset_x_bad/unknown_input > $(GATESIM)/reset_x_bad/unknown_input.log 2>&1 & \
+	wait
+	grep -q '^  llr_valid unknown' $(GATESIM)/reset_x_bad/open_reset/run.log
+	grep -q '^RESET X FAIL' $(GATESIM)/reset_x_bad/open_reset/run.log
+	grep -q '^  chn_ready unknown' $(GATESIM)/reset_x_bad/unknown_input/run.log
+	grep -q '^RESET X FAIL' $(GATESIM)/reset_x_bad/unknown_input/run.log
+	@echo "reset-x fails the open reset and the unknown input, as it must"
+
 clean:
 	rm -rf build/flow build/signoff build/vectors

@@ -24,7 +24,8 @@ foreach port {clk_core pclk} {
 # buffer for each SRAM column, and one buffer beside each pin. It is then
 # delayed to the mean arrival of the clk_core registers.
 proc place_buffer {name x y input} {
-  global block db
+  set block [ord::get_db_block]
+  set db [ord::get_db]
   set inst [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_16] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
