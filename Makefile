@@ -84,8 +84,9 @@ check-clocks-bad: cts
 	@grep "^FAIL SRAM" build/check_clocks_bad.log
 	@echo "check_clocks fails the early SRAM clock, as it must"
 
-# Gate-level simulations of the final netlist in Icarus, with the functional
-# cell models and unit delay on the flops
+# Gate-level simulations of the final netlist in Icarus. The functional cell
+# models get a 1 ns unit delay on every flop, so that the zero-delay clock
+# tree cannot race the data.
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-bad
 
 GATE_NETLIST = $(RESULTS)/6_final.v

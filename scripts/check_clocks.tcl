@@ -142,7 +142,7 @@ foreach clock {clk_core pclk} {
     incr count
     if {$value > $latest} { set latest $value; set latest_pin [get_full_name $pin] }
   }
-  foreach pin [get_pins -hierarchical */clk0 */clk1] {
+  foreach pin [get_pins -hierarchical {*/clk0 */clk1}] {
     set value [get_property $pin arrival_max_rise]
     if {$clock eq "clk_core" && [string is double -strict $value] && $value > $latest} {
       set latest $value
