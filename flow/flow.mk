@@ -27,13 +27,14 @@ SRAM_LIB  = $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
 RTL_FILES  = $(or $(VERILOG_FILES),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 SDC_FILES  = $(wildcard $(FLOW_DIR)/constraints/*.sdc)
 CONFIG     = $(FLOW_DIR)/config.mk
+SETTINGS   = $(FLOW_DIR)/settings
 SCRIPTS    = $(FLOW_DIR)/scripts
 FLOORPLAN_FILES = $(FLOW_DIR)/pin_order.txt $(addprefix $(SCRIPTS)/,geometry.tcl pins.tcl \
   floorplan.tcl post_floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl)
 PLACE_FILES  = $(addprefix $(SCRIPTS)/,scan_stitch.tcl tie_padding.tcl supplies.tcl)
 REPORT_FILES = $(addprefix $(SCRIPTS)/,stage_report.tcl stage_images.tcl cell_count.tcl)
 CTS_FILES    = $(addprefix $(SCRIPTS)/,pre_cts.tcl post_cts.tcl clock_branches.tcl tie_padding.tcl supplies.tcl) $(REPORT_FILES)
-GROUTE_FILES = $(addprefix $(SCRIPTS)/,pre_global_route.tcl tie_padding.tcl supplies.tcl) $(REPORT_FILES)
+GROUTE_FILES = $(addprefix $(SCRIPTS)/,pre_global_route.tcl post_global_route.tcl tie_padding.tcl supplies.tcl) $(REPORT_FILES)
 
 .PHONY: synth floorplan place cts groute route final views clean FORCE
 .PHONY: ci-place ci-checks check-floorplan check-floorplan-bad signoff-early run-openroad
@@ -67,25 +68,25 @@ define content_key
 endef
 
 $(STAMPS)/synth.key: FORCE | views
-	$(call content_key,$@,$(RTL_FILES) $(CONFIG) $(SRAM_LIB),,)
+	$(call content_key,$@,$(RTL_FILES) $(CONFIG) $(SETTINGS)/synth.mk $(SRAM_LIB),,)
 
 $(STAMPS)/floorplan.key: $(STAMPS)/synth.done FORCE
-	$(call content_key,$@,$(SDC_FILES) $(CONFIG) $(SRAM_LEF) $(FLOORPLAN_FILES),,$<)
+	$(call content_key,$@,$(SDC_FILES) $(CONFIG) $(SETTINGS)/floorplan.mk $(SRAM_LEF) $(FLOORPLAN_FILES),,$<)
 
 $(STAMPS)/place.key: $(STAMPS)/floorplan.done FORCE
-	$(call content_key,$@,$(CONFIG) $(PLACE_FILES),,$<)
+	$(call content_key,$@,$(CONFIG) $(SETTINGS)/place.mk $(PLACE_FILES),,$<)
 
 $(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
-	$(call content_key,$@,$(SDC_FILES) $(CONFIG) $(CTS_FILES),,$<)
+	$(call content_key,$@,$(SDC_FILES) $(CONFIG) $(SETTINGS)/cts.mk $(CTS_FILES),,$<)
 
 $(STAMPS)/groute.key: $(STAMPS)/cts.done FORCE
-	$(call content_key,$@,$(CONFIG) $(GROUTE_FILES),,$<)
+	$(call content_key,$@,$(CONFIG) $(SETTINGS)/route.mk $(GROUTE_FILES),,$<)
 
 $(STAMPS)/route.key: $(STAMPS)/groute.done FORCE
-	$(call content_key,$@,$(CONFIG),,$<)
+	$(call content_key,$@,$(CONFIG) $(SETTINGS)/route.mk,,$<)
 
 $(STAMPS)/final.key: $(STAMPS)/route.done FORCE
-	$(call content_key,$@,$(CONFIG) $(REPORT_FILES),,$<)
+	$(call content_key,$@,$(CONFIG) $(SETTINGS)/route.mk $(REPORT_FILES),,$<)
 
 # One of the project's OpenROAD scripts with the flow's settings
 run-openroad:
@@ -133,7 +134,7 @@ $(STAMPS)/groute.done: $(STAMPS)/groute.key
 
 # Detailed route with the flow's antenna repair, and fill cells
 $(STAMPS)/route.done: $(STAMPS)/route.key
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 # Metal fill, final reports, netlist, parasitics and GDS

@@ -102,11 +102,15 @@ def macro_slots():
 # The flow's settings
 
 def read_config(path):
+    """The flow's exported settings, following its includes of the stage files."""
     settings = {}
     for line in Path(path).read_text().splitlines():
         match = re.match(r"^export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
+        included = re.match(r"^include\s+\$\(FLOW_DIR\)/(\S+)$", line)
+        if included:
+            settings.update(read_config(ROOT / "flow" / included.group(1)))
     return settings
 
 

@@ -1,0 +1,23 @@
+# Global route
+# A congested global route still writes its database, so that the floorplan
+# can be judged from it. flow.mk fails the stage afterwards.
+export GENERATE_ARTIFACTS_ON_FAILURE = 1
+# The stock repair and antenna steps after global route reroute without
+# leave to overflow, and stopped with GRT-0232 on this outline, whose first
+# route clears its overflow only in extra iterations. post_global_route.tcl
+# does both with -allow_congestion instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR     = 1
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route.tcl
+
+# Detailed route
+# Routing runs on every core but one (flow.mk passes this as NUM_CORES),
+# pinned so that it repeats.
+ROUTE_CORES = 14
+# The first pass of a new outline is judged after a few iterations, with its
+# leftover violations listed, rather than run to the end.
+export DETAILED_ROUTE_END_ITERATION = 6
+# Antenna diodes go in after global route, so the detailed router does not
+# loop on antenna repair.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
