@@ -20,9 +20,9 @@ foreach port {clk_core pclk} {
 # pre_cts.tcl took the SRAM clock pins off clk_core, because the tree
 # builder balances a macro tree against the registers only coarsely, and a
 # second run of the tree builder in one session stops with CTS-0065. The
-# branch is built here by hand: a root at the centre of the 18 pins, one
-# buffer for each SRAM column, and one buffer beside each pin. It is then
-# delayed to the mean arrival of the clk_core registers.
+# branch is built here by hand, as a tree from a root at the centre of the
+# 18 pins. It is then delayed to the mean
+# arrival of the clk_core registers.
 proc place_buffer {name x y input} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -43,8 +43,7 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm $name]
     if {[$iterm getNet] ne "NULL"} { error "clock_branches: [$inst getName]/$name is connected" }
     set box [$iterm getBBox]
-    set column [expr {int(([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2)}]
-    lappend pins [list $iterm $column [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend pins [list $iterm [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
 if {[llength $pins] != 18} { error "clock_branches: found [llength $pins] SRAM clock pins, expected 18" }
@@ -64,24 +63,39 @@ if {[llength $port_loads] != 1} { error "clock_branches: clk_core port net has [
 set core_root [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
 set root_net [place_buffer sram_clk_root $center_x $center_y $core_root]
 
-set columns [lsort -integer -unique [lmap pin $pins {lindex $pin 1}]]
-if {[llength $columns] != 3} { error "clock_branches: SRAMs in [llength $columns] columns, expected 3" }
-foreach column $columns {
-  set members [lsearch -all -inline -index 1 $pins $column]
-  lassign [centre $members] x y
-  set column_net [place_buffer sram_clk_column_[lsearch $columns $column] $x $y $root_net]
-  foreach pin $members {
-    lassign $pin iterm - x y
-    set leaf_name sram_clk_[[$iterm getInst] getName]_[[$iterm getMTerm] getName]
-    set leaf_net [place_buffer [string map {/ _} $leaf_name] $x $y $column_net]
-    $iterm connect $leaf_net
+# Each node splits its pins in two at the median of their wider extent and
+# drives a buffer at the centre of each half. Splitting stops at three pins
+# or fewer, so that 18 pins sit three buffers below the root on every path.
+proc split_branch {points input path} {
+  if {[llength $points] <= 3} {
+    foreach point $points {
+      [lindex $point 0] connect $input
+    }
+    return
+  }
+  set xs [lmap point $points {lindex $point 2}]
+  set ys [lmap point $points {lindex $point 3}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 2 : 3}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  set side 0
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    lassign [centre $part] x y
+    set net [place_buffer sram_clk_node_$path$side $x $y $input]
+    split_branch $part $net $path$side
+    incr side
   }
 }
+split_branch $pins $root_net ""
 set sram_clock_root [$block findInst sram_clk_root]
 
 # Delay the SRAM branch to the registers
 # Each step puts one more clkbuf_16 ahead of the branch's root, until the
 # SRAM pins' mean arrival lies within half a step of the registers' mean.
+# insert_buffer numbers its names from one counter, so the buffers and their
+# nets need different stems, or a buffer can take a net's name, which a
+# Verilog reader refuses.
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -106,7 +120,7 @@ for {set count 0} {$count < 16} {incr count} {
   if {$step > 0 && $target - $before < $step / 2} { break }
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins sram_clk_root/A] \
     -location [list [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu) + 10.0}]] \
-    -buffer_name sram_clk_delay -net_name sram_clk_delay
+    -buffer_name sram_clk_delay -net_name sram_clk_delayed
   estimate_parasitics -placement
   set step [expr {[mean_arrival $sram_pins] - $before}]
 }
