@@ -109,3 +109,14 @@ from = ["presetn"]
 to = ["u_rst_apb.first_stage", "u_rst_apb.second_stage"]
 modes = ["func"]
 reason = "APB reset, released through the two-flop reset synchroniser u_rst_apb"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[24]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "these read-data bits are zero in every register, the ID included (interface specification, registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the address's byte offset is ignored, and no writable register has a field above bit 7 (interface specification, registers)"

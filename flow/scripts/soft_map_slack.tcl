@@ -9,6 +9,8 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(SLACK_DB)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+# With a built tree the port budgets count from the mean clock arrival.
+set ::clock_tree_built [expr {[info exists ::env(SLACK_AFTER_CTS)] && $::env(SLACK_AFTER_CTS)}]
 if {[info exists ::env(SLACK_SDC)]} {
   read_sdc $::env(SLACK_SDC)
 } else {
