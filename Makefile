@@ -8,7 +8,7 @@ PLACED_ODB     = build/flow/results/sky130hd/ifdfe/base/3_place.odb
 
 .PHONY: test model vectors vectors-check bench function synth floorplan place cts groute \
         route final crossing ci-place early signoff check-clocks check-clocks-bad \
-        power-sources power-sources-check clean
+        power-sources power-sources-check soft-map-slack clean
 
 test: model vectors-check crossing function ci-place power-sources-check early
 
@@ -64,7 +64,16 @@ early: ci-place
 
 # Full sign-off on the final database
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/ifdfe
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+# Soft map stage slack on the final database with sign-off's slow-corner
+# parasitics, against the 1.5 ns kept for the ECO
+SIGNOFF_OUT = build/signoff/ifdfe
+
+soft-map-slack:
+	set -o pipefail; SLACK_DB=$(RESULTS)/6_final.odb SLACK_AFTER_CTS=1 \
+	  SLACK_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	  $(FLOW) run-openroad SCRIPT=flow/scripts/soft_map_slack.tcl | tee build/soft_map_slack.log
 
 # Clock arrival at the port registers and SRAM clock pins, after the tree and
 # on the final database with its parasitics

@@ -225,9 +225,13 @@ gated trees against the ungated registers, with delay buffers on the
 shorter branches. Afterwards ``clock_branches.tcl`` puts a clkbuf_16 at
 each clock port, because the port's driving cell cannot drive the wire to
 the tree's root, and builds a separate tree for the 18 SRAM clock pins from
-a root at their centre. That branch is delayed by clkbuf_16 stages until
-its mean arrival is within half a stage of the mean arrival of the
-``clk_core`` registers. ``pclk`` has about 100 sinks in L2 and gets one
+a root at their centre. Each node of that tree splits its pins in two at
+the median of their wider extent, down to leaf nets of two or three pins, so
+every pin is four buffers below the root. The branch is then delayed by
+clkbuf_16 stages until its mean arrival is within half a stage of the mean
+arrival of the ``clk_core`` registers. A second call of the tree builder
+would do the same job, but in the flow's session it stops with CTS-0065
+(run 005). ``pclk`` has about 100 sinks in L2 and gets one
 level of buffers.
 
 Targets, at ss_100C_1v60 in functional mode:
