@@ -90,7 +90,8 @@ record in ``runs/``.
      - A piecewise-linear soft map per component on z saturated to 8 bits,
        with the LLRs formed beside the loop.
      - ``flow/scripts/soft_map_slack.tcl``: 2.64 ns at placement
-       (``runs/soft-map-slack.rst``), routed slack still open
+       (``runs/soft-map-slack.rst``), 2.41 ns routed with sign-off's
+       slow-corner parasitics (``make soft-map-slack``, run 007)
    * - F9
      - The block takes the whole 3% drop while its met5 straps belong to the
        top.
@@ -98,7 +99,9 @@ record in ``runs/``.
      - None to the limit, because the block is one flat level. The feed
        points are the met5 straps' ends at the block edge, and the
        integration notes state the drop that the top must hold there.
-     - sign-off drop check (with the full flow)
+     - sign-off drop check, fed only at the 56 strap ends of each rail
+       (``signoff/power_sources.toml``): 0.51% on VDD and 0.44% on VSS
+       (run 007), so the top must hold 2.4% at the strap ends
    * - R1
      - One soft table on LLR-scaled values cannot serve 16QAM: a clean +1 at
        17 dB and a clean +3 at 12 dB give the same scaled value, so pass 2

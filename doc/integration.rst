@@ -12,8 +12,9 @@ Views
 Each revision is handed over as GDS, LEF abstract, Liberty timing models (one
 file per corner, each written in a session of its own), the gate-level
 netlist, SPEF, the SDC of each mode and the pin order. ``make`` builds them
-from a clean checkout. The views of the first revision are not built yet,
-because the design has been taken through global placement only.
+from a clean checkout. The views of the first revision are not built yet.
+The design has been routed once (run 007), and that database does not yet
+pass sign-off.
 
 Pins
 ====
@@ -46,8 +47,12 @@ Power
 The block's supply pins are its horizontal met5 straps, which run at the top's
 pitch and are shared with the top's own straps. The static drop limit of 3%
 is taken at the straps' ends on the block edge, where the top's straps enter,
-with each SRAM at 6 mW. The drop that the top must hold at those points is
-stated here once the drop check has run on a routed block.
+with each SRAM at 6 mW. Fed only at those 56 points of each rail, the block's
+own drop was 0.51% on VDD and 0.44% on VSS (sign-off, run 007, typical
+corner, the workload's activity). The top must therefore hold its own drop at
+the strap ends to 2.4% of the supply (43 mV at 1.8 V) on each rail, so that
+the 3% limit holds at every cell. The SRAMs' power rests on the 6 mW figure,
+not on a model, so the drop is an estimate.
 
 Scan
 ====

@@ -4,8 +4,8 @@
 
 The first pass to detailed routing (commit 8baf551, the clock tree of run
 005, no repair after global route) was stopped in its fourth iteration. The
-violations fell slowly, and each iteration took about 19 minutes on eight
-threads:
+violations fell slowly at first, and each iteration took about 19 minutes on
+eight threads:
 
 =========  ==========  ======  =====  =====
 iteration  violations  met1    met2   met3
@@ -26,13 +26,16 @@ it::
 Global route had kept only 20% of met1 and met2 back (run 004), because
 larger reserves left overflow. It therefore planned 42% of the wire on met1,
 which the cells' pins and rails leave little room for, and met3 and met4 carry
-less than a quarter. The outline is short of routing tracks for 84,005 cells
-and 4.0 m of wire on four layers. The global-route timing report showed the
-same pressure: one transform-engine net (``u_re_tree/_2269_``, an a21oi_1 in
-channel C12 with its loads 300 µm away in L1) has 0.46 pF of routed wire, a
-detour of about ten times its span, and 14.9 ns of slew. Its driver sits in
-channel C12, 270 µm west of L1, where the placer spread the multiplier's
-cells.
+less than a quarter. We stopped the run after three iterations because the
+count seemed to level off. Run 007, on nearly the same netlist, shows that it
+does not: the same 47,000 after the third iteration fell to 10,638 and 1,485
+in the next two, when the router's later passes take over. Stopping here was
+therefore a misjudgement, and the crowding of met1 costs time, not
+routability. The global-route timing report showed the pressure all the
+same: one transform-engine net (``u_re_tree/_2269_``, an a21oi_1 in channel
+C12 with its loads 300 µm away in L1) has 0.46 pF of routed wire, a detour of
+about ten times its span, and 14.9 ns of slew. Its driver sits in channel
+C12, 270 µm west of L1, where the placer spread the multiplier's cells.
 
 Two more faults came out of this pass. The SRAM clock branch's column nets had
 0.88 ns of slew once routed, against 0.5 ns in the SDC, and their SRAMs were
@@ -46,7 +49,5 @@ pins a leaf, distinct stems for inserted buffers and nets, repair of design
 and timing with the global route's parasitics followed by an incremental
 route that may leave overflow to the detailed router, antenna diodes before
 detailed routing, and a cap of six detailed-route iterations on 14 threads
-for this first pass. The crowding itself needs more routing room or fewer
-cells, which the next floorplan and the cell count must settle: logic kept
-out of the channels' far ends, a larger met1 and met2 reserve, or a lower
-density.
+for this first pass. The detours need the channels' far ends kept free of
+logic, which the next placement must settle.

@@ -7,3 +7,7 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 004,groute,84005 cells,,,,90,,,,second trial core 2093.00x1536.80; met1/met2 reserve 0.3/0.25
 004,groute,84005 cells,0.00,0.00,0.00,0,,,,hold worst +0.38 ns; second trial; reserve 0.2/0.2; worst setup +0.82 ns; no repair after the tree; slew limit missed on clock port and gate enables
 004,groute,84005 cells,0.00,0.00,0.00,0,,0.637,42.5,hold worst +0.38 ns; second trial with repair_design after the tree; worst setup +0.90 ns; clk_core port net slew 2.14 ns; clk_core skew 3.86 ns
+005,cts,84005 cells,0.00,0.00,0.00,,,,,hold worst +0.22 ns; setup worst +0.72 ns; placement parasitics; SRAM clock pins +0.13 to +0.23 ns after their registers' mean; commit 8baf551
+006,droute,84005 cells,,,,0,45766,,,stopped after iteration 2 (65729 then 48016 then 45766); met1 42% of the wire; commit 8baf551
+007,groute,84005 cells,,,,0,,,,repair with global-route parasitics: 302 resized and 269 buffers on 384 nets; 2905 diodes; 14 antenna nets left; commit 71e26e0
+007,final,84005 cells,-0.477,-2.348,0.00,0,116,0.625,43.3,sign-off func ss_100C_1v60; 11 setup endpoints in u_xform g_product[1]; hold met at every corner; detailed route capped at 6 iterations (120 left); 21 shorts; 113 antenna nets; drop 0.51% VDD; commit 71e26e0
