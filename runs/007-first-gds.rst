@@ -103,6 +103,11 @@ soft map stage slack (F8)         2.409 ns at ss_100C_1v60 with sign-off's
                                   parasitics, against the 1.5 ns reserve
 ================================  ==================================================
 
+On the same final netlist, ``make scan-shift-bad`` (one chain broken, two
+chains crossed) and ``make reset-x-bad`` (one control flop's reset held
+open, one input left unknown) fail as they must, and ``make
+check-clocks-bad`` does on this run's tree.
+
 The clock tree was balanced with placement parasitics. Routed, the SRAM
 branch arrives later than the registers by up to 0.59 ns and the latest
 register reaches 5.26 ns, so the balancing must be redone on extracted
