@@ -37,6 +37,8 @@ with its figure and cause.
 | power on the workload, typical corner | none set | 122 mW, each SRAM at 6 mW | sign-off `power`, run 007 |
 | detailed route | no violation | 116 markers, 21 shorts, after six iterations | run 007, signoff/pending |
 | antenna rule | no violation | 113 nets into SRAM data pins | run 007, signoff/pending |
+| port registers' clock arrival from their mean | 0.5 ns | 0.566 ns at `u_chn_in` | sign-off `clocks`, run 007 |
+| clock pin slew at typical | 150 ps | 480 ps on 5 pins | sign-off `clocks`, run 007 |
 | SRAM clock pins against their registers | ±0.50 ns | +0.04 to +0.59 ns routed (+0.13 to +0.23 after the tree) | runs 005 and 007, `make check-clocks` |
 | static IR drop per rail | 3% | 0.51% VDD, 0.44% VSS, fed at the met5 strap ends | sign-off `ir`, run 007 |
 | soft map stage slack (ECO reserve) | 1.5 ns | 2.41 ns routed | `make soft-map-slack`, run 007 |
