@@ -223,29 +223,36 @@ module dfe_loop #(
   assign rd_addr = {4{rd_addr_q}};
 
   // read data, captured straight from the macro outputs
+  // The loop uses only the latest word and the real part of g0, so one word
+  // register and one half-word take the place of a word for each bank. That
+  // also keeps three banks' read buses from running across to the loop.
   logic [3:0]  rd_capture;
-  logic [31:0] rd_word [4];
-  logic [1:0]  last_bank;
+  logic [31:0] rd_selected;
+  logic [31:0] rd_last;
+  logic [15:0] g0_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_capture <= '0;
-      last_bank  <= '0;
     end else begin
       rd_capture <= ~rd_csb_q;
-      for (int b = 0; b < 4; b++) begin
-        if (rd_capture[b]) begin
-          last_bank <= 2'(b);
-        end
-      end
     end
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_capture
-    always_ff @(posedge clk) begin
-      if (rd_capture[b]) begin
-        rd_word[b] <= rd_data[32*b +: 32];
-      end
+  // one bank at most is read in a cycle
+  always_comb begin
+    rd_selected = '0;
+    for (int b = 0; b < 4; b++) begin
+      rd_selected = rd_selected | (rd_data[32*b +: 32] & {32{rd_capture[b]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_capture != '0) begin
+      rd_last <= rd_selected;
+    end
+    if (rd_capture[tap_bank(3'd0)]) begin
+      g0_word <= rd_data[32*tap_bank(3'd0) +: 16];
     end
   end
 
@@ -259,7 +266,7 @@ module dfe_loop #(
 
   always_ff @(posedge clk) begin
     if (busy && tick == 10'(G0_CAPTURE)) begin
-      g0c <= ($signed(rd_word[tap_bank(3'd0)][15:0]) < 16'sd16) ? 15'd16 : rd_word[tap_bank(3'd0)][14:0];
+      g0c <= ($signed(g0_word) < 16'sd16) ? 15'd16 : g0_word[14:0];
     end
   end
 
@@ -339,7 +346,7 @@ module dfe_loop #(
   logic [11:0] u;
 
   assign kind_next    = busy ? tree_kind(tick_next) : KIND_NONE;
-  assign operand_word = rd_word[last_bank];
+  assign operand_word = rd_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -413,8 +420,9 @@ module dfe_loop #(
   );
 
   // b(j) arrive from j = FB_TAPS down to 1, real part first. Each goes straight to its
-  // own register because tap FB_TAPS starts work before b(1) is known.
-  logic [11:0] tap_b [2 * FB_TAPS];
+  // own register because tap FB_TAPS starts work before b(1) is known. The
+  // array is packed so that synthesis keeps the RTL's register names.
+  logic [2*FB_TAPS-1:0][11:0] tap_b;
 
   always_ff @(posedge clk) begin
     if (post_kind_q == KIND_INV) begin

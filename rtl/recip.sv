@@ -9,11 +9,13 @@ module recip (
   // one restoring step a bit from bit 16 down to bit 0.
   localparam int STAGES = 8;
 
-  logic [23:0] remainder [STAGES];
-  logic [22:0] divisor_pipe [STAGES];
-  logic [16:0] quotient_pipe [STAGES];
-  logic [23:0] remainder_next [STAGES];
-  logic [16:0] quotient_next [STAGES];
+  // Packed, so that synthesis keeps one register name per stage rather than
+  // merging stages into wide memory words.
+  logic [STAGES-1:0][23:0] remainder;
+  logic [STAGES-1:0][22:0] divisor_pipe;
+  logic [STAGES-1:0][16:0] quotient_pipe;
+  logic [STAGES-1:0][23:0] remainder_next;
+  logic [STAGES-1:0][16:0] quotient_next;
 
   function automatic logic [24:0] divide_step(input logic [23:0] partial, input logic [22:0] low_bits);
     logic [24:0] difference;
