@@ -277,26 +277,20 @@ foreach chain $chains {
     }
   }
 
-  # The RTL ties scan_out low. The port buffer, or a new one, takes the
-  # chain's last Q instead, and the tie and its buffers go.
-  set port_net [$out_port getNet]
-  set driver [driver_of $port_net]
-  if {$driver ne "" && ![string match "*dbBTerm*" $driver]
-      && [string match "*__buf_*" [[[$driver getInst] getMaster] getName]]
-      && [llength [$port_net getITerms]] == 1} {
-    set input [[$driver getInst] findITerm A]
-    set old [$input getNet]
-    $input disconnect
-    $input connect $previous
-  } else {
-    set old $port_net
-    $out_port disconnect
-    set port_net [odb::dbNet_create $block "scan_out_${index}_port"]
-    $out_port connect $port_net
-    set pin [$out_port getBBox]
-    add_buffer "scan_out_buffer_$index" $previous $port_net [ord::dbu_to_microns [$pin xMin]] \
-      [expr {[ord::dbu_to_microns [$pin yMin]] - 15.0}]
-  }
+  # The RTL ties scan_out low. An AND with scan_en takes the chain's last Q
+  # instead, so that scan_out reads low in functional mode even where the
+  # chain ends on a flop without reset. The tie and its buffers go.
+  set old [$out_port getNet]
+  $out_port disconnect
+  set port_net [odb::dbNet_create $block "scan_out_${index}_port"]
+  $out_port connect $port_net
+  set pin [$out_port getBBox]
+  set gate [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__and2_2] "scan_out_gate_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $enable
+  [$gate findITerm X] connect $port_net
+  $gate setLocation [$pin xMin] [expr {[$pin yMin] - [ord::microns_to_dbu 15.0]}]
+  $gate setPlacementStatus PLACED
   remove_dead $old
 
   set first [lindex $chain 0 0 0]

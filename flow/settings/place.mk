@@ -4,6 +4,7 @@ export PLACE_DENSITY            = 0.60
 # floorplan, so congestion is judged at global route instead.
 export GPL_ROUTABILITY_DRIVEN   = 0
 export POST_GLOBAL_PLACE_TCL    = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_RESIZE_TCL           = $(FLOW_DIR)/scripts/sram_buffers.tcl
 export PRE_DETAIL_PLACE_TCL     = $(FLOW_DIR)/scripts/tie_padding.tcl
 # The placement optimizer after legalization ignores the ties' padding and
 # fails the placement check (DPL-0011), so it is left out.
