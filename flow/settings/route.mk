@@ -15,9 +15,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route.tcl
 # Routing runs on every core but one (flow.mk passes this as NUM_CORES),
 # pinned so that it repeats.
 ROUTE_CORES = 14
-# The first pass of a new outline is judged after a few iterations, with its
-# leftover violations listed, rather than run to the end.
-export DETAILED_ROUTE_END_ITERATION = 6
-# Antenna diodes go in after global route, so the detailed router does not
-# loop on antenna repair.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Run 007 fell from 67,476 violations to 120 in six iterations and was still
+# falling, so the router now runs to the end, with a cap well past that.
+export DETAILED_ROUTE_END_ITERATION = 30
+# Antenna diodes go in after global route. What the detailed route leaves is
+# repaired there and routed again, twice at most.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
