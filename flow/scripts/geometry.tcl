@@ -37,8 +37,8 @@ set column_width(L2) [expr {$column_x(C) - $column_x(L2)}]
 # keeps the rule.
 set gcell 6.9
 set top_offset 0.8
-set channel_min(C23) 110.0
-set channel_min(C12) 125.0
+set channel_min(C23) 95.0
+set channel_min(C12) 105.0
 set row_top(3) [expr {floor(($core_uy - $top_offset) / $gcell) * $gcell + $top_offset}]
 foreach {row channel} {2 C23 1 C12} {
   set above [expr {$row + 1}]

@@ -1,6 +1,6 @@
 # Floorplan
-export DIE_AREA          = 0 0 2113.24 1558.56
-export CORE_AREA         = 10.12 10.88 2103.12 1547.68
+export DIE_AREA          = 0 0 2117.84 1512.32
+export CORE_AREA         = 10.12 10.88 2107.72 1501.44
 export FOOTPRINT_TCL     = $(FLOW_DIR)/scripts/pins.tcl
 export PIN_ORDER_FILE    = $(FLOW_DIR)/pin_order.txt
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
