@@ -39,6 +39,7 @@ GROUTE_FILES = $(addprefix $(SCRIPTS)/,pre_global_route.tcl post_global_route.tc
 .PHONY: synth floorplan place cts groute route final views clean FORCE
 .PHONY: ci-place ci-checks check-floorplan check-floorplan-bad signoff-early run-openroad
 .PHONY: check-floorplan-outline-bad check-floorplan-access-bad check-floorplan-density-bad check-floorplan-final
+.PHONY: check-floorplan-scan-bad
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
@@ -146,7 +147,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.key
 
 # CI through global placement
 ci-place: ci-checks check-floorplan check-floorplan-bad check-floorplan-outline-bad \
-  check-floorplan-access-bad check-floorplan-density-bad
+  check-floorplan-access-bad check-floorplan-density-bad check-floorplan-scan-bad
 
 ci-checks: $(STAMPS)/place.done
 	@for mode in flow func shift; do \
@@ -197,9 +198,17 @@ check-floorplan-density-bad: $(STAMPS)/place.done
 	@grep "^FAIL density L2" $(WORK_HOME)/check_floorplan_density_bad.log
 	@echo "check_floorplan fails the overfilled L2, as it must"
 
+# A chain whose scan_out gate is not enabled by scan_en is not stitched.
+check-floorplan-scan-bad: $(STAMPS)/place.done
+	@cd $(PROJECT_DIR) && if openroad -python -exit scripts/check_floorplan.py \
+	    --edit tests/cases/floorplan_bad/scan_gate.py $(PLACED) > $(WORK_HOME)/check_floorplan_scan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a scan_out gate without scan_en"; exit 1; fi
+	@grep "^FAIL scan chains: chain 3 is not stitched" $(WORK_HOME)/check_floorplan_scan_bad.log
+	@echo "check_floorplan fails the scan_out gate without scan_en, as it must"
+
 # The routed database, without the checks that apply to placement only
 check-floorplan-final: $(STAMPS)/final.done
-	set -o pipefail; cd $(PROJECT_DIR) && openroad -python -exit scripts/check_floorplan.py --db-stage final \
+	set -o pipefail; cd $(PROJECT_DIR) && openroad -python -exit scripts/check_floorplan.py --db-stage final --stage freeze \
 	  $(RESULTS)/6_final.odb 2>&1 | tee $(REPORTS)/check_floorplan_final.log | grep -v "^\[WARNING ORD-0039\]"
 
 signoff-early: $(STAMPS)/place.done

@@ -35,6 +35,7 @@ DENSITY_LIMIT = 62.0
 FILL = re.compile(r"__(fill|decap)_\d+$")
 # Non-inverting single-input cells that repair puts on a net, A to X
 BUFFER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
+AND2 = re.compile(r"__and2_\d+$")
 
 results = []
 odb = None
@@ -660,7 +661,18 @@ def fanout(net):
                 cells.append(cell)
             elif BUFFER.search(cell.getMaster().getName()) and iterm.getMTerm().getName() == "A":
                 stack.append(cell.findITerm("X").getNet())
+            elif enable_gate(cell, iterm):
+                stack.append(cell.findITerm("X").getNet())
     return cells, ports
+
+
+def enable_gate(cell, iterm):
+    """An AND2 whose other input is scan_en passes the chain to scan_out."""
+    if not AND2.search(cell.getMaster().getName()) or iterm.getMTerm().getName() not in ("A", "B"):
+        return False
+    other = cell.findITerm("B" if iterm.getMTerm().getName() == "A" else "A").getNet()
+    enable = cell.getBlock().findBTerm("scan_en").getNet()
+    return other is not None and name_of(buffered_source(other)) == enable.getName()
 
 
 def buffered_source(net):
