@@ -6,40 +6,43 @@ The nine SRAMs of ``ifdfe`` stand in three columns of three rows, and the
 logic fills two columns between them, three channels between the rows and
 two narrow strips outside the outer columns. Every figure below is derived
 in the flow's floorplan scripts from the core box and the SRAM's LEF, so a
-new outline moves everything with it. The outline is a trial until RTL
-freeze.
+new outline moves everything with it. The outline is fixed at RTL freeze.
 
 Outline
 =======
 
-The specification sizes the core from 0.55 mm² of standard cells at 46%
-utilization (cells and taps over the core area outside the SRAMs). Each
-SRAM is 479.78 × 397.5 µm, so the nine take 1.716 mm², and the first trial
-core was 0.55 / 0.46 + 1.716 = 2.912 mm², 2,020 × 1,447 µm at 1.4:1.
-
-That core failed global route: its channels could not carry the SRAMs'
-buses, and the router spilled about 400 nets over the SRAMs (run 003). It
-also held 0.621 mm² of cells and taps after placement, 51.5%. The present
-trial has taller channels and wider logic columns, and routes globally
-without overflow (run 004). Its sizes are whole sites (0.46 µm) across and
-whole rows (2.72 µm) up:
+The outline is sized from the routed cell area of the first full pass
+(run 007), 0.6489 mm² of cells and taps with fill and decap left out, at
+46% utilization (cells and taps over the core area outside the SRAMs) and a
+die of 1.4:1. The specification gives the derivation. Each SRAM is
+479.78 × 397.5 µm, so the nine take 1.716 mm², and the core needs
+0.6489 / 0.46 + 1.716 = 3.127 mm². Its sizes are whole sites (0.46 µm)
+across and whole rows (2.72 µm) up:
 
 ==============  ======================================  ====================
 item            value                                   note
 ==============  ======================================  ====================
-die             2,113.24 × 1,558.56 µm                  core plus about
+die             2,117.84 × 1,512.32 µm, 3.2029 mm²      core plus about
                                                         10 µm on each side
-core            (10.12, 10.88) to (2,103.12, 1,547.68)  4,550 sites × 565
+core            (10.12, 10.88) to (2,107.72, 1,501.44)  4,560 sites × 548
                                                         rows
-core size       2,093.00 × 1,536.80 µm, 3.216 mm²       1.36:1
-outside SRAMs   1.500 mm²                               0.612 mm² is 40.8%
-die ratio       1.356:1                                 1.35 to 1.45
+core size       2,097.60 × 1,490.56 µm, 3.127 mm²
+outside SRAMs   1.410 mm²                               0.6489 mm² is 46.0%
+die ratio       1.400:1                                 1.35 to 1.45
 ==============  ======================================  ====================
 
 The requirement asks for a rectangle of about 1.4:1 and gives the ratio to
 one decimal place, so we hold the die's width over its height to 1.35 to
-1.45. The present die is near the lower end, so a taller outline also needs
-a wider one.
+1.45.
+
+Two trial outlines came before. The first (2,020 × 1,447 µm core, 0.55 mm²
+of cells estimated) failed global route, because its channels could not
+carry the SRAMs' buses (run 003). The second (2,093.0 × 1,536.8 µm) routed
+with channels of 103.0, 126.9 and 113.1 µm (run 004) but was only 43.3%
+utilized once routed (run 007). The frozen outline is 4.6 µm wider and
+46.2 µm lower than the second trial, so its channels are 48 µm lower in
+all. The RTL change at freeze takes about 96 read-data nets out of C12,
+and a buffer beside each SRAM pin keeps the pins' stubs short.
 
 Columns and rows
 ================
@@ -54,7 +57,7 @@ the east strip is 17.02 µm rather than 15.
 L1 holds the transform engine and the coefficient unit, 0.38 mm² of cells
 after placement. At 62% local density that needs 0.61 mm², or
 400 µm over the core height. We take 389.6 µm (64%), because some of those
-cells sit in the channels beside L1. L2 takes what is left, 221.7 µm. It
+cells sit in the channels beside L1. L2 takes what is left, 226.3 µm. It
 holds the decision loop, demapper, LLR output, sequencer, registers and
 crossings, 0.18 mm², so it is 52% dense.
 
@@ -64,27 +67,28 @@ item   west edge µm  width µm
 A      35.42         479.78
 L1     515.20        389.62
 B      904.82        479.78
-L2     1,384.60      221.72
-C      1,606.32      479.78
+L2     1,384.60      226.32
+C      1,610.92      479.78
 =====  ============  ===========
 
 Global routing works on cells of 6.9 µm from the die origin. SRAMs whose top
 edge lies 0.8 µm above a cell boundary routed cleanly, and 2.5 or 3.6 µm
-above one overflowed. The north row stands 1.28 µm below the core top, so no
+above one overflowed. The north row stands 3.34 µm below the core top, so no
 row of cells fits above it, and each channel is the least height at or above
 its minimum that keeps every top edge on the rule. The channel between rows
-1 and 2 (C12) carries the four banks' read data to L1 and to L2, with the
-read addresses and both LLR buffers' port 0, so it gets the largest minimum,
-125 µm. The channel between rows 2 and 3 (C23) carries the write ports of
-banks 1 and 3 and port 0 of ``u_ffc``, ``u_chan`` and ``u_soft``, with a
-minimum of 110 µm. The south channel (S) takes the rest.
+1 and 2 (C12) carries the four banks' read data to L1, the decision loop's
+selected word to L2, the read addresses and both LLR buffers' port 0, so it
+gets the largest minimum, 105 µm. The channel between rows 2 and 3 (C23)
+carries the write ports of banks 1 and 3 and port 0 of ``u_ffc``, ``u_chan``
+and ``u_soft``, with a minimum of 95 µm. The south channel (S) takes the
+rest.
 
 =======  ===========  =========  ============
 row      bottom µm    top µm     channel below
 =======  ===========  =========  ============
-3        1,148.90     1,546.40   C23, 113.10 µm
-2        638.30       1,035.80   C12, 126.90 µm
-1        113.90       511.40     S, 103.02 µm
+3        1,100.60     1,498.10   C23, 99.30 µm
+2        603.80       1,001.30   C12, 106.20 µm
+1        100.10       497.60     S, 89.22 µm
 =======  ===========  =========  ============
 
 The density of a region is its cell area, taps included, over the area of
@@ -293,17 +297,20 @@ utilization            46% ± 15 points at the trial stage, ± 2 points from
 density                every region at or below 62%
 routing                no signal wire or route guide above met4
 scan                   no flop without scan, every SCE on ``scan_en``, nine
-                       chains from ``scan_in[i]`` to ``scan_out[i]``,
+                       chains from ``scan_in[i]`` to ``scan_out[i]``
+                       through buffers and an AND with ``scan_en``,
                        chains 0 to 7 on ``clk_core`` and 8 on ``pclk``,
                        every scan flop on one chain, no chain ending on a
                        synchronizer's first stage
 =====================  ====================================================
 
 The trial band is loose because the cell area is not known before the RTL
-is complete. It narrows to the freeze band once the outline is fixed. On
-the routed database (``--db-stage final``) the check leaves out the
-pin-edge bands and the density, which steer placement only, and says so in
-its output.
+is complete. From RTL freeze the routed database is held to the freeze band
+(``check-floorplan-final``). CI checks the placed database, which holds less
+cell area than the routed one because the tree, repair and diodes come later
+(0.608 mm² placed in run 008), so it keeps the trial band. On the routed
+database (``--db-stage final``) the check leaves out the pin-edge bands and
+the density, which steer placement only, and says so in its output.
 
 The pin access rule is geometric. It asks for the depth of the pin-edge
 band in front of each pin and for room to drop a via before the first
@@ -315,8 +322,8 @@ the congestion report. Signal routes may use the die margin outside the
 core, so the room in front of a pin is measured to the die edge. The north
 edges of ``u_ffc``, ``u_chan`` and ``u_soft`` carry only ``clk1`` and
 ``addr1[0]`` (port 1 of these SRAMs is unused, but its clock comes from the
-wrapper and its address is tied to zero). They stand 1.28 µm below the core
-top and 12.16 µm from the die edge, which passes the sparse-edge rule and
+wrapper and its address is tied to zero). They stand 3.34 µm below the core
+top and 14.22 µm from the die edge, which passes the sparse-edge rule and
 would fail the 15 µm one.
 
 ``make -f flow/flow.mk check-floorplan-bad`` runs the check on a pin order
@@ -325,5 +332,7 @@ file with two south pins swapped. ``check-floorplan-outline-bad``,
 on a die with width and height swapped, on the placed database with
 ``u_llr1`` moved 10 µm east and a met3 blockage beside the west pins of
 ``u_bank0``, and on the placed database with 0.1 mm² of buffers added to L2.
-The cases are in ``tests/cases/floorplan_bad/``, and each target passes
+``check-floorplan-scan-bad`` feeds the gate in front of ``scan_out[3]`` from
+the chain's data instead of ``scan_en``, which the chain trace must not
+follow. The cases are in ``tests/cases/floorplan_bad/``, and each target passes
 only if the check fails on its case.

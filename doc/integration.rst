@@ -59,4 +59,6 @@ Scan
 
 Nine mux-D chains: chains 0 to 7 on ``clk_core`` and chain 8 on ``pclk``.
 ``scan_en`` selects shift, and ``test_mode`` bypasses the reset synchronizers
-so that the reset pins control the flops directly.
+so that the reset pins control the flops directly. Each ``scan_out`` is the
+last flop of its chain ANDed with ``scan_en``, so it reads low in functional
+use, also after reset where a chain ends on a data flop without reset.

@@ -43,7 +43,7 @@ apb_pslverr     out   1      pclk
 scan_en         in    1                scan shift enable
 test_mode       in    1                scan test mode, bypasses the reset synchronizers
 scan_in         in    9                chains 0 to 7 on clk_core, chain 8 on pclk
-scan_out        out   9
+scan_out        out   9                low while scan_en is low
 ==============  ====  =====  ========  ==============================================
 
 In functional use ``scan_en`` and ``test_mode`` are held low.

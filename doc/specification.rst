@@ -451,12 +451,44 @@ four banks' read ports face. The decision loop, the demapper and the LLR
 output sit between B and C, near ``u_soft``, the LLR buffers and the LLR
 pins, with the registers, crossings and sequencer at its north end.
 
-The outline is a trial until RTL freeze. It is derived from the standard-cell
-area estimate of 0.55 mm² at 46% utilization (standard-cell area over the
-core area outside the macros, taps included, fill and decap excluded): the
-core needs 0.55 / 0.46 + 1.72 = 2.92 mm², about 2,020 × 1,445 µm at 1.4:1.
+The RTL is frozen (see RTL freeze below), and the outline is derived from
+the routed standard-cell area of the first full pass (run 007): 0.6489 mm²
+of cells and taps, fill and decap excluded. Utilization is that area over
+the core area outside the macros, and the target is 46%:
+
+==========================  ====================================  ==============
+item                        derivation                            value
+==========================  ====================================  ==============
+core area outside the SRAMs 0.6489 mm² / 0.46                     1.4106 mm²
+SRAM area                   9 × 479.78 × 397.5 µm                 1.7164 mm²
+core area                   sum of the two                        3.1270 mm²
+core size                   die of 1.4:1 with margins of 10.12 µm 2,097.60 ×
+                            (sides) and 10.88 µm (top and         1,490.56 µm
+                            bottom), rounded to 4,560 sites and
+                            548 rows
+die                         core plus margins                     2,117.84 ×
+                                                                  1,512.32 µm
+die area                                                          3,202,852 µm²
+die ratio                                                         1.400:1
+utilization at that core    0.6489 / (3.1266 − 1.7164)            46.0%
+==========================  ====================================  ==============
+
 The flow's floorplan script places the macros and pins by query and is the
-reference for the exact figures.
+reference for the exact figures. The routed design is held to 46% ± 2
+points.
+
+RTL freeze
+==========
+
+The RTL is frozen from the commit that introduced this section. It follows
+the full pass of run 007, whose sign-off asked for two changes. The rtl check
+compared merged memory words, because synthesis had packed the unpacked
+register arrays of the reciprocal and of the decision loop's taps into wide
+words under other names, so both arrays are now packed. The decision loop now
+keeps only the latest bank word and the real part of g0 instead of a word for
+each bank, which takes about 96 read-data nets out of the channel between
+the SRAM rows 1 and 2. Any later RTL change needs a reason from a report, a
+review or a failing test, recorded in runs/.
 
 ECO design-in
 =============
