@@ -38,7 +38,9 @@ record in ``runs/``.
      - global route on the second trial outline with no overflow (run
        004), and the floorplan check's SRAM pin access item (every
        connected SRAM pin faces open die, its own layer free at the edge),
-       seen failing on a moved SRAM and a blocked pin edge.
+       seen failing on a moved SRAM and a blocked pin edge. On the frozen
+       outline, global route with no overflow and detailed route with no
+       violation (run 008).
    * - F3
      - The full-cancellation weight a = rho² makes pass 2 worse than pass 1
        (h = [0.78, 0.62] at 20 dB: 14.1 dB, then 12.7 dB at rho = 0.95),
@@ -82,7 +84,7 @@ record in ``runs/``.
        density per region (every region at or below 62%; L1 52.9% at
        placement), seen failing with 0.1 mm² of cells added to L2. It is an
        average per region, so a hot spot inside one shows only at global
-       route.
+       route. Frozen outline: L1 54.2% at placement, no overflow (run 008).
    * - F8
      - A table addressed by two 6-bit LLRs cannot keep the ECO's 1.5 ns
        reserve in the soft map stage.
@@ -91,7 +93,8 @@ record in ``runs/``.
        with the LLRs formed beside the loop.
      - ``flow/scripts/soft_map_slack.tcl``: 2.64 ns at placement
        (``runs/soft-map-slack.rst``), 2.41 ns routed with sign-off's
-       slow-corner parasitics (``make soft-map-slack``, run 007)
+       slow-corner parasitics (``make soft-map-slack``, run 007), 2.34 ns
+       on the frozen design (run 008)
    * - F9
      - The block takes the whole 3% drop while its met5 straps belong to the
        top.
@@ -99,9 +102,10 @@ record in ``runs/``.
      - None to the limit, because the block is one flat level. The feed
        points are the met5 straps' ends at the block edge, and the
        integration notes state the drop that the top must hold there.
-     - sign-off drop check, fed only at the 56 strap ends of each rail
+     - sign-off drop check, fed only at the strap ends of each rail
        (``signoff/power_sources.toml``): 0.51% on VDD and 0.44% on VSS
-       (run 007), so the top must hold 2.4% at the strap ends
+       (run 007, 56 ends), 0.51% and 0.48% (run 008, 54 ends), so the top
+       must hold 2.4% at the strap ends
    * - R1
      - One soft table on LLR-scaled values cannot serve 16QAM: a clean +1 at
        17 dB and a clean +3 at 12 dB give the same scaled value, so pass 2

@@ -170,14 +170,14 @@ computed from that.
 Almost all of the drop is in the met5 straps, because they are fed only at
 their ends, 1 mm from the middle of the block. A strap of width ``w`` at
 pitch ``p`` for its net collects the current of a band ``p`` high, spread
-along its length ``L`` of 2,113 µm. Fed from both ends, its drop at the
+along its length ``L`` of 2,118 µm. Fed from both ends, its drop at the
 middle is
 
 ::
 
-    dV5 = J p L² ρ5 / (8 w)        J = 58 mA / 3.29 mm², ρ5 = 0.0285 Ω/sq
+    dV5 = J p L² ρ5 / (8 w)        J = 58 mA / 3.20 mm², ρ5 = 0.0285 Ω/sq
 
-which stays under 54 mV for ``p / w`` up to about 190. We take ``w`` = 1.6 µm
+which stays under 54 mV for ``p / w`` up to about 185. We take ``w`` = 1.6 µm
 (the layer's least width) and ``p`` = 54.4 µm (16 met5 tracks), ``p / w`` =
 34. With the SRAMs' current at their side stripes instead of spread, a
 one-dimensional model of the strap gives 10.2 mV (0.57%). That leaves the

@@ -11,3 +11,6 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 006,droute,84005 cells,,,,0,45766,,,stopped after iteration 2 (65729 then 48016 then 45766); met1 42% of the wire; commit 8baf551
 007,groute,84005 cells,,,,0,,,,repair with global-route parasitics: 302 resized and 269 buffers on 384 nets; 2905 diodes; 14 antenna nets left; commit 71e26e0
 007,final,84005 cells,-0.477,-2.348,0.00,0,116,0.625,43.3,sign-off func ss_100C_1v60; 11 setup endpoints in u_xform g_product[1]; hold met at every corner; detailed route capped at 6 iterations (120 left); 21 shorts; 113 antenna nets; drop 0.51% VDD; commit 71e26e0
+008,place,83938 cells,0.00,0.00,0.00,,,0.608,43.1,frozen RTL and outline; hold worst +0.45 ns; worst setup +1.27 ns; L1 density 54.2%; commit 1af1c41
+008,groute,83938 cells,0.00,0.00,0.00,0,,,,after 16 extra iterations; worst setup +0.70 ns; hold +0.45 ns; 2360 diodes and 30 jumpers; 5 antenna nets left; commit 1af1c41
+008,final,83938 cells,0.078,0.00,0.045,0,0,0.643,45.6,sign-off both modes all corners; detailed route 0 violations in 21 iterations (54.5 min); DRC and LVS clean; 2 antenna nets; 1404 slew pins at ss; drop 0.51% VDD; commit 1af1c41

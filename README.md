@@ -10,38 +10,44 @@ macros, as one flat block that the chip top places eight times.
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**. It has been taken once through every stage
-to GDS (run 007), and the full sign-off has run on that database in both
-modes. Detailed routing was capped at six iterations for this first pass,
-which left 120 violations (116 markers in sign-off's check, 21 of them
-shorts), mostly on met1, while the count was still falling steeply. Setup
-misses by 0.477 ns on 11 endpoints of the transform engine, behind nets
-that the global router detoured. Every open item is in `signoff/pending`
-with its figure and cause.
+The design is **not signed off**. The RTL is frozen (a later RTL change needs
+a reason from a report, a review or a failing test, recorded in `runs/`),
+and the outline is
+fixed at 46% utilization and 1.4:1 (die 2,117.84 × 1,512.32 µm, 3,202,852
+µm²). Run 008 took the frozen design to GDS with detailed routing run to the
+end and no router violations, and the full sign-off on it passes timing in
+both modes at every corner, DRC, LVS, routing, the rtl check and the drop
+check. Open are two antenna nets, slew over 0.5 ns on nets that detailed
+routing detoured in the transform engine, unbuffered `scan_out` ports, four
+clock pins over the typical-corner clock slew limit, and the latest register
+22 ps beyond the project's insertion limit. Every open item is in
+`signoff/pending` with its figure and cause.
 
 ## Targets
 
 | target | limit | measured | from |
 |---|---|---|---|
-| block period, two passes of 16QAM, samples every cycle (`block_cycles`) | 4,096 cycles | 3,336 | bench `test=workload`, commit fe4b6fe |
-| latency, last sample to last LLR (`latency_cycles`) | 4,096 cycles | 3,888 (3,343 at the symbol rate) | bench `test=workload`, `test=symrate`, commit fe4b6fe |
-| decision recursion (`decision_cycles`) | 2 cycles a symbol | 2 | bench `test=workload`, commit fe4b6fe |
-| clk_core setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 12.5 ns | worst slack -0.477 ns on 11 endpoints, extracted | sign-off `slack`, run 007 |
-| pclk setup, and scan shift in both clocks | 20 ns, 40 ns | met | sign-off `slack`, run 007 |
-| hold at ss and ff, both modes | 50 ps uncertainty | met | sign-off `slack`, run 007 |
-| RTL line and branch coverage | 90% | 99.9% and 98.7% | sign-off `coverage`, commit fe4b6fe |
-| mutants caught | 85% and 70% | 90% (27 of 30) and 95% (19 of 20) | sign-off `mutants`, commit fe4b6fe |
-| cells | about 39,000 | 84,005 after synthesis, 98,106 after global route | runs 001 and 007, signoff/pending |
-| outline | about 1.4:1 at 46% utilization | die 2,113.24 × 1,558.56 µm (1.356:1), 43.3% routed | runs 004 and 007, floorplan check |
-| global route overflow | none | 0 | run 007 |
-| power on the workload, typical corner | none set | 122 mW, each SRAM at 6 mW | sign-off `power`, run 007 |
-| detailed route | no violation | 116 markers, 21 shorts, after six iterations | run 007, signoff/pending |
-| antenna rule | no violation | 113 nets into SRAM data pins | run 007, signoff/pending |
-| port registers' clock arrival from their mean | 0.5 ns | 0.566 ns at `u_chn_in` | sign-off `clocks`, run 007 |
-| clock pin slew at typical | 150 ps | 480 ps on 5 pins | sign-off `clocks`, run 007 |
-| SRAM clock pins against their registers | ±0.50 ns | +0.04 to +0.59 ns routed (+0.13 to +0.23 after the tree) | runs 005 and 007, `make check-clocks` |
-| static IR drop per rail | 3% | 0.51% VDD, 0.44% VSS, fed at the met5 strap ends | sign-off `ir`, run 007 |
-| soft map stage slack (ECO reserve) | 1.5 ns | 2.41 ns routed | `make soft-map-slack`, run 007 |
+| block period, two passes of 16QAM, samples every cycle (`block_cycles`) | 4,096 cycles | 3,336 | bench `test=workload`, frozen RTL (commit fe550e5), run 008 |
+| latency, last sample to last LLR (`latency_cycles`) | 4,096 cycles | 3,888 on the frozen RTL (3,343 at the symbol rate, commit fe4b6fe) | bench `test=workload`, `test=symrate`, run 008 |
+| decision recursion (`decision_cycles`) | 2 cycles a symbol | 2 | bench `test=workload`, frozen RTL, run 008 |
+| clk_core setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 12.5 ns | met, worst slack +0.078 ns over both modes and all corners, extracted | sign-off `slack`, run 008 |
+| pclk setup, and scan shift in both clocks | 20 ns, 40 ns | met | sign-off `slack`, run 008 |
+| hold at ss and ff, both modes | 50 ps uncertainty | met, worst slack +0.045 ns | sign-off `slack`, run 008 |
+| RTL line and branch coverage | 90% | 99.9% and 98.7% | sign-off `coverage`, frozen RTL, run 008 |
+| mutants caught | 85% and 70% | 86.7% and 95% | sign-off `mutants`, frozen RTL, run 008 |
+| cells | about 39,000 | 83,938 after synthesis, 97,577 placed in the final database | run 008, signoff/pending |
+| outline | about 1.4:1 at 46% utilization | die 2,117.84 × 1,512.32 µm (1.400:1), 45.6% routed | run 008, floorplan check (freeze band) |
+| global route overflow | none | 0 | run 008 |
+| power on the workload, typical corner | none set | 121.5 mW, each SRAM at 6 mW | sign-off `power`, run 008 |
+| detailed route | no violation | 0 router violations, DRC and LVS clean | run 008, sign-off `routing`, `drc`, `lvs` |
+| antenna rule | no violation | 2 nets on met3 | sign-off `antenna`, run 008, signoff/pending |
+| port registers' clock arrival from their mean | 0.5 ns | met | sign-off `clocks`, run 008 |
+| clock pin slew at typical | 150 ps | 516 ps on 4 pins | sign-off `clocks`, run 008, signoff/pending |
+| SRAM clock pins against their registers | ±0.50 ns | -0.03 to +0.26 ns routed | run 008, `make check-clocks` |
+| clock insertion delay, every register | 4.5 ns | 4.522 ns at one transform-engine register | run 008, `make check-clocks`, signoff/pending |
+| static IR drop per rail | 3% | 0.51% VDD, 0.48% VSS, fed at the met5 strap ends | sign-off `ir`, run 008 |
+| soft map stage slack (ECO reserve) | 1.5 ns | 2.34 ns routed | `make soft-map-slack`, run 008 |
+| slew at every corner | 0.5 ns | 1,404 pins over at ss_100C_1v60, worst 2.08 ns | sign-off `electrical`, run 008, signoff/pending |
 | signal layers | met1 to met4 | met1 to met4 | floorplan check |
 | south-edge pin order | front end's order | as specified | floorplan check |
 
