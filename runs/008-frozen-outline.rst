@@ -96,7 +96,11 @@ The full run took about 31 minutes (DRC 30 of them). Its verdict was
 ``SIGNOFF FAIL``. Timing, routing, DRC, LVS and the rtl check passed but
 failed on the pending rows that run 007 had left for them, which are now
 removed. The record check failed because ``runs/signoff.csv`` still held run
-007's figures, so sign-off was run again with ``--record``.
+007's figures, so sign-off was run again with ``--record``. That run ended
+``SIGNOFF OPEN``: 26 checks passed, and antenna, clocks and electrical are
+open on their pending rows::
+
+    SIGNOFF OPEN ifdfe (not signed off): 26 passed; open: antenna, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 ==================  =======================================================
 check               run 008
@@ -156,6 +160,7 @@ four-state reset            pass, 15 control outputs known, ``scan_out``
 soft map slack              2.34 ns against the 1.5 ns reserve
 ==========================  ================================================
 
-The bad cases of the gate-level simulations and of the clock check were not
-run again on this database. The layout is ``008-layout.png`` and the global
+The bad cases of the clock check and of both gate-level simulations fail on
+this database as they must (``make check-clocks-bad``, ``scan-shift-bad``,
+``reset-x-bad``). The layout is ``008-layout.png`` and the global
 route's estimated congestion ``008-congestion.png``.

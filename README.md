@@ -15,8 +15,8 @@ a reason from a report, a review or a failing test, recorded in `runs/`),
 and the outline is
 fixed at 46% utilization and 1.4:1 (die 2,117.84 × 1,512.32 µm, 3,202,852
 µm²). Run 008 took the frozen design to GDS with detailed routing run to the
-end and no router violations, and the full sign-off on it passes timing in
-both modes at every corner, DRC, LVS, routing, the rtl check and the drop
+end and no router violations, and the full sign-off on it ends `SIGNOFF OPEN` (26
+checks pass). It passes timing in both modes at every corner, DRC, LVS, routing, the rtl check and the drop
 check. Open are two antenna nets, slew over 0.5 ns on nets that detailed
 routing detoured in the transform engine, unbuffered `scan_out` ports, four
 clock pins over the typical-corner clock slew limit, and the latest register
