@@ -35,7 +35,7 @@ PLACE_FILES  = $(addprefix $(SCRIPTS)/,scan_stitch.tcl sram_buffers.tcl tie_padd
 REPORT_FILES = $(addprefix $(SCRIPTS)/,stage_report.tcl stage_images.tcl cell_count.tcl)
 CTS_FILES    = $(addprefix $(SCRIPTS)/,pre_cts.tcl post_cts.tcl clock_branches.tcl tie_padding.tcl supplies.tcl) $(REPORT_FILES)
 GROUTE_FILES = $(addprefix $(SCRIPTS)/,pre_global_route.tcl post_global_route.tcl slew_repair.tcl tie_padding.tcl supplies.tcl) $(REPORT_FILES)
-REPAIR_FILES = $(addprefix $(SCRIPTS)/,routed_extract.tcl routed_repair.tcl routed_antennas.tcl slew_repair.tcl \
+REPAIR_FILES = $(addprefix $(SCRIPTS)/,routed_common.tcl routed_guides.tcl routed_extract.tcl routed_repair.tcl routed_antennas.tcl slew_repair.tcl \
   pre_global_route.tcl tie_padding.tcl supplies.tcl)
 
 .PHONY: synth floorplan place cts groute route repair final views clean FORCE
@@ -148,18 +148,24 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb
 	cp $< $@
 
-# Repair with extracted parasitics on the routed database. The flow's run
-# target does not pass the tool's exit status on, so the stage counts as done
-# only once the script has written its database.
+# Repair with extracted parasitics on the routed database. Each round runs
+# twice: the plan pass lists the nets that the repair routes again, and the
+# apply pass frees their wires before the incremental global route starts,
+# then repairs and routes. The flow's run target does not pass the tool's
+# exit status on, so a pass counts as done only once it has written its file.
 $(STAMPS)/repair.done: $(STAMPS)/repair.key
 	cp $(RESULTS)/5_3_routed.odb $(RESULTS)/5_route.odb
 ifeq ($(ROUTED_REPAIR),1)
-	rm -f $(RESULTS)/5_4_*.spef $(RESULTS)/5_4_rerouted_*.odb $(RESULTS)/5_4_repaired.odb $(RESULTS)/5_4_repaired.sdc
+	rm -f $(RESULTS)/5_4_*.spef $(RESULTS)/5_4_touched_*.txt $(RESULTS)/5_4_rerouted_*.odb $(RESULTS)/5_4_repaired.odb $(RESULTS)/5_4_repaired.sdc
 	for round in 1 2; do \
 	  REPAIR_ROUND=$$round $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_extract.tcl \
 	    RUN_LOG_NAME_STEM=5_4_extract_$$round && \
 	  test -s $(RESULTS)/5_4_before_$${round}_max.spef -a -s $(RESULTS)/5_4_before_$${round}_min.spef && \
-	  REPAIR_ROUND=$$round $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_repair.tcl \
+	  rm -f $(RESULTS)/5_4_touched_$$round.txt && \
+	  REPAIR_ROUND=$$round REPAIR_PASS=plan $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_repair.tcl \
+	    RUN_LOG_NAME_STEM=5_4_plan_$$round && \
+	  test -s $(RESULTS)/5_4_touched_$$round.txt && \
+	  REPAIR_ROUND=$$round REPAIR_PASS=apply $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_repair.tcl \
 	    RUN_LOG_NAME_STEM=5_4_repair_$$round && \
 	  test -s $(RESULTS)/5_4_rerouted_$$round.odb || exit 1; \
 	done

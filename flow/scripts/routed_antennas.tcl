@@ -1,6 +1,7 @@
 # Antenna rounds, fill and parasitics after the routed repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/scripts/routed_common.tcl
 load_design 5_4_rerouted_2.odb 5_4_rerouted_2.sdc
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
@@ -25,14 +26,7 @@ orfs_write_db $::env(RESULTS_DIR)/5_4_repaired.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_repaired.sdc
 
 # Parasitics after the repair at maximum and minimum RC, as in sign-off
-define_process_corner -ext_model_index 0 X
-foreach corner {max min} {
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$corner.calibre
-  write_spef $::env(RESULTS_DIR)/5_4_after_$corner.spef
-}
-read_spef -corner slow $::env(RESULTS_DIR)/5_4_after_max.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_4_after_min.spef
-utl::info FLW 962 [format "Routed repair, after: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violators" \
-  [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+write_routed_spef 5_4_after
+read_routed_spef 5_4_after
+routed_summary 962 after
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/routed_repair_after.rpt

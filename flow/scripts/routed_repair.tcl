@@ -6,31 +6,37 @@
 # nets are routed again. The nets that a round creates carry no extracted
 # parasitics in its session, so a second round repairs them from a fresh
 # extraction (run 010: setup -0.383 ns after one round, +0.365 ns after two).
+#
+# On a routed database the incremental global route counts every existing
+# wire as a blockage, the wires of the nets that the repair is about to
+# route again included, since they are destroyed only after the route has
+# started: met1 kept 121,000 of the 348,000 resources that the first global
+# route had. Where a channel is full in that count, it sends a new net far
+# round (run 011: slew_net29023, 170 um from driver to load, got 4,228 um of
+# guides out to the die's edge, 3,476 um of wire, 2.89 ns of slew). So each
+# round runs twice with the same inputs. The plan pass (REPAIR_PASS=plan)
+# repairs, lists the nets that it would route again and stops. The apply pass
+# destroys those nets' wires before the global route starts, so their tracks
+# are free for the nets that replace them, then repairs the same way and
+# routes (round 1 of run 011's database: 54 of 253 nets with guides over
+# three times their pins' box before, 6 after).
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/scripts/routed_common.tcl
+source $::env(FLOW_DIR)/scripts/routed_guides.tcl
 set round $::env(REPAIR_ROUND)
-if {$round == 1} {
-  load_design 5_3_routed.odb 5_route.sdc
-} else {
-  set previous 5_4_rerouted_[expr {$round - 1}]
-  load_design $previous.odb $previous.sdc
-}
+set pass $::env(REPAIR_PASS)
+set touched_list $::env(RESULTS_DIR)/5_4_touched_$round.txt
+load_round_input $round
 source $::env(FLOW_DIR)/scripts/slew_repair.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 
-proc summary {label} {
-  utl::info FLW 960 [format "Routed repair, %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violators" \
-    $label [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
 # Routed parasitics, extracted by routed_extract.tcl
-read_spef -corner slow $::env(RESULTS_DIR)/5_4_before_${round}_max.spef
-read_spef -corner fast $::env(RESULTS_DIR)/5_4_before_${round}_min.spef
-summary "round $round, before"
+read_routed_spef 5_4_before_$round
+routed_summary 960 "round $round, before"
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/routed_repair_${round}_before.rpt
 
 # Cells before the repair, fill left out
@@ -54,6 +60,21 @@ set_dont_use [get_lib_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky13
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(FLOW_DIR)/scripts/pre_global_route.tcl
+if {$pass eq "apply"} {
+  set freed 0
+  set stream [open $touched_list]
+  while {[gets $stream name] >= 0} {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  close $stream
+  utl::info FLW 963 "Routed repair: wires of $freed planned nets freed before the global route"
+} elseif {$pass ne "plan"} {
+  error "REPAIR_PASS is $pass, not plan or apply"
+}
 global_route -start_incremental
 # The margins here are smaller than before routing (20% of the slew and
 # capacitance limits, 0.1 ns of hold), since the parasitics are extracted
@@ -104,6 +125,13 @@ foreach name [dict keys $before] {
     incr removed
   }
 }
+if {$pass eq "plan"} {
+  set stream [open $touched_list w]
+  puts $stream [join [lsort [dict keys $touched]] "\n"]
+  close $stream
+  utl::info FLW 964 "Routed repair, plan: [dict size $touched] nets listed"
+  exit
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -113,6 +141,7 @@ utl::info FLW 961 "Routed repair: [llength $changed] new or resized cells, $remo
 
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/congestion_routed_repair_$round.rpt
+report_detoured_nets [dict values $touched]
 
 set route_args [list -output_drc $reports/5_4_repair_${round}_drc.rpt -verbose 1 \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]

@@ -1,0 +1,35 @@
+# Steps that the routed repair's sessions share
+
+# The routed database that a round starts from: the detailed route's for the
+# first, the previous round's for the others
+proc load_round_input {round} {
+  if {$round == 1} {
+    load_design 5_3_routed.odb 5_route.sdc
+  } else {
+    set previous 5_4_rerouted_[expr {$round - 1}]
+    load_design $previous.odb $previous.sdc
+  }
+}
+
+# Sign-off times the slow corner with maximum RC and the fast one with minimum
+# RC, from the kit's rule files, about 11% from the nominal rules of the flow
+# (run 010: setup +0.201 ns with nominal RC, where run 009's sign-off found
+# -0.089 ns). The repair reads parasitics from the same files.
+proc write_routed_spef {stem} {
+  define_process_corner -ext_model_index 0 X
+  foreach corner {max min} {
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$corner.calibre
+    write_spef $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
+}
+
+proc read_routed_spef {stem} {
+  read_spef -corner slow $::env(RESULTS_DIR)/${stem}_max.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/${stem}_min.spef
+}
+
+proc routed_summary {id label} {
+  utl::info FLW $id [format "Routed repair, %s: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance violators" \
+    $label [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
