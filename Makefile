@@ -100,8 +100,9 @@ early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 # Sign-off: the command on the final database, then the project's own checks
-# of that database with the bad cases that each must fail. Every step runs,
-# and the target fails if any of them failed.
+# of that database with the bad cases that each must fail; then the ECO
+# revision is built on that database and signed off the same way (eco/eco.mk).
+# Every step runs, and the target fails if any of them failed.
 OWN_CHECKS = check-floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad \
              check-clocks check-clocks-bad soft-map-slack soft-map-slack-bad
 
@@ -112,6 +113,10 @@ signoff: final
 	  if $(MAKE) --no-print-directory $$check > build/$$check.log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check, see build/$$check.log"; failed="$$failed $$check"; fi; \
 	done; \
+	mkdir -p build/eco; \
+	if $(MAKE) --no-print-directory eco-build > build/eco-build.log 2>&1; then \
+	  $(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
+	else echo "FAIL eco-build, see build/eco-build.log"; failed="$$failed eco-build"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 

@@ -73,7 +73,7 @@ ECO_REPORTS   = $(ECO_WORK)/reports/sky130hd/ifdfe/base
 BASE_WORK    ?= build/flow
 BASE_RESULTS  = $(BASE_WORK)/results/sky130hd/ifdfe/base
 BASE_REPORTS  = $(BASE_WORK)/reports/sky130hd/ifdfe/base
-ECO_THREADS  ?= 3
+ECO_THREADS  ?= 8
 ECO_OPENROAD  = openroad -no_splash -exit -threads $(ECO_THREADS)
 
 .PHONY: eco-synth
@@ -194,14 +194,26 @@ ECO_SRAM_VIEWS  = $(addprefix $(BASE_WORK)/views/,sky130_sram_1kbyte_1rw1r_32x25
 
 .PHONY: eco-layout eco-layout-equiv
 
+# The stage runs twice (eco/eco_layout.tcl): a plan pass, then the pass that
+# frees the planned nets' wires and those of base cells within
+# ECO_WINDOW_UM of a new cell before routing.
+ECO_WINDOW_UM ?= 10
+ECO_LAYOUT_ENV = ECO_DIR=$(PROJECT_DIR)/eco ECO_PATCH=$(PROJECT_DIR)/$(ECO_PATCH) \
+  ECO_SCAN_REPORT=$(PROJECT_DIR)/$(ECO_REPORTS)/eco_scan_chains.txt ECO_BASE_DB=5_base.odb ECO_BASE_SDC=5_base.sdc \
+  ECO_WINDOW_UM=$(ECO_WINDOW_UM)
+
 eco-layout:
 	cd $(PROJECT_DIR) && test -s $(ECO_PATCH) && test -s $(ECO_ROUTED_IN) && test -s $(ECO_ROUTED_SDC)
 	cd $(PROJECT_DIR) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_WORK)/views
 	cd $(PROJECT_DIR) && rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_LOGS)/5_* $(ECO_LOGS)/6_*
 	cd $(PROJECT_DIR) && cp $(ECO_SRAM_VIEWS) $(ECO_WORK)/views/
 	cd $(PROJECT_DIR) && cp $(ECO_ROUTED_IN) $(ECO_RESULTS)/5_base.odb && cp $(ECO_ROUTED_SDC) $(ECO_RESULTS)/5_base.sdc
-	cd $(PROJECT_DIR) && ECO_DIR=$(PROJECT_DIR)/eco ECO_PATCH=$(PROJECT_DIR)/$(ECO_PATCH) \
-	  ECO_SCAN_REPORT=$(PROJECT_DIR)/$(ECO_REPORTS)/eco_scan_chains.txt ECO_BASE_DB=5_base.odb ECO_BASE_SDC=5_base.sdc \
+	cd $(PROJECT_DIR) && rm -f $(ECO_REPORTS)/eco_plan_nets.txt $(ECO_REPORTS)/eco_plan_cells.txt
+	cd $(PROJECT_DIR) && $(ECO_LAYOUT_ENV) ECO_PASS=plan \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=5_eco_plan
+	cd $(PROJECT_DIR) && ! grep -q "^\[ERROR" $(ECO_LOGS)/5_eco_plan.log
+	cd $(PROJECT_DIR) && test -s $(ECO_REPORTS)/eco_plan_nets.txt && test -s $(ECO_REPORTS)/eco_plan_cells.txt
+	cd $(PROJECT_DIR) && $(ECO_LAYOUT_ENV) ECO_PASS=apply \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=5_eco
 	cd $(PROJECT_DIR) && ! grep -q "^\[ERROR" $(ECO_LOGS)/5_eco.log
 	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/5_route.odb && test -s $(ECO_RESULTS)/5_route.sdc
@@ -218,3 +230,64 @@ eco-layout:
 # Development check on the routed revision
 eco-layout-equiv:
 	$(MAKE) --no-print-directory eco-equiv ECO_STAGE=6_final ECO_EQUIV_DB=$(ECO_RESULTS)/6_final.odb
+
+# Sign-off of the ECO revision
+# The revision is built from the base's final database: the patched RTL's
+# synthesis (the equivalence reference), the patch, and the layout stage.
+# Then sign-off on ifdfe-eco and the project's own checks on its netlist and
+# database, each bad case included. Any failure fails the target.
+ECO_SIGNOFF_OUT ?= build/signoff/ifdfe-eco
+ECO_GATESIM      = build/eco/gatesim
+ECO_OWN_CHECKS   = eco-scan-shift eco-scan-shift-bad eco-reset-x eco-reset-x-bad eco-check-clocks \
+                   eco-soft-map-slack eco-soft-map-slack-bad
+ECO_GATE_VARS    = GATE_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_REPORT=$(ECO_REPORTS)/eco_scan_chains.txt \
+                   GATESIM=$(ECO_GATESIM)
+
+.PHONY: eco-build eco-signoff eco-scan-shift eco-reset-x eco-check-clocks eco-soft-map-slack
+.PHONY: eco-scan-shift-bad eco-reset-x-bad eco-soft-map-slack-bad
+
+eco-build:
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory eco-patch
+	$(MAKE) --no-print-directory eco-layout
+
+eco-signoff:
+	@failed=""; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || failed="signoff"; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/eco/$$check.log 2>&1; then echo "PASS $$check"; \
+	  else echo "FAIL $$check, see build/eco/$$check.log"; failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; \
+	echo "eco-signoff: every check passed"
+
+# The base's checks and their bad cases, on the ECO's netlist, chain report
+# and database
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift $(ECO_GATE_VARS) SCAN_SHIFT_DIR=$(ECO_GATESIM)/scan_shift
+
+eco-scan-shift-bad:
+	$(MAKE) --no-print-directory scan-shift-bad $(ECO_GATE_VARS)
+
+eco-reset-x:
+	$(MAKE) --no-print-directory reset-x $(ECO_GATE_VARS) RESET_X_DIR=$(ECO_GATESIM)/reset_x
+
+eco-reset-x-bad:
+	$(MAKE) --no-print-directory reset-x-bad $(ECO_GATE_VARS)
+
+eco-check-clocks:
+	set -o pipefail; CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef $(CHECK_CLOCKS) \
+	  | tee build/eco/check_clocks_final.log
+
+eco-soft-map-slack:
+	set -o pipefail; SLACK_DB=$(ECO_RESULTS)/6_final.odb SLACK_AFTER_CTS=1 \
+	  SLACK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	  $(FLOW) run-openroad SCRIPT=flow/scripts/soft_map_slack.tcl | tee build/eco/soft_map_slack.log
+
+eco-soft-map-slack-bad:
+	@if SLACK_DB=$(ECO_RESULTS)/6_final.odb SLACK_AFTER_CTS=1 SLACK_SDC=tests/cases/soft_map_bad/ifdfe_func_fast.sdc \
+	    SLACK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	    $(FLOW) run-openroad SCRIPT=flow/scripts/soft_map_slack.tcl > build/eco/soft_map_slack_bad.log 2>&1; then \
+	  echo "soft_map_slack passed a 10 ns clock on the ECO"; exit 1; fi
+	@grep "^SOFT MAP FAIL" build/eco/soft_map_slack_bad.log
+	@echo "soft_map_slack fails the 10 ns clock on the ECO, as it must"

@@ -95,6 +95,77 @@ foreach net [$block getNets] {
 
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(FLOW_DIR)/scripts/pre_global_route.tcl
+source $::env(FLOW_DIR)/scripts/routed_guides.tcl
+
+# Two passes
+# On a routed database the incremental global route counts every existing
+# wire as a blockage, and the ECO's cells sit among routed cells. On run
+# 011's database, 134 of the 824 nets that the ECO changed got guides over
+# three times their pins' box, and with guides of their own over their boxes
+# the detailed route came down only slowly (9,711 violations, then 3,175
+# after four iterations). So the stage runs twice with the same inputs. The
+# plan pass (ECO_PASS=plan) patches and repairs, lists the nets that it
+# changed and the new cells' places, and stops. The apply pass first destroys
+# the wires of those nets and of every net on a base cell within
+# ECO_WINDOW_UM of a new cell, which the detailed router then routes again
+# along their own guides, so that the global route sees those tracks free.
+set eco_pass $::env(ECO_PASS)
+set plan_nets $reports/eco_plan_nets.txt
+set plan_cells $reports/eco_plan_cells.txt
+if {$eco_pass eq "apply"} {
+  set window [expr {round($::env(ECO_WINDOW_UM) * [$block getDbUnitsPerMicron])}]
+  set free {}
+  set stream [open $plan_nets]
+  while {[gets $stream name] >= 0} {
+    dict set free $name 1
+  }
+  close $stream
+  set boxes {}
+  set stream [open $plan_cells]
+  while {[gets $stream line] >= 0} {
+    lassign $line name x0 y0 x1 y1
+    lappend boxes [list [expr {$x0 - $window}] [expr {$y0 - $window}] [expr {$x1 + $window}] [expr {$y1 + $window}]]
+  }
+  close $stream
+  # Base cells near a new cell, by rows of boxes sorted on their left edge
+  set boxes [lsort -integer -index 0 $boxes]
+  set near 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set hit 0
+    foreach b $boxes {
+      if {[lindex $b 0] > [$box xMax]} {
+        break
+      }
+      if {[lindex $b 2] >= [$box xMin] && [lindex $b 1] <= [$box yMax] && [lindex $b 3] >= [$box yMin]} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      incr near
+      foreach net [signal_nets $inst] {
+        if {[$net getSigType] ne "CLOCK"} {
+          dict set free [$net getName] 1
+        }
+      }
+    }
+  }
+  set freed 0
+  foreach name [dict keys $free] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  utl::info FLW 977 "ECO apply: $near base cells near new ones; wires of $freed nets freed before the global route"
+} elseif {$eco_pass ne "plan"} {
+  error "ECO_PASS is $eco_pass, not plan or apply"
+}
 global_route -start_incremental
 
 # Netlist patch
@@ -125,37 +196,97 @@ proc legalize {} {
   }
 }
 
+# The check runs without the ties' padding, which only legalization needs:
+# the base's own antenna repair may put a diode against a tie (run 011:
+# ANTENNA_2495 beside u_soft/u_macro_105), which the kit's DRC passes.
+proc check_legal {} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  check_placement -verbose
+}
+
 legalize
-check_placement -verbose
+check_legal
 
 estimate_parasitics -placement
 eco_timing placed
 
 # Repair
-# Every net that the ECO left alone is held with dont_touch, so that repair
-# mends what the change broke and nothing that the base's own closure left.
-# Cells on the ECO's nets may be resized. The patch's cells come out of a
-# mapping for fewest cells, at the smallest drives, and sizing them up costs
-# no cell; a base cell that repair resizes counts as moved.
-set eco_nets {}
+# The patch's cells come out of a mapping for fewest cells, at the smallest
+# drives. Sizing them up costs no cell, so they are sized first, with every
+# base cell held (run 011's database: setup through the new cells from
+# -13.69 to -2.74 ns with placement parasitics, 40 cells sized up).
+set eco_names {}
 foreach name $eco_added {
-  foreach net [signal_nets [$block findInst $name]] {
-    dict set eco_nets [$net getName] 1
+  dict set eco_names $name 1
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $eco_names [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
   }
 }
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
-    continue
-  }
-  if {![dict exists $eco_nets [$net getName]] || [$net getSigType] eq "CLOCK"} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
+repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -setup_margin 0 -repair_tns 100 -max_passes 100 -verbose
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
 }
-utl::info FLW 972 "Repair may change [expr {[llength [$block getNets]] - [llength $held_nets]}] nets, [llength $held_nets] are held."
+estimate_parasitics -placement
+eco_timing sized
 
+# Then buffers and base cells, where the change needs them. A base cell that
+# repair resizes counts as moved. (Holding base cells here stops
+# repair_design, which cannot put a buffer before a held load: RSZ-3006.)
+# Every net that the ECO left alone is held, so that repair mends what the
+# change broke and nothing that the base's own closure left. Slew and capacitance are repaired on
+# the nets that new cells drive only: with placement parasitics, the base's
+# nets that the patch reads show slew that their routed wires do not have
+# (run 011's database: 303 of the 617 nets that repair could change, and
+# repair_design put 230 buffers on them).
+proc hold_nets {keep} {
+  set held {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} {
+      continue
+    }
+    if {![dict exists $keep [$net getName]] || [$net getSigType] eq "CLOCK"} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+set eco_nets {}
+set eco_driven {}
+foreach name $eco_added {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set eco_nets [$net getName] 1
+    if {[$iterm isOutputSignal]} {
+      dict set eco_driven [$net getName] 1
+    }
+  }
+}
+set held_nets [hold_nets $eco_driven]
+utl::info FLW 972 "Slew repair may change [expr {[llength [$block getNets]] - [llength $held_nets]}] nets, [llength $held_nets] are held."
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+# Nets that repair_design added are driven by new buffers
+foreach inst [$block getInsts] {
+  if {![dict exists $base_cells [$inst getName]]} {
+    foreach net [signal_nets $inst] {
+      dict set eco_nets [$net getName] 1
+    }
+  }
+}
+set held_nets [hold_nets $eco_nets]
+utl::info FLW 972 "Timing repair may change [expr {[llength [$block getNets]] - [llength $held_nets]}] nets, [llength $held_nets] are held."
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_size_down -skip_pin_swap -skip_gate_cloning \
   -setup_margin 0 -repair_tns 100 -max_passes 50 -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
@@ -170,7 +301,7 @@ foreach inst [$block getInsts] {
   }
 }
 legalize
-check_placement -verbose
+check_legal
 estimate_parasitics -placement
 eco_timing repaired
 
@@ -206,6 +337,7 @@ proc cell_count {label} {
   }
 }
 cell_count placed
+
 
 # Wires of every changed net
 # A net is routed again when its pins differ from the base's, or when a cell
@@ -245,11 +377,28 @@ proc destroy_wires {nets} {
   return $count
 }
 
+if {$eco_pass eq "plan"} {
+  set stream [open $plan_nets w]
+  puts $stream [join [lsort [dict keys [changed_nets]]] "\n"]
+  close $stream
+  set stream [open $plan_cells w]
+  foreach inst [$block getInsts] {
+    if {![dict exists $base_cells [$inst getName]]} {
+      set box [$inst getBBox]
+      puts $stream [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  close $stream
+  utl::info FLW 978 "ECO plan: nets and new cells listed"
+  exit
+}
+
 set changed [changed_nets]
 set destroyed [destroy_wires [dict values $changed]]
 utl::info FLW 974 "[dict size $changed] nets changed, wires of $destroyed destroyed"
 
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+report_detoured_nets [dict values $changed]
 estimate_parasitics -global_routing
 eco_timing global_route
 
