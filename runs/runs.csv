@@ -30,3 +30,5 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 010,final,83938 cells,-0.089,-0.089,0.074,0,0,0.632,46.5,routed repair off; sign-off both modes all corners: SIGNOFF OPEN with 27 passed; 1 setup endpoint; 768 slew pins at ss; 1 capacitance pin; 1 antenna net; DRC and LVS clean; record renewed
 011,repair,83938 cells,0.365,,0.076,,0,,,two rounds at sign-off's RC: 138 then 71 cells changed and 253 then 116 nets routed again (0 violations each); antenna 0 nets; 217 slew and 0 capacitance violators at the flow's count; inputs as at ec382c9
 011,final,83938 cells,0.305,0.00,0.078,0,0,0.635,46.6,sign-off both modes all corners: SIGNOFF OPEN with 29 passed; slew 321/157/136 pins; capacitance and antenna pass; DRC and LVS clean; insertion 4.548 ns (own check); make signoff at c7923e5
+012,repair,83938 cells,0.360,,0.088,,0,,,two rounds that free the planned nets' wires before the global route: 138 then 26 cells changed and 253 then 45 nets routed again (0 violations each; 6 then 0 nets detoured); 132 slew and 0 capacitance violators at the flow's count; repair stage at e5b01d1
+012,final,83938 cells,0.303,0.00,0.085,0,0,0.634,46.6,sign-off both modes all corners: SIGNOFF OPEN with 29 passed; slew 132/5/0 pins at ss/tt/ff (SRAM address pins held to the SDC's limit); DRC and LVS clean; insertion 4.521 ns (own check fails); other own checks pass
