@@ -99,7 +99,7 @@ its model (``model/test_eco.py`` in the patched copy).
      - ``flow/scripts/soft_map_slack.tcl``: 2.64 ns at placement
        (``runs/soft-map-slack.rst``), 2.41 ns routed with sign-off's
        slow-corner parasitics (``make soft-map-slack``, run 007), 2.34 ns
-       on the frozen design (run 008), 2.49 ns (runs 009 and 011)
+       on the frozen design (run 008), 2.49 ns (runs 009, 011 and 012)
    * - F9
      - The block takes the whole 3% drop while its met5 straps belong to the
        top.
@@ -109,7 +109,7 @@ its model (``model/test_eco.py`` in the patched copy).
        integration notes state the drop that the top must hold there.
      - sign-off drop check, fed only at the strap ends of each rail
        (``signoff/power_sources.toml``): 0.51% on VDD and 0.44% on VSS
-       (run 007, 56 ends), 0.51% and 0.48% (run 008, 54 ends), 0.52% and 0.48% (runs 009 and 011), so the top
+       (run 007, 56 ends), 0.51% and 0.48% (run 008, 54 ends), 0.52% and 0.48% (runs 009, 011 and 012), so the top
        must hold 2.4% at the strap ends
    * - R1
      - One soft table on LLR-scaled values cannot serve 16QAM: a clean +1 at

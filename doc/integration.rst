@@ -37,7 +37,7 @@ view                          notes
 The SRAM has a typical Liberty view only, which stands in at every corner,
 so the ss and ff models are estimates on paths through an SRAM. The models
 carry no OCV derate. The clock tree sits inside the block, so the models show
-input hold requirements of up to 2.83 ns at ss on the stream inputs (run 011's
+input hold requirements of up to 2.83 ns at ss on the stream inputs (run 012's
 database); the top's port registers must allow for them.
 
 Pins
@@ -72,7 +72,7 @@ The block's supply pins are its horizontal met5 straps, which run at the top's
 pitch and are shared with the top's own straps. The static drop limit of 3%
 is taken at the straps' ends on the block edge, where the top's straps enter,
 with each SRAM at 6 mW. Fed only at those 54 points of each rail, the block's
-own drop was 0.52% on VDD and 0.48% on VSS (sign-off, run 011, typical
+own drop was 0.52% on VDD and 0.48% on VSS (sign-off, run 012, typical
 corner, the workload's activity). The top must therefore hold its own drop at
 the strap ends to 2.4% of the supply (43 mV at 1.8 V) on each rail, so that
 the 3% limit holds at every cell. The SRAMs' power rests on the 6 mW figure,
@@ -86,3 +86,30 @@ Nine mux-D chains: chains 0 to 7 on ``clk_core`` and chain 8 on ``pclk``.
 so that the reset pins control the flops directly. Each ``scan_out`` is the
 last flop of its chain ANDed with ``scan_en``, so it reads low in functional
 use, also after reset where a chain ends on a data flop without reset.
+
+Chain lengths, from the flow's chain report (``scan_chains.txt`` of the
+final stage for the base, ``eco_scan_chains.txt`` of the ECO stage):
+
+=========  ==========  ==============  ==============
+chain      clock       base            ECO revision
+=========  ==========  ==============  ==============
+0          clk_core    529             535
+1 to 7     clk_core    528 each        535 each
+8          pclk        105             117
+=========  ==========  ==============  ==============
+
+ECO revision
+============
+
+The ECO revision (interface specification, section ECO revision) adds the
+THRESHOLD register at offset 0x00C of the APB map and the feedback gate
+behind it. Its layout is the base's final database with the change added
+by ``make eco-layout``: ports, pins and their order, the outline, the power
+grid on met5 and the clock tree's buffers are the base's, and sign-off holds
+them to the base database (``[frozen]``). Its 67 new registers join existing
+clock leaves and the existing chains, which grow as in the table above. The
+top therefore places both revisions alike; only the timing views, the
+netlist, the SPEF and the GDS differ. ``make handoff-eco`` writes the ECO's
+views to ``build/handoff/eco`` from the ECO stage's final database. That
+stage has not yet routed the revision (run record 013), so no ECO views
+exist so far. With THRESHOLD at 0 the ECO revision behaves as the base.

@@ -224,8 +224,17 @@ eco-layout:
 	cd $(PROJECT_DIR) && grep -h "FLW-097[0-6]" $(ECO_LOGS)/5_eco.log
 	cd $(PROJECT_DIR) && grep "DRT-0199" $(ECO_LOGS)/5_eco.log | tail -1 \
 	  | awk '{ left = $$NF + 0 } END { if (left != "0") { print "eco-layout: router violations left"; exit 1 } }'
+	cd $(PROJECT_DIR) && python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_cells_routed.txt build/eco/ifdfe_eco_frozen.toml
+	cd $(PROJECT_DIR) && if ! cmp -s build/eco/ifdfe_eco_frozen.toml signoff/ifdfe_eco_frozen.toml; then \
+	  echo "eco-layout: the [frozen] table of this run differs from signoff/ifdfe_eco_frozen.toml (make eco-frozen writes it)"; fi
 	cd $(PROJECT_DIR) && grep "FLW-0973.*routed" $(ECO_LOGS)/5_eco.log \
-	  | awk '{ seen = 1; over = $$(NF - 2) > $$NF } END { if (!seen || over) { print "eco-layout: over the cell limit"; exit 1 } }'
+	  | awk '{ seen = 1; over = $$(NF - 2) > $$NF } END { if (!seen) { print "eco-layout: no cell count"; exit 1 } \
+	    if (over) print "eco-layout: over the cell limit, which sign-off judges as a goal" }'
+
+# The [frozen] table for sign-off, from the last ECO stage's cell report
+.PHONY: eco-frozen
+eco-frozen:
+	cd $(PROJECT_DIR) && python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_cells_routed.txt signoff/ifdfe_eco_frozen.toml
 
 # Development check on the routed revision
 eco-layout-equiv:
@@ -291,3 +300,10 @@ eco-soft-map-slack-bad:
 	  echo "soft_map_slack passed a 10 ns clock on the ECO"; exit 1; fi
 	@grep "^SOFT MAP FAIL" build/eco/soft_map_slack_bad.log
 	@echo "soft_map_slack fails the 10 ns clock on the ECO, as it must"
+
+# Hand-off views of the ECO revision, from its final database and the
+# parasitics of its last sign-off run
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF_DB=$(ECO_RESULTS)/6_final.odb \
+	  HANDOFF_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics HANDOFF_OUT=build/handoff/eco

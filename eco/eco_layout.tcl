@@ -307,7 +307,9 @@ eco_timing repaired
 
 # Cell count
 # Repair buffers are counted with the patch. A base cell counts as moved when
-# legalization or repair changed its place, orientation or master. The list
+# legalization or repair changed its place, orientation or master; the
+# report tells a cell resized in place from a moved one, since sign-off's
+# frozen placement holds only the places. The list
 # goes to a report, for the frozen-placement exceptions of sign-off.
 proc cell_count {label} {
   set lines {}
@@ -317,8 +319,12 @@ proc cell_count {label} {
     if {$inst eq "NULL"} {
       lappend lines "removed $name [lindex [dict get $::base_cells $name] 0]"
       dict incr counts removed
-    } elseif {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne [dict get $::base_cells $name]} {
+    } elseif {[list [$inst getLocation] [$inst getOrient]] ne [lrange [dict get $::base_cells $name] 1 2]} {
       lappend lines "moved $name [[$inst getMaster] getName]"
+      dict incr counts moved
+    } elseif {[[$inst getMaster] getName] ne [lindex [dict get $::base_cells $name] 0]} {
+      # Resized in place; counted with the moved cells
+      lappend lines "resized $name [[$inst getMaster] getName]"
       dict incr counts moved
     }
   }

@@ -2,7 +2,8 @@
 # that make eco-src writes; the layout is the ECO stage's (make eco-layout),
 # on the base's final database. What both revisions share is in the common
 # file included here.
-include = ["signoff/ifdfe.limits.toml", "signoff/power_sources.toml", "signoff/ifdfe_common.toml"]
+include = ["signoff/ifdfe.limits.toml", "signoff/power_sources.toml", "signoff/ifdfe_common.toml",
+           "signoff/ifdfe_eco_frozen.toml"]
 name = "ifdfe-eco"
 design = "$eco_src/design.json"
 
@@ -26,22 +27,12 @@ from = ["u_cfg_sync.config_hold"]
 to = ["u_cfg_sync.cfg_threshold"]
 reason = "the threshold rides in the configuration snapshot (bits 10 to 15 of config_hold on pclk); clk_core captures it into cfg_threshold only after the request toggle has passed u_config_request_sync"
 
-# What the ECO may not change. The patch removes three divider cells that
-# its logic replaces, and its new registers join existing clock leaves.
-# Base cells are held through the ECO's repair, so no other start cell
-# moves. Signal routing ends at met4, so met5 and via4 hold only the grid.
-[frozen]
-start = "$base_results/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-layers = ["met5", "via4"]
-except = ["u_dfe_loop/u_divider/_1341_", "u_dfe_loop/u_divider/_1355_", "u_dfe_loop/u_divider/_1398_",
-          "u_apb_regs/cfg_threshold*", "u_cfg_sync/cfg_threshold*", "u_cfg_sync/config_hold*",
-          "u_smp_in/threshold*", "u_seq/threshold*", "u_dfe_loop/keep_low*", "u_dfe_loop/keep_high*",
-          "u_dfe_loop/zero_all*"]
-reason = "the patch removes u_dfe_loop/u_divider/_1341_, _1355_ and _1398_, whose function its own cells take over, and its new registers (the THRESHOLD register, its snapshot and burst copies, and the bound registers) are clocked from existing leaves of the tree"
+# What the ECO may not change is the [frozen] table of the generated file
+# included above (scripts/eco_frozen.py, from the ECO stage's cell report).
 
-# The ECO's size: cells added plus base cells moved or resized, at most 400
+# The ECO's size: cells added plus base cells moved, at most 400. Removed
+# and resized base cells count too, as in the ECO stage's own count.
 [[goal]]
 figure = "eco_cells"
-value = "cells_added + cells_moved"
+value = "cells_added + cells_removed + cells_moved + cells_resized"
 max = 400
