@@ -78,7 +78,7 @@ cell names another run.
 | capacitance | Liberty limits | met | not run: no routed database | sign-off `electrical` |
 | scan chains and four-state reset | every chain shifts, no control output unknown | 9 chains, 4,330 flops; pass | 9 chains, 4,397 flops in the chain report; shift not run | `make scan-shift`, `make reset-x` |
 | signal layers, south-edge pin order | met1 to met4, front end's order | as specified | as the base | floorplan check, sign-off `frozen` |
-| continuous integration time | 20 minutes | 24 minutes (`.ci/run` on a clean clone of 5aca1f1, machine otherwise idle) | – | |
+| continuous integration time | 20 minutes | 22 minutes (1,327 s; `.ci/run` on a clean clone of 516d535 with an empty home folder, beside one detailed route of the ECO) | – | |
 
 ## Layout of the repository
 
@@ -110,9 +110,9 @@ design through synthesis, floorplan and global placement with the flow's own
 checks and the floorplan check (and its bad cases), checks that the committed
 drop-check feed points are what the floorplan gives, and runs
 `signoff run --early` on the placed database. A dry run of `.ci/run` on a
-clean clone of commit 5aca1f1, with an empty home folder, took 24 minutes
-(1,419 s) on the otherwise idle build machine, against the aim of 20 (an
-earlier one, of 3c275fb beside a detailed route on 14 threads, took 23).
+clean clone of commit 516d535, with an empty home folder, took 22 minutes
+(1,327 s) beside one detailed route of the ECO on the build machine, against
+the aim of 20 (one of 5aca1f1 on the otherwise idle machine took 24).
 Placement is most of the flow part: its repair with margins takes 5 of its
 17 minutes.
 
