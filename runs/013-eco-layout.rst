@@ -50,12 +50,22 @@ Run
     [INFO FLW-0970] ECO timing, global_route: setup -6.378 ns (TNS -441.064), hold -0.191 ns, 843 slew and 11 capacitance violators
 
 The detailed route of the apply pass routes the 824 changed nets and the
-9,901 freed ones. It came down slowly and had not converged when the session
-stopped it: 20,630, 12,782, 11,106, 4,856, 2,477, 1,930, 1,683, 1,357,
-1,187, 1,108, 1,066, 1,041, 1,012 and 751 violations in its first fourteen
-iterations, about three minutes each, most of that in a few workers on one
-thread. The stage writes its database only at the end, so there is no routed
-ECO database, GDS or hand-off views, and no sign-off of the layout.
+9,901 freed ones. It came down slowly and ended its 30 iterations at 16
+violations::
+
+    20,630 12,782 11,106 4,856 2,477 1,930 1,683 1,357 1,187 1,108 1,066 1,041
+    1,012 751 448 253 187 350 117 114 85 56 40 39 38 38 38 18 16 16
+
+Iterations took about three minutes each, most of that in a few workers on
+one thread. The antenna check then found 45 nets over their ratio
+(``ANT-0002``), and the detailed route after the first repair stopped::
+
+    [ERROR DRT-0352] Input route guides are congested.
+
+as the base's repair session did in run 010 before its antenna rounds moved
+to a session of their own. The stage writes its database only at the end, so
+there is no routed ECO database, GDS or hand-off views, and no sign-off of
+the layout.
 
 Sign-off of the netlist
 =======================
@@ -95,6 +105,8 @@ Open
   APB registers, the configuration crossing, the sample unit, the sequencer
   and the feedback loop; slew repair at the slow corner adds 158 buffers and
   timing repair 27.
-* Layout: the detailed route around the new cells. Freeing fewer nets (a
-  smaller window than 10 µm) or giving the router the base's own guides for
-  the changed nets are the next candidates; neither was run.
+* Layout: the antenna rounds need a session of their own, as in the base's
+  repair stage (write the routed database after the detailed route, then
+  repair antennas from it), and the last 16 router violations. Freeing fewer
+  nets (a smaller window than 10 µm) would shorten the route. None of this
+  was run.

@@ -35,10 +35,10 @@ utilization and 1.4:1 (die 2,117.84 × 1,512.32 µm, 3,202,852 µm²).
   `[frozen]` table against the base (ports, pins, pin order, outline, clock
   tree, placement, met5 and via4), structure and crossings; the bench,
   coverage and mutants pass on the patched RTL. Its size is 589 cells
-  against the goal of 400, and its detailed route had not converged when
-  the session stopped it (751 violations after fourteen iterations), so it
-  has no routed database, GDS, layout sign-off or hand-off views yet. Both
-  are in `signoff/pending`.
+  against the goal of 400. Its detailed route ended at 16 violations after
+  30 iterations, and the antenna round's route then stopped with DRT-0352
+  (congested guides), so it has no routed database, GDS, layout sign-off or
+  hand-off views yet. Both are in `signoff/pending`.
 
 Synthesis counts 83,938 cells, 2.2 times the requirements' estimate of about
 39,000. The planned size was corrected to the count of the first synthesis at
@@ -67,7 +67,7 @@ cell names another run.
 | outline | die area 3,202,800 to 3,202,900 µm² at 46% ± 2 | 3,202,852 µm², 46.6% routed | as the base | floorplan check (freeze band), sign-off `frozen` |
 | global route overflow | none | 0 after 19 extra iterations (run 010) | – | global route stage |
 | power on the workload, typical corner | none set | 122.0 mW, each SRAM at 6 mW | not run: no routed database | sign-off `power` |
-| detailed route | no violation | 0 router violations; DRC and LVS clean | not met: 751 router violations when stopped | sign-off `routing`, `drc`, `lvs` |
+| detailed route | no violation | 0 router violations; DRC and LVS clean | not met: 16 router violations after 30 iterations, then DRT-0352 in the antenna round | sign-off `routing`, `drc`, `lvs` |
 | antenna rule | no violation | met | not run: no routed database | sign-off `antenna` |
 | port registers' clock arrival from their mean, clock pin slew at typical | 0.5 ns, 150 ps | met | not run: no routed database | sign-off `clocks` |
 | SRAM clock pins against their registers | ±0.50 ns | met | not run: no routed database | `make check-clocks` |
