@@ -100,21 +100,23 @@ early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
 
 # Sign-off: the command on the final database, then the project's own checks
-# of that database with the bad cases that each must fail; then the ECO
-# revision is built on that database and signed off the same way (eco/eco.mk).
-# Every step runs, and the target fails if any of them failed.
+# of that database with the bad cases that each must fail. The ECO revision
+# is built on that database beside them (eco/eco.mk), and signed off the same
+# way once both are done. Every step runs, and the target fails if any of
+# them failed.
 OWN_CHECKS = check-floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad \
              check-clocks check-clocks-bad soft-map-slack soft-map-slack-bad
 
 signoff: final
-	@failed=""; \
+	@failed=""; mkdir -p build/eco; rm -f build/eco-build.status; \
+	( $(MAKE) --no-print-directory eco-build > build/eco-build.log 2>&1; echo $$? > build/eco-build.status ) & \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed="signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/$$check.log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check, see build/$$check.log"; failed="$$failed $$check"; fi; \
 	done; \
-	mkdir -p build/eco; \
-	if $(MAKE) --no-print-directory eco-build > build/eco-build.log 2>&1; then \
+	wait; \
+	if [ "$$(cat build/eco-build.status 2>/dev/null)" = 0 ]; then \
 	  $(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	else echo "FAIL eco-build, see build/eco-build.log"; failed="$$failed eco-build"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -73,7 +73,7 @@ ECO_REPORTS   = $(ECO_WORK)/reports/sky130hd/ifdfe/base
 BASE_WORK    ?= build/flow
 BASE_RESULTS  = $(BASE_WORK)/results/sky130hd/ifdfe/base
 BASE_REPORTS  = $(BASE_WORK)/reports/sky130hd/ifdfe/base
-ECO_THREADS  ?= 8
+ECO_THREADS  ?= 14
 ECO_OPENROAD  = openroad -no_splash -exit -threads $(ECO_THREADS)
 
 .PHONY: eco-synth
@@ -194,13 +194,12 @@ ECO_SRAM_VIEWS  = $(addprefix $(BASE_WORK)/views/,sky130_sram_1kbyte_1rw1r_32x25
 
 .PHONY: eco-layout eco-layout-equiv
 
-# The stage runs twice (eco/eco_layout.tcl): a plan pass, then the pass that
-# frees the planned nets' wires and those of base cells within
-# ECO_WINDOW_UM of a new cell before routing.
-ECO_WINDOW_UM ?= 10
+# The stage runs in two sessions: eco/eco_layout.tcl patches, repairs,
+# legalizes and routes every signal net again (the clock tree keeps its
+# wires), and writes the detailed route; eco/eco_antennas.tcl repairs
+# antennas from that database, fills, and writes the stage's result.
 ECO_LAYOUT_ENV = ECO_DIR=$(PROJECT_DIR)/eco ECO_PATCH=$(PROJECT_DIR)/$(ECO_PATCH) \
-  ECO_SCAN_REPORT=$(PROJECT_DIR)/$(ECO_REPORTS)/eco_scan_chains.txt ECO_BASE_DB=5_base.odb ECO_BASE_SDC=5_base.sdc \
-  ECO_WINDOW_UM=$(ECO_WINDOW_UM)
+  ECO_SCAN_REPORT=$(PROJECT_DIR)/$(ECO_REPORTS)/eco_scan_chains.txt ECO_BASE_DB=5_base.odb ECO_BASE_SDC=5_base.sdc
 
 eco-layout:
 	cd $(PROJECT_DIR) && test -s $(ECO_PATCH) && test -s $(ECO_ROUTED_IN) && test -s $(ECO_ROUTED_SDC)
@@ -208,26 +207,25 @@ eco-layout:
 	cd $(PROJECT_DIR) && rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_LOGS)/5_* $(ECO_LOGS)/6_*
 	cd $(PROJECT_DIR) && cp $(ECO_SRAM_VIEWS) $(ECO_WORK)/views/
 	cd $(PROJECT_DIR) && cp $(ECO_ROUTED_IN) $(ECO_RESULTS)/5_base.odb && cp $(ECO_ROUTED_SDC) $(ECO_RESULTS)/5_base.sdc
-	cd $(PROJECT_DIR) && rm -f $(ECO_REPORTS)/eco_plan_nets.txt $(ECO_REPORTS)/eco_plan_cells.txt
-	cd $(PROJECT_DIR) && $(ECO_LAYOUT_ENV) ECO_PASS=plan \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=5_eco_plan
-	cd $(PROJECT_DIR) && ! grep -q "^\[ERROR" $(ECO_LOGS)/5_eco_plan.log
-	cd $(PROJECT_DIR) && test -s $(ECO_REPORTS)/eco_plan_nets.txt && test -s $(ECO_REPORTS)/eco_plan_cells.txt
-	cd $(PROJECT_DIR) && $(ECO_LAYOUT_ENV) ECO_PASS=apply \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=5_eco
+	cd $(PROJECT_DIR) && rm -f $(ECO_REPORTS)/eco_base_cells.txt $(ECO_REPORTS)/eco_cells_*.txt
+	cd $(PROJECT_DIR) && $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=5_eco
 	cd $(PROJECT_DIR) && ! grep -q "^\[ERROR" $(ECO_LOGS)/5_eco.log
+	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/5_eco_routed.odb && test -s $(ECO_REPORTS)/eco_base_cells.txt
+	cd $(PROJECT_DIR) && $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_antennas.tcl \
+	  RUN_LOG_NAME_STEM=5_eco_antennas
+	cd $(PROJECT_DIR) && ! grep -q "^\[ERROR" $(ECO_LOGS)/5_eco_antennas.log
 	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/5_route.odb && test -s $(ECO_RESULTS)/5_route.sdc
 	cd $(PROJECT_DIR) && $(ECO_ORFS) do-finish
 	cd $(PROJECT_DIR) && $(ECO_ORFS) do-gds
 	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds \
 	  && test -s $(ECO_RESULTS)/6_final.v
-	cd $(PROJECT_DIR) && grep -h "FLW-097[0-6]" $(ECO_LOGS)/5_eco.log
-	cd $(PROJECT_DIR) && grep "DRT-0199" $(ECO_LOGS)/5_eco.log | tail -1 \
+	cd $(PROJECT_DIR) && grep -h "FLW-097[0-6]" $(ECO_LOGS)/5_eco.log $(ECO_LOGS)/5_eco_antennas.log
+	cd $(PROJECT_DIR) && cat $(ECO_LOGS)/5_eco.log $(ECO_LOGS)/5_eco_antennas.log | grep "DRT-0199" | tail -1 \
 	  | awk '{ left = $$NF + 0 } END { if (left != "0") { print "eco-layout: router violations left"; exit 1 } }'
 	cd $(PROJECT_DIR) && python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_cells_routed.txt build/eco/ifdfe_eco_frozen.toml
 	cd $(PROJECT_DIR) && if ! cmp -s build/eco/ifdfe_eco_frozen.toml signoff/ifdfe_eco_frozen.toml; then \
 	  echo "eco-layout: the [frozen] table of this run differs from signoff/ifdfe_eco_frozen.toml (make eco-frozen writes it)"; fi
-	cd $(PROJECT_DIR) && grep "FLW-0973.*routed" $(ECO_LOGS)/5_eco.log \
+	cd $(PROJECT_DIR) && grep "FLW-0973.*routed" $(ECO_LOGS)/5_eco_antennas.log \
 	  | awk '{ seen = 1; over = $$(NF - 2) > $$NF } END { if (!seen) { print "eco-layout: no cell count"; exit 1 } \
 	    if (over) print "eco-layout: over the cell limit, which sign-off judges as a goal" }'
 
@@ -288,13 +286,15 @@ eco-check-clocks:
 	set -o pipefail; CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef $(CHECK_CLOCKS) \
 	  | tee build/eco/check_clocks_final.log
 
+# The ECO's gate takes the 1.5 ns that the base keeps in this stage, so the
+# revision is held to a met setup check there.
 eco-soft-map-slack:
-	set -o pipefail; SLACK_DB=$(ECO_RESULTS)/6_final.odb SLACK_AFTER_CTS=1 \
+	set -o pipefail; SLACK_DB=$(ECO_RESULTS)/6_final.odb SLACK_AFTER_CTS=1 SOFT_MAP_RESERVE_NS=0 \
 	  SLACK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	  $(FLOW) run-openroad SCRIPT=flow/scripts/soft_map_slack.tcl | tee build/eco/soft_map_slack.log
 
 eco-soft-map-slack-bad:
-	@if SLACK_DB=$(ECO_RESULTS)/6_final.odb SLACK_AFTER_CTS=1 SLACK_SDC=tests/cases/soft_map_bad/ifdfe_func_fast.sdc \
+	@if SLACK_DB=$(ECO_RESULTS)/6_final.odb SLACK_AFTER_CTS=1 SOFT_MAP_RESERVE_NS=0 SLACK_SDC=tests/cases/soft_map_bad/ifdfe_func_fast.sdc \
 	    SLACK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
 	    $(FLOW) run-openroad SCRIPT=flow/scripts/soft_map_slack.tcl > build/eco/soft_map_slack_bad.log 2>&1; then \
 	  echo "soft_map_slack passed a 10 ns clock on the ECO"; exit 1; fi

@@ -83,8 +83,11 @@ proc buffered_nets {net} {
 }
 
 # Of an anchor's buffered nets, the one with a load nearest to a point.
-# Before placement every net is taken at its root.
-proc nearest_net {anchor x y} {
+# Before placement every net is taken at its root. A clock pin takes a net
+# whose load is a register, that is a leaf of the tree: with any load, run
+# 014a's new registers of the sample unit went on a net whose nearest load
+# was a clock gate, 2.15 ns ahead of the mean port register at sign-off.
+proc nearest_net {anchor x y {registers_only 0}} {
   set root [anchor_net $anchor]
   if {!$::placed} {
     return $root
@@ -94,7 +97,7 @@ proc nearest_net {anchor x y} {
   foreach net [buffered_nets $root] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [is_buffer $inst]} {
+      if {![$iterm isInputSignal] || [is_buffer $inst] || ($registers_only && ![is_register $inst])} {
         continue
       }
       lassign [$inst getLocation] load_x load_y
@@ -234,7 +237,7 @@ if {$tie_uses > 0} {
   }
 }
 
-proc source_net {source x y} {
+proc source_net {source x y {registers_only 0}} {
   if {[string match "net:*" $source]} {
     return [dict get $::new_nets $source]
   }
@@ -244,7 +247,7 @@ proc source_net {source x y} {
   if {$source eq "const:0"} {
     return $::tie_low
   }
-  return [nearest_net $source $x $y]
+  return [nearest_net $source $x $y $registers_only]
 }
 
 # Connections of the new cells
@@ -255,7 +258,7 @@ dict for {inst entry} $new_cells {
     if {$iterm eq "NULL"} {
       utl::error FLW 946 "[$inst getName] has no pin $pin."
     }
-    $iterm connect [source_net $source $x $y]
+    $iterm connect [source_net $source $x $y [expr {$pin eq "CLK"}]]
   }
 }
 

@@ -8,33 +8,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
-set cell_limit 400
-
-proc is_fill {inst} {
-  return [expr {[[$inst getMaster] getName] in $::env(FILL_CELLS)}]
-}
-
-proc signal_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-proc pin_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+source $::env(ECO_DIR)/eco_common.tcl
 
 # Setup and hold over the whole block, and through the ECO's own cells
 proc eco_timing {label} {
@@ -79,8 +53,8 @@ proc eco_timing {label} {
 }
 
 # Base snapshot
-# Fill goes now and comes back after routing. Every net's pins are kept,
-# so that each net that the ECO changes gets its wires destroyed.
+# Fill goes now and comes back after routing. Every net's pins are kept, so
+# that the nets that the ECO changes can be told from the others.
 remove_fillers
 set base_cells {}
 foreach inst [$block getInsts] {
@@ -96,76 +70,38 @@ foreach net [$block getNets] {
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(FLOW_DIR)/scripts/pre_global_route.tcl
 source $::env(FLOW_DIR)/scripts/routed_guides.tcl
+source $::env(FLOW_DIR)/scripts/routed_common.tcl
 
-# Two passes
-# On a routed database the incremental global route counts every existing
-# wire as a blockage, and the ECO's cells sit among routed cells. On run
-# 011's database, 134 of the 824 nets that the ECO changed got guides over
-# three times their pins' box, and with guides of their own over their boxes
-# the detailed route came down only slowly (9,711 violations, then 3,175
-# after four iterations). So the stage runs twice with the same inputs. The
-# plan pass (ECO_PASS=plan) patches and repairs, lists the nets that it
-# changed and the new cells' places, and stops. The apply pass first destroys
-# the wires of those nets and of every net on a base cell within
-# ECO_WINDOW_UM of a new cell, which the detailed router then routes again
-# along their own guides, so that the global route sees those tracks free.
-set eco_pass $::env(ECO_PASS)
-set plan_nets $reports/eco_plan_nets.txt
-set plan_cells $reports/eco_plan_cells.txt
-if {$eco_pass eq "apply"} {
-  set window [expr {round($::env(ECO_WINDOW_UM) * [$block getDbUnitsPerMicron])}]
-  set free {}
-  set stream [open $plan_nets]
-  while {[gets $stream name] >= 0} {
-    dict set free $name 1
+# Signal wires freed, guides kept, clock tree wired
+# An incremental global route on a routed database counts every wire as a
+# blockage and sends changed nets far round where channels are full in that
+# count (run record 012). Freeing the wires of the changed nets and of every
+# net within 10 um of a new cell (run 013: 9,901 nets) still left 43 nets
+# detoured, setup at -6.38 ns with the global route's parasitics, and a
+# detailed route that had not converged after 30 iterations of about three
+# minutes. A global route of every signal net anew (run 014a) routed clean in
+# 14 iterations but gave the base's nets new paths: 249 nets then broke the
+# antenna rule and took 604 diodes. So every signal net's wire goes before
+# the incremental global route starts, every net keeps the guides that the
+# base's routing followed, the global router routes only the nets that the
+# ECO changes, and the detailed router routes every net along its guides.
+# The clock nets keep their wires, which the global router counts as
+# blockages, so the tree stays as built and routed. Macros, pins, the power
+# grid and the places of the base's cells are not touched.
+set freed {}
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
   }
-  close $stream
-  set boxes {}
-  set stream [open $plan_cells]
-  while {[gets $stream line] >= 0} {
-    lassign $line name x0 y0 x1 y1
-    lappend boxes [list [expr {$x0 - $window}] [expr {$y0 - $window}] [expr {$x1 + $window}] [expr {$y1 + $window}]]
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+    continue
   }
-  close $stream
-  # Base cells near a new cell, by rows of boxes sorted on their left edge
-  set boxes [lsort -integer -index 0 $boxes]
-  set near 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    set hit 0
-    foreach b $boxes {
-      if {[lindex $b 0] > [$box xMax]} {
-        break
-      }
-      if {[lindex $b 2] >= [$box xMin] && [lindex $b 1] <= [$box yMax] && [lindex $b 3] >= [$box yMin]} {
-        set hit 1
-        break
-      }
-    }
-    if {$hit} {
-      incr near
-      foreach net [signal_nets $inst] {
-        if {[$net getSigType] ne "CLOCK"} {
-          dict set free [$net getName] 1
-        }
-      }
-    }
-  }
-  set freed 0
-  foreach name [dict keys $free] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-    }
-  }
-  utl::info FLW 977 "ECO apply: $near base cells near new ones; wires of $freed nets freed before the global route"
-} elseif {$eco_pass ne "plan"} {
-  error "ECO_PASS is $eco_pass, not plan or apply"
+  lappend freed $net
 }
+set destroyed [destroy_wires $freed]
+utl::info FLW 974 "Wires of $destroyed signal nets destroyed, $clock_nets clock nets kept"
 global_route -start_incremental
 
 # Netlist patch
@@ -178,19 +114,28 @@ foreach inst [$block getInsts] {
 }
 
 # Legalization of what is new or changed
-# Every unchanged cell is LOCKED, so that only new cells move.
+# Every unchanged cell is LOCKED, so that only new cells move. New cells keep
+# a site free on either side: in run 013 the patch's cells of the soft map
+# stage were legalized side by side into the free sites of a 35 x 22 um area
+# (34 of its 59 cells), and the 16 violations that the detailed route left
+# all lay there, shorts between their pins' wires.
 proc legalize {} {
   set held {}
+  set new_cells {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::base_cells $name]
         && [lindex [dict get $::base_cells $name] 0] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
+    } elseif {![dict exists $::base_cells $name]} {
+      lappend new_cells $name
     }
   }
   source $::env(FLOW_DIR)/scripts/tie_padding.tcl
+  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
   detailed_placement
+  set_placement_padding -instances [get_cells $new_cells] -left 0 -right 0
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -237,11 +182,15 @@ eco_timing sized
 # repair resizes counts as moved. (Holding base cells here stops
 # repair_design, which cannot put a buffer before a held load: RSZ-3006.)
 # Every net that the ECO left alone is held, so that repair mends what the
-# change broke and nothing that the base's own closure left. Slew and capacitance are repaired on
-# the nets that new cells drive only: with placement parasitics, the base's
-# nets that the patch reads show slew that their routed wires do not have
-# (run 011's database: 303 of the 617 nets that repair could change, and
-# repair_design put 230 buffers on them).
+# change broke and nothing that the base's own closure left. Slew and
+# capacitance are repaired on every net that a new cell drives or loads.
+# Repair on the driven nets alone (run 013's and 014a's stage) left the
+# base's nets that the patch reads to their base drivers, and sign-off of
+# run 014a found 1,534 pins over the slew limit at ss, the worst 4.36 ns on
+# u_dfe_loop/u_demap/_1711_: an inv_1 whose net the patch extends to three
+# new cells, over a pin box of 212 x 131 um. (On run 011's database, with
+# placement parasitics, 303 of these base nets showed slew and repair put
+# 230 buffers on them; some of that may be more than the routed wires need.)
 proc hold_nets {keep} {
   set held {}
   foreach net [$::block getNets] {
@@ -257,20 +206,12 @@ proc hold_nets {keep} {
 }
 
 set eco_nets {}
-set eco_driven {}
 foreach name $eco_added {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
+  foreach net [signal_nets [$block findInst $name]] {
     dict set eco_nets [$net getName] 1
-    if {[$iterm isOutputSignal]} {
-      dict set eco_driven [$net getName] 1
-    }
   }
 }
-set held_nets [hold_nets $eco_driven]
+set held_nets [hold_nets $eco_nets]
 utl::info FLW 972 "Slew repair may change [expr {[llength [$block getNets]] - [llength $held_nets]}] nets, [llength $held_nets] are held."
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 foreach net $held_nets {
@@ -305,50 +246,14 @@ check_legal
 estimate_parasitics -placement
 eco_timing repaired
 
-# Cell count
-# Repair buffers are counted with the patch. A base cell counts as moved when
-# legalization or repair changed its place, orientation or master; the
-# report tells a cell resized in place from a moved one, since sign-off's
-# frozen placement holds only the places. The list
-# goes to a report, for the frozen-placement exceptions of sign-off.
-proc cell_count {label} {
-  set lines {}
-  set counts {added 0 removed 0 moved 0}
-  foreach name [dict keys $::base_cells] {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-      lappend lines "removed $name [lindex [dict get $::base_cells $name] 0]"
-      dict incr counts removed
-    } elseif {[list [$inst getLocation] [$inst getOrient]] ne [lrange [dict get $::base_cells $name] 1 2]} {
-      lappend lines "moved $name [[$inst getMaster] getName]"
-      dict incr counts moved
-    } elseif {[[$inst getMaster] getName] ne [lindex [dict get $::base_cells $name] 0]} {
-      # Resized in place; counted with the moved cells
-      lappend lines "resized $name [[$inst getMaster] getName]"
-      dict incr counts moved
-    }
-  }
-  foreach inst [$::block getInsts] {
-    if {![dict exists $::base_cells [$inst getName]] && ![is_fill $inst]} {
-      lappend lines "added [$inst getName] [[$inst getMaster] getName]"
-      dict incr counts added
-    }
-  }
-  set file [open $::reports/eco_cells_$label.txt w]
-  puts $file [join $lines "\n"]
-  close $file
-  dict with counts {
-    utl::info FLW 973 "ECO cells, $label: added $added, removed $removed, moved $moved, in all\
-      [expr {$added + $removed + $moved}] of $::cell_limit"
-  }
-}
 cell_count placed
 
 
-# Wires of every changed net
-# A net is routed again when its pins differ from the base's, or when a cell
-# on it moved. That takes in scan nets that were stitched anew and clock
-# leaves that gained a flop.
+write_base_cells $reports/eco_base_cells.txt
+
+# Nets whose pins differ from the base's, or that have a cell that moved.
+# That takes in scan nets that were stitched anew and clock leaves that
+# gained a flop.
 proc changed_nets {} {
   set nets {}
   foreach net [$::block getNets] {
@@ -372,45 +277,26 @@ proc changed_nets {} {
   return $nets
 }
 
-proc destroy_wires {nets} {
-  set count 0
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-
-if {$eco_pass eq "plan"} {
-  set stream [open $plan_nets w]
-  puts $stream [join [lsort [dict keys [changed_nets]]] "\n"]
-  close $stream
-  set stream [open $plan_cells w]
-  foreach inst [$block getInsts] {
-    if {![dict exists $base_cells [$inst getName]]} {
-      set box [$inst getBBox]
-      puts $stream [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  close $stream
-  utl::info FLW 978 "ECO plan: nets and new cells listed"
-  exit
-}
-
+# The nets that the ECO changed get guides of their own. Clock leaves that
+# gained a register lose their wires too: the detailed router leaves a net
+# that has a wire as it is, and in run 014a five such leaves stayed open to
+# their new registers.
 set changed [changed_nets]
-set destroyed [destroy_wires [dict values $changed]]
-utl::info FLW 974 "[dict size $changed] nets changed, wires of $destroyed destroyed"
-
+set clock_changed [destroy_wires [dict values $changed]]
+utl::info FLW 979 "[dict size $changed] nets changed, wires of $clock_changed clock nets among them destroyed"
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 report_detoured_nets [dict values $changed]
+
+# No antenna repair here: the base's nets keep the diodes of the base's own
+# repair, and with the clock nets still wired repair_antennas reads the
+# design as detailed-routed. What the detailed route leaves is repaired after
+# it (eco_antennas.tcl).
 estimate_parasitics -global_routing
 eco_timing global_route
 
 # Detailed route
-# DRT-1231 (a pin without access point) can stop the router on nets that the
-# ECO did not touch. Their wires are destroyed and the route runs again.
+# DRT-1231 (a pin without access point) can stop the router. Those nets'
+# wires are destroyed and the route runs again.
 set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1 \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 
@@ -437,20 +323,9 @@ proc route {} {
 
 route
 
-# Antennas
-# A tenth of the ratio is kept in hand, as in the flow's routed repair.
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas -ratio_margin 10
-  route
-  incr rounds
-}
-check_antennas -report_file $reports/eco_antennas.log
-utl::info FLW 976 "Antenna repair rounds: $rounds"
-
-filler_placement $::env(FILL_CELLS)
-source $::env(FLOW_DIR)/scripts/supplies.tcl
-
-cell_count routed
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# The antenna rounds run in a session of their own (eco_antennas.tcl), as
+# in the base's repair stage: in run 013 the first round's route in this
+# session stopped with DRT-0352 (input route guides are congested).
+cell_count detailed_route
+orfs_write_db $::env(RESULTS_DIR)/5_eco_routed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco_routed.sdc

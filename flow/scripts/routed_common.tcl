@@ -33,3 +33,16 @@ proc routed_summary {id label} {
     $label [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+
+# Destroys the wires of the nets given, which keep their guides. Returns how
+# many had wires.
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}

@@ -61,16 +61,16 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(FLOW_DIR)/scripts/pre_global_route.tcl
 if {$pass eq "apply"} {
-  set freed 0
+  set planned {}
   set stream [open $touched_list]
   while {[gets $stream name] >= 0} {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
+    if {$net ne "NULL"} {
+      lappend planned $net
     }
   }
   close $stream
+  set freed [destroy_wires $planned]
   utl::info FLW 963 "Routed repair: wires of $freed planned nets freed before the global route"
 } elseif {$pass ne "plan"} {
   error "REPAIR_PASS is $pass, not plan or apply"
@@ -132,11 +132,7 @@ if {$pass eq "plan"} {
   utl::info FLW 964 "Routed repair, plan: [dict size $touched] nets listed"
   exit
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+destroy_wires [dict values $touched]
 utl::info FLW 961 "Routed repair: [llength $changed] new or resized cells, $removed removed, [dict size $touched] nets routed again"
 
 global_route -end_incremental -allow_congestion \

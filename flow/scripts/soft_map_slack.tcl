@@ -1,8 +1,13 @@
 # Setup slack of the decision loop's soft map stage at the slow corner, against
-# the 1.5 ns that the specification reserves there for the ECO's gate.
+# the 1.5 ns that the specification reserves there for the ECO's gate. On the
+# ECO revision, whose gate takes that reserve, SOFT_MAP_RESERVE_NS = 0 holds
+# the stage to a met setup check.
 # Usage: SLACK_DB=<odb> openroad -exit flow/scripts/soft_map_slack.tcl
 
 set reserve_ns 1.5
+if {[info exists ::env(SOFT_MAP_RESERVE_NS)]} {
+  set reserve_ns $::env(SOFT_MAP_RESERVE_NS)
+}
 
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
