@@ -198,8 +198,15 @@ ECO_SRAM_VIEWS  = $(addprefix $(BASE_WORK)/views/,sky130_sram_1kbyte_1rw1r_32x25
 # legalizes and routes every signal net again (the clock tree keeps its
 # wires), and writes the detailed route; eco/eco_antennas.tcl repairs
 # antennas from that database, fills, and writes the stage's result.
+# ECO_GLOBAL_ROUTE: full routes every signal net globally anew (run 014a:
+# detailed route clean after 14 iterations); incremental routes only the
+# changed nets globally, every other net keeping the guides of the base's
+# routing (run 014b: 2,306 violations after nine iterations of about eight
+# minutes, not converged when the session ended). Run record 014.
+ECO_GLOBAL_ROUTE ?= full
 ECO_LAYOUT_ENV = ECO_DIR=$(PROJECT_DIR)/eco ECO_PATCH=$(PROJECT_DIR)/$(ECO_PATCH) \
-  ECO_SCAN_REPORT=$(PROJECT_DIR)/$(ECO_REPORTS)/eco_scan_chains.txt ECO_BASE_DB=5_base.odb ECO_BASE_SDC=5_base.sdc
+  ECO_SCAN_REPORT=$(PROJECT_DIR)/$(ECO_REPORTS)/eco_scan_chains.txt ECO_BASE_DB=5_base.odb ECO_BASE_SDC=5_base.sdc \
+  ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE)
 
 eco-layout:
 	cd $(PROJECT_DIR) && test -s $(ECO_PATCH) && test -s $(ECO_ROUTED_IN) && test -s $(ECO_ROUTED_SDC)

@@ -102,7 +102,14 @@ foreach net [$block getNets] {
 }
 set destroyed [destroy_wires $freed]
 utl::info FLW 974 "Wires of $destroyed signal nets destroyed, $clock_nets clock nets kept"
-global_route -start_incremental
+# ECO_GLOBAL_ROUTE = full routes every signal net globally anew instead, as
+# run 014a did (see the end of this file).
+set global_route_mode $::env(ECO_GLOBAL_ROUTE)
+if {$global_route_mode eq "incremental"} {
+  global_route -start_incremental
+} elseif {$global_route_mode ne "full"} {
+  error "ECO_GLOBAL_ROUTE is $global_route_mode, not incremental or full"
+}
 
 # Netlist patch
 source $::env(ECO_DIR)/eco_apply.tcl
@@ -284,7 +291,16 @@ proc changed_nets {} {
 set changed [changed_nets]
 set clock_changed [destroy_wires [dict values $changed]]
 utl::info FLW 979 "[dict size $changed] nets changed, wires of $clock_changed clock nets among them destroyed"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+# With ECO_GLOBAL_ROUTE = full every signal net gets new guides, as in the
+# base's global route stage: run 014a's detailed route then converged in 14
+# iterations, but the base's nets on their new paths broke the antenna rule
+# on 249 nets (604 diodes).
+if {$global_route_mode eq "incremental"} {
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+} else {
+  global_route -congestion_report_file $reports/congestion_eco.rpt -congestion_iterations 30 \
+    -congestion_report_iter_step 5 -allow_congestion -verbose
+}
 report_detoured_nets [dict values $changed]
 
 # No antenna repair here: the base's nets keep the diodes of the base's own

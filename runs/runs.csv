@@ -33,3 +33,5 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 012,repair,83938 cells,0.360,,0.088,,0,,,two rounds that free the planned nets' wires before the global route: 138 then 26 cells changed and 253 then 45 nets routed again (0 violations each; 6 then 0 nets detoured); 132 slew and 0 capacitance violators at the flow's count; repair stage at e5b01d1
 012,final,83938 cells,0.303,0.00,0.085,0,0,0.634,46.6,sign-off both modes all corners: SIGNOFF OPEN with 29 passed; slew 132/5/0 pins at ss/tt/ff (SRAM address pins held to the SDC's limit); DRC and LVS clean; insertion 4.521 ns (own check fails); other own checks pass
 013,eco,84061 cells,-0.232,-0.922,0.017,,,,,ECO on run 012's final database at 9e37cdc: 555 added 12 removed 13 moved or resized (sign-off eco_cells 589 of 400); slack at placement parasitics; 9901 nets freed around the new cells; detailed route 16 violations after 30 iterations, then DRT-0352 in the first antenna round; no database written; netlist sign-off: equiv rtl frozen structure crossings pass
+014a,eco,84061 cells,-1.795,-74.13,0.064,,0,0.643,76.2,ECO on run 012's final database with the first rework (in no commit): every signal net routed anew; 14 detailed-route iterations to 0; 249 antenna nets and 604 diodes in three rounds; sign-off SIGNOFF FAIL with 23 passed: 5 clock leaves open to new registers; slew 1534 pins at ss; port skew 2.15 ns; no record row; eco_cells 599 of 400
+014b,eco,84061 cells,-0.031,-0.034,-0.191,,,,,ECO at 1b7b098 on run 012's final database: base guides kept for unchanged nets; 632 added 12 removed 109 base cells sized (80 moved) at placement; slack at global-route parasitics; detailed route 2306 violations after nine iterations; stopped at the session's end; no database

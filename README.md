@@ -26,19 +26,22 @@ utilization and 1.4:1 (die 2,117.84 × 1,512.32 µm, 3,202,852 µm²).
   at the slow corner and 5 at typical (worst 0.875 ns, mostly on seven
   clock-tree nets), and the project's clock insertion check (4.521 ns
   against 4.50).
-* ECO revision: not signed off. Run 013 applied the netlist patch to run
-  012's final database with the ECO stage of commit 9e37cdc (placement,
-  sizing, repair, then a second pass that frees the wires around the new
-  cells and routes). Sign-off of the placed and repaired ECO netlist (the
-  stage's first pass, made to write its database) passes
-  equivalence with the resynthesized patched RTL (`equiv`), `rtl`, the
-  `[frozen]` table against the base (ports, pins, pin order, outline, clock
-  tree, placement, met5 and via4), structure and crossings; the bench,
-  coverage and mutants pass on the patched RTL. Its size is 589 cells
-  against the goal of 400. Its detailed route ended at 16 violations after
-  30 iterations, and the antenna round's route then stopped with DRT-0352
-  (congested guides), so it has no routed database, GDS, layout sign-off or
-  hand-off views yet. Both are in `signoff/pending`.
+* ECO revision: not signed off. Run 014a, a first rework of the ECO stage
+  on run 012's final database (every signal net routed anew, antenna rounds
+  in a session of their own; that version of the stage is in no commit, and
+  run record 014 lists how commit 1b7b098 differs from it), routed clean and passed
+  DRC, antennas, equivalence with the resynthesized patched RTL (`equiv`),
+  `rtl`, the `[frozen]` table, scan shift and four-state reset; its sign-off
+  (`make eco-signoff`) failed on five clock leaves left open to new
+  registers, slew (1,534 pins at ss), setup (-1.795 ns), port register skew
+  (2.15 ns) and a missing record row, and its size is 599 cells against the
+  goal of 400. Run 014b, the stage of commit 1b7b098 with fixes for those
+  causes that also kept the base's guides for unchanged nets, had not
+  converged in detailed route (2,306 violations after nine iterations) when
+  it was stopped. The stage now routes every signal net globally anew by
+  default (`ECO_GLOBAL_ROUTE = full`, as 014a) with 014b's other fixes; that
+  combination has not run. The ECO has no signed-off layout and no hand-off
+  views. Both are in `signoff/pending`.
 
 Synthesis counts 83,938 cells, 2.2 times the requirements' estimate of about
 39,000. The planned size was corrected to the count of the first synthesis at
@@ -49,34 +52,35 @@ specification (section Size) gives the count by unit.
 
 The base column comes from run 012 (repair and final stages at commit
 e5b01d1, earlier stages run 010's, whose content keys match; sign-off and own
-checks on a checkout of 9e37cdc), the ECO column from run 013 (`make eco-layout` steps on run 012's final database; sign-off of the placed and repaired netlist with `--only lock,design,size,equiv,rtl,structure,crossings,frozen,goals`; `make eco-function`), unless a
-cell names another run.
+checks on a checkout of 9e37cdc), the ECO column from run 014a (`make
+eco-layout` with the first rework of the ECO stage, which is in no commit, on
+run 012's final database, then `make eco-signoff` at the same checkout), unless a cell names another run.
 
-| target | limit | base, run 012 | ECO revision, run 013 | from |
+| target | limit | base, run 012 | ECO revision, run 014a | from |
 |---|---|---|---|---|
 | block period, two passes of 16QAM, samples every cycle (`block_cycles`) | 4,096 cycles | 3,336 | 3,336 | bench `test=workload`, sign-off `bench` |
 | latency, last sample to last LLR (`latency_cycles`) | 4,096 cycles | 3,888 (3,343 at the symbol rate) | 3,888 | bench `test=workload`, `test=symrate` |
 | decision recursion (`decision_cycles`) | 2 cycles a symbol | 2 | 2 | bench `test=workload` |
-| clk_core setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 12.5 ns | met, +0.303 ns | not run: no routed database (-0.232 ns at placement, -6.38 ns at global route) | sign-off `slack` |
-| pclk setup, scan shift in both clocks, hold at ss and ff in both modes | 20 ns, 40 ns, 50 ps uncertainty | met, hold +0.085 ns | not run: no routed database | sign-off `slack` |
+| clk_core setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 12.5 ns | met, +0.303 ns | missed, -1.795 ns (86 endpoints) through the patched soft map stage | sign-off `slack` |
+| pclk setup, scan shift in both clocks, hold at ss and ff in both modes | 20 ns, 40 ns, 50 ps uncertainty | met, hold +0.085 ns | met, hold +0.064 ns | sign-off `slack` |
 | RTL line and branch coverage | 90% | 99.9% and 98.7% | 99.9% and 98.7% | sign-off `coverage` |
 | mutants caught | 85% and 70% | 86.7% and 95% | 90% and 95% | sign-off `mutants` |
 | cells (planned size) | 84,000, synthesis at most 1.5 times | 83,938 after synthesis, 97,981 in the final database | 84,061 after synthesis of the patched RTL | sign-off `size` |
-| ECO size: cells added plus base cells moved | 400 | – | 589, over (signoff/pending) | sign-off `goals` (`eco_cells`) |
-| frozen against the base: ports, pins, pin order, outline, clock tree, placement, met5 and via4 | unchanged but the listed cells | – | pass: 12 removed and 9 moved base cells and 67 new registers listed (generated table) | sign-off `frozen` |
+| ECO size: cells added plus base cells moved | 400 | – | 599, over (signoff/pending); run 014b's stage count in run record 014 | sign-off `goals` (`eco_cells`) |
+| frozen against the base: ports, pins, pin order, outline, clock tree, placement, met5 and via4 | unchanged but the listed cells | – | pass: 12 removed and 12 moved base cells and 67 new registers listed (generated table) | sign-off `frozen` |
 | outline | die area 3,202,800 to 3,202,900 µm² at 46% ± 2 | 3,202,852 µm², 46.6% routed | as the base | floorplan check (freeze band), sign-off `frozen` |
 | global route overflow | none | 0 after 19 extra iterations (run 010) | – | global route stage |
-| power on the workload, typical corner | none set | 122.0 mW, each SRAM at 6 mW | not run: no routed database | sign-off `power` |
-| detailed route | no violation | 0 router violations; DRC and LVS clean | not met: 16 router violations after 30 iterations, then DRT-0352 in the antenna round | sign-off `routing`, `drc`, `lvs` |
-| antenna rule | no violation | met | not run: no routed database | sign-off `antenna` |
-| port registers' clock arrival from their mean, clock pin slew at typical | 0.5 ns, 150 ps | met | not run: no routed database | sign-off `clocks` |
-| SRAM clock pins against their registers | ±0.50 ns | met | not run: no routed database | `make check-clocks` |
-| clock insertion delay, every register | 4.5 ns | 4.521 ns at one transform-engine register | not run: no routed database | `make check-clocks`, signoff/pending |
-| static IR drop per rail | 3% | 0.52% VDD, 0.48% VSS, fed at the met5 strap ends | not run: no routed database | sign-off `ir` |
-| soft map stage slack (ECO reserve) | 1.5 ns | 2.49 ns routed, with sign-off's slow-corner parasitics | not run: no routed database (1.35 ns at placement) | `make soft-map-slack` |
-| slew at every corner (SRAM address pins held to the SDC's 0.5 ns) | 0.5 ns | 132 pins over at ss_100C_1v60, 5 at tt, 0 at ff; worst 0.875 ns | not run: no routed database | sign-off `electrical`, signoff/pending |
-| capacitance | Liberty limits | met | not run: no routed database | sign-off `electrical` |
-| scan chains and four-state reset | every chain shifts, no control output unknown | 9 chains, 4,330 flops; pass | 9 chains, 4,397 flops in the chain report; shift not run | `make scan-shift`, `make reset-x` |
+| power on the workload, typical corner | none set | 122.0 mW, each SRAM at 6 mW | 122.5 mW | sign-off `power` |
+| detailed route | no violation | 0 router violations; DRC and LVS clean | 0 router violations, DRC clean; LVS and the router's check: 5 clock leaves open to new registers | sign-off `routing`, `drc`, `lvs` |
+| antenna rule | no violation | met | met (604 diodes added in three rounds) | sign-off `antenna` |
+| port registers' clock arrival from their mean, clock pin slew at typical | 0.5 ns, 150 ps | met | missed: 2.15 ns at the sample unit's new THRESHOLD registers | sign-off `clocks` |
+| SRAM clock pins against their registers | ±0.50 ns | met | met | `make check-clocks` |
+| clock insertion delay, every register | 4.5 ns | 4.521 ns at one transform-engine register | 4.565 ns at the same register | `make check-clocks`, signoff/pending |
+| static IR drop per rail | 3% | 0.52% VDD, 0.48% VSS, fed at the met5 strap ends | 0.52% | sign-off `ir` |
+| soft map stage slack (ECO reserve) | 1.5 ns in the base, met setup in the ECO | 2.49 ns routed, with sign-off's slow-corner parasitics | -1.795 ns | `make soft-map-slack`, `make eco-soft-map-slack` |
+| slew at every corner (SRAM address pins held to the SDC's 0.5 ns) | 0.5 ns | 132 pins over at ss_100C_1v60, 5 at tt, 0 at ff; worst 0.875 ns | 1,534 pins over at ss, worst 4.36 ns on a base net that the patch extends | sign-off `electrical`, signoff/pending |
+| capacitance | Liberty limits | met | 13 pins over at ss in shift mode, 2 in the others | sign-off `electrical` |
+| scan chains and four-state reset | every chain shifts, no control output unknown | 9 chains, 4,330 flops; pass | 9 chains, 4,397 flops; pass | `make scan-shift`, `make reset-x` |
 | signal layers, south-edge pin order | met1 to met4, front end's order | as specified | as the base | floorplan check, sign-off `frozen` |
 | continuous integration time | 20 minutes | 22 minutes (1,327 s; `.ci/run` on a clean clone of 516d535 with an empty home folder, beside one detailed route of the ECO) | – | |
 
@@ -135,13 +139,14 @@ database with its bad case: the floorplan check in the freeze band
 every chain and the four-state reset simulation (Icarus gate-level, with
 `scan-shift-bad` and `reset-x-bad`), the clock arrival and insertion check
 with routed parasitics (`check-clocks`, `check-clocks-bad`), and the soft map
-stage slack (`soft-map-slack`, `soft-map-slack-bad`). It then builds the ECO
-revision on that database (`make eco-build`: `eco-synth`, `eco-patch`,
-`eco-layout`) and signs it off (`make eco-signoff`: `signoff run
-signoff/ifdfe_eco.toml` and the same own checks on the ECO's netlist and
-database, each with its bad case). Every step runs, and the target fails if
-any failed. In this form it has not run from a clean checkout: run 012 and
-run 013 ran its steps one by one.
+stage slack (`soft-map-slack`, `soft-map-slack-bad`). Beside these it builds
+the ECO revision on that database (`make eco-build`: `eco-synth`,
+`eco-patch`, `eco-layout`), and once both are done signs it off (`make
+eco-signoff`: `signoff run signoff/ifdfe_eco.toml` and the same own checks
+on the ECO's netlist and database, each with its bad case; the ECO's soft map
+check asks for met setup, since its gate takes the base's 1.5 ns reserve).
+Every step runs, and the target fails if any failed. In this form it has not
+run from a clean checkout: runs 012 and 014 ran its steps one by one.
 
 The ECO revision's RTL, model and bench are patches in `eco/` that
 `make eco-src` applies to a copy under `build/eco/src`; `make eco-function`
@@ -150,12 +155,17 @@ runs the bench, coverage and mutants on that copy. `make eco-synth` and
 `eco/threshold_logic.sv`, written against the base netlist's own nets) and
 check it against the ECO's synthesized netlist on the synthesized base: 370
 cells added and 3 removed. `make eco-layout` applies it to the base's final
-database in two passes (run record 013): the plan pass patches, sizes the
-new cells, repairs the nets that new cells drive and lists what changed; the
-apply pass frees the wires of those nets and of every net on a base cell
-within 10 µm of a new cell, does the same again, and routes. `make
-eco-frozen` writes the `[frozen]` table's exceptions from the stage's cell
-report (`signoff/ifdfe_eco_frozen.toml`, generated).
+database in two sessions (run record 014): the first frees every signal
+net's wire (the clock tree keeps its own, but for the leaves that gain a
+register), patches, sizes the new cells, repairs slew on every net that the
+patch touches and timing through it, legalizes with the base's cells held,
+routes every signal net globally anew (`ECO_GLOBAL_ROUTE = full`; with
+`incremental` only the changed nets, every other net keeping the guides that
+the base's routing followed), and routes every net in detail; the second
+repairs antennas, fills and writes the result, and the flow's final steps
+write the GDS, netlist and parasitics. `make eco-frozen` writes the
+`[frozen]` table's exceptions from the stage's cell report
+(`signoff/ifdfe_eco_frozen.toml`, generated).
 
 `make handoff` writes the base's hand-off views to `build/handoff/base` and
 `make handoff-eco` the ECO's to `build/handoff/eco` (see the integration
