@@ -103,7 +103,7 @@ foreach net [$block getNets] {
 set destroyed [destroy_wires $freed]
 utl::info FLW 974 "Wires of $destroyed signal nets destroyed, $clock_nets clock nets kept"
 # ECO_GLOBAL_ROUTE = full routes every signal net globally anew instead, as
-# run 014a did (see the end of this file).
+# run 014a did (see the global route after the repair).
 set global_route_mode $::env(ECO_GLOBAL_ROUTE)
 if {$global_route_mode eq "incremental"} {
   global_route -start_incremental
