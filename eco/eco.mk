@@ -196,7 +196,7 @@ ECO_SRAM_VIEWS  = $(addprefix $(BASE_WORK)/views/,sky130_sram_1kbyte_1rw1r_32x25
 
 # The stage runs in two sessions: eco/eco_layout.tcl patches, repairs,
 # legalizes and routes every signal net again (the clock tree keeps its
-# wires), and writes the detailed route; eco/eco_antennas.tcl repairs
+# wires but on the leaves that gain a register), and writes the detailed route; eco/eco_antennas.tcl repairs
 # antennas from that database, fills, and writes the stage's result.
 # ECO_GLOBAL_ROUTE: full routes every signal net globally anew (run 014a:
 # detailed route clean after 14 iterations); incremental routes only the

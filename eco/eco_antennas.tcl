@@ -8,19 +8,12 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)
 source $::env(ECO_DIR)/eco_common.tcl
+source $::env(FLOW_DIR)/scripts/routed_common.tcl
 set base_cells [read_base_cells $reports/eco_base_cells.txt]
 remove_fillers
 source $::env(FLOW_DIR)/scripts/tie_padding.tcl
 
-# A tenth of the ratio is kept in hand, as in the base's repair stage.
-set route_args [list -output_drc $reports/eco_antennas_drc.rpt -verbose 1 \
-  -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas -ratio_margin 10
-  detailed_route {*}$route_args
-  incr rounds
-}
+set rounds [antenna_rounds $reports/eco_antennas_drc.rpt]
 check_antennas -report_file $reports/eco_antennas.log
 utl::info FLW 976 "Antenna repair rounds: $rounds"
 

@@ -72,21 +72,21 @@ source $::env(FLOW_DIR)/scripts/pre_global_route.tcl
 source $::env(FLOW_DIR)/scripts/routed_guides.tcl
 source $::env(FLOW_DIR)/scripts/routed_common.tcl
 
-# Signal wires freed, guides kept, clock tree wired
+# Signal wires freed, clock tree wired
 # An incremental global route on a routed database counts every wire as a
 # blockage and sends changed nets far round where channels are full in that
-# count (run record 012). Freeing the wires of the changed nets and of every
-# net within 10 um of a new cell (run 013: 9,901 nets) still left 43 nets
-# detoured, setup at -6.38 ns with the global route's parasitics, and a
-# detailed route that had not converged after 30 iterations of about three
-# minutes. A global route of every signal net anew (run 014a) routed clean in
-# 14 iterations but gave the base's nets new paths: 249 nets then broke the
-# antenna rule and took 604 diodes. So every signal net's wire goes before
-# the incremental global route starts, every net keeps the guides that the
-# base's routing followed, the global router routes only the nets that the
-# ECO changes, and the detailed router routes every net along its guides.
-# The clock nets keep their wires, which the global router counts as
-# blockages, so the tree stays as built and routed. Macros, pins, the power
+# count (run record 012); freeing only the wires near the new cells (run
+# 013: 9,901 nets) still left 43 nets detoured and a detailed route that had
+# not converged after 30 iterations. So every signal net's wire goes here,
+# and the global route after the repair comes in one of two forms
+# (ECO_GLOBAL_ROUTE): full routes every signal net anew, as the base's global
+# route stage does (run 014a: detailed route clean in 14 iterations, but 249
+# of the base's nets on their new paths broke the antenna rule and took 604
+# diodes); incremental routes only the changed nets, every other net keeping
+# the guides that the base's routing followed (run 014b: 2,306 violations
+# after nine iterations, since that route sees none of the kept guides as
+# usage). The clock nets keep their wires, which the global router counts as
+# blockages, but for the leaves that gain a register. Macros, pins, the power
 # grid and the places of the base's cells are not touched.
 set freed {}
 set clock_nets 0
@@ -102,8 +102,6 @@ foreach net [$block getNets] {
 }
 set destroyed [destroy_wires $freed]
 utl::info FLW 974 "Wires of $destroyed signal nets destroyed, $clock_nets clock nets kept"
-# ECO_GLOBAL_ROUTE = full routes every signal net globally anew instead, as
-# run 014a did (see the global route after the repair).
 set global_route_mode $::env(ECO_GLOBAL_ROUTE)
 if {$global_route_mode eq "incremental"} {
   global_route -start_incremental
@@ -291,10 +289,6 @@ proc changed_nets {} {
 set changed [changed_nets]
 set clock_changed [destroy_wires [dict values $changed]]
 utl::info FLW 979 "[dict size $changed] nets changed, wires of $clock_changed clock nets among them destroyed"
-# With ECO_GLOBAL_ROUTE = full every signal net gets new guides, as in the
-# base's global route stage: run 014a's detailed route then converged in 14
-# iterations, but the base's nets on their new paths broke the antenna rule
-# on 249 nets (604 diodes).
 if {$global_route_mode eq "incremental"} {
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 } else {

@@ -8,16 +8,7 @@ set reports $::env(REPORTS_DIR)
 remove_fillers
 source $::env(FLOW_DIR)/scripts/tie_padding.tcl
 
-# A tenth of the ratio is kept in hand, since the flow's own rounds repair to
-# the limit exactly and left one net 0.5% over it (run 009).
-set route_args [list -output_drc $reports/5_4_antennas_drc.rpt -verbose 1 \
-  -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas -ratio_margin 10
-  detailed_route {*}$route_args
-  incr rounds
-}
+antenna_rounds $reports/5_4_antennas_drc.rpt
 check_antennas -report_file $reports/routed_repair_antennas.log
 
 filler_placement $::env(FILL_CELLS)

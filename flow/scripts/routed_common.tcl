@@ -46,3 +46,20 @@ proc destroy_wires {nets} {
   }
   return $count
 }
+
+# Antenna rounds on a routed database, in a session of its own: in the
+# session of a repair's or the ECO's own global route, the route after the
+# first diodes stopped with DRT-0352 (runs 010 and 013). A tenth of the ratio
+# is kept in hand, since the flow's own rounds repair to the limit exactly
+# and left one net 0.5% over it (run 009). Returns the number of rounds.
+proc antenna_rounds {drc_report} {
+  set route_args [list -output_drc $drc_report -verbose 1 \
+    -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas -ratio_margin 10
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  return $rounds
+}
