@@ -192,7 +192,7 @@ ECO_ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_C
 ECO_SRAM_VIEWS  = $(addprefix $(BASE_WORK)/views/,sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                   sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib)
 
-.PHONY: eco-layout eco-layout-equiv
+.PHONY: eco-layout eco-layout-route eco-layout-finish eco-layout-equiv
 
 # The stage runs in two sessions: eco/eco_layout.tcl patches, repairs,
 # legalizes and routes every signal net again (the clock tree keeps its
@@ -209,6 +209,12 @@ ECO_LAYOUT_ENV = ECO_DIR=$(PROJECT_DIR)/eco ECO_PATCH=$(PROJECT_DIR)/$(ECO_PATCH
   ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE)
 
 eco-layout:
+	$(MAKE) --no-print-directory eco-layout-route
+	$(MAKE) --no-print-directory eco-layout-finish
+
+# First session: patch, repair, legalize, global and detailed route, written
+# to 5_eco_routed.odb.
+eco-layout-route:
 	cd $(PROJECT_DIR) && test -s $(ECO_PATCH) && test -s $(ECO_ROUTED_IN) && test -s $(ECO_ROUTED_SDC)
 	cd $(PROJECT_DIR) && mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_WORK)/views
 	cd $(PROJECT_DIR) && rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_LOGS)/5_* $(ECO_LOGS)/6_*
@@ -218,16 +224,48 @@ eco-layout:
 	cd $(PROJECT_DIR) && $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=5_eco
 	cd $(PROJECT_DIR) && ! grep -q "^\[ERROR" $(ECO_LOGS)/5_eco.log
 	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/5_eco_routed.odb && test -s $(ECO_REPORTS)/eco_base_cells.txt
-	cd $(PROJECT_DIR) && $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_antennas.tcl \
-	  RUN_LOG_NAME_STEM=5_eco_antennas
+
+# The rest of the stage, from 5_eco_routed.odb, so that it can be run again on
+# its own: repair rounds on the detailed route with extracted parasitics
+# (the base's flow/scripts/routed_extract.tcl, then eco/eco_repair.tcl in a
+# plan and an apply pass), then the antenna rounds, fill and cell count of
+# eco/eco_antennas.tcl, the final reports and the GDS. The first session
+# repairs with placement and global-route parasitics only, and the patch's
+# paths read worse once routed (run 015: setup -0.189 ns at placement,
+# -0.893 ns extracted after the detailed route).
+ECO_REPAIR_ROUNDS ?= 2
+ECO_REPAIR_OUT     = $(if $(filter 0,$(ECO_REPAIR_ROUNDS)),5_eco_routed,5_4_rerouted_$(ECO_REPAIR_ROUNDS))
+
+eco-layout-finish:
+	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/5_eco_routed.odb && test -s $(ECO_REPORTS)/eco_base_cells.txt
+	cd $(PROJECT_DIR) && rm -f $(ECO_RESULTS)/5_3_* $(ECO_RESULTS)/5_4_* $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_* \
+	  $(ECO_LOGS)/5_4_* $(ECO_LOGS)/5_eco_antennas* $(ECO_LOGS)/6_* $(ECO_REPORTS)/eco_cells_routed.txt
+	cd $(PROJECT_DIR) && cp $(ECO_RESULTS)/5_eco_routed.odb $(ECO_RESULTS)/5_3_routed.odb \
+	  && cp $(ECO_RESULTS)/5_eco_routed.sdc $(ECO_RESULTS)/5_route.sdc
+	cd $(PROJECT_DIR) && for round in $$(seq 1 $(ECO_REPAIR_ROUNDS)); do \
+	  REPAIR_ROUND=$$round $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/routed_extract.tcl \
+	    RUN_LOG_NAME_STEM=5_4_extract_$$round && \
+	  test -s $(ECO_RESULTS)/5_4_before_$${round}_max.spef -a -s $(ECO_RESULTS)/5_4_before_$${round}_min.spef && \
+	  REPAIR_ROUND=$$round REPAIR_PASS=plan $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_repair.tcl \
+	    RUN_LOG_NAME_STEM=5_4_plan_$$round && \
+	  ! grep -q "^\[ERROR" $(ECO_LOGS)/5_4_plan_$$round.log && test -s $(ECO_RESULTS)/5_4_touched_$$round.txt && \
+	  REPAIR_ROUND=$$round REPAIR_PASS=apply $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_repair.tcl \
+	    RUN_LOG_NAME_STEM=5_4_repair_$$round && \
+	  test -s $(ECO_RESULTS)/5_4_rerouted_$$round.odb || exit 1; \
+	  ! grep -q "^\[ERROR" $(ECO_LOGS)/5_4_repair_$$round.log || exit 1; \
+	done
+	cd $(PROJECT_DIR) && $(ECO_LAYOUT_ENV) ECO_ANTENNA_INPUT=$(ECO_REPAIR_OUT) $(ECO_ORFS) run \
+	  RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_antennas.tcl RUN_LOG_NAME_STEM=5_eco_antennas
 	cd $(PROJECT_DIR) && ! grep -q "^\[ERROR" $(ECO_LOGS)/5_eco_antennas.log
 	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/5_route.odb && test -s $(ECO_RESULTS)/5_route.sdc
 	cd $(PROJECT_DIR) && $(ECO_ORFS) do-finish
 	cd $(PROJECT_DIR) && $(ECO_ORFS) do-gds
 	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds \
 	  && test -s $(ECO_RESULTS)/6_final.v
-	cd $(PROJECT_DIR) && grep -h "FLW-097[0-6]" $(ECO_LOGS)/5_eco.log $(ECO_LOGS)/5_eco_antennas.log
-	cd $(PROJECT_DIR) && cat $(ECO_LOGS)/5_eco.log $(ECO_LOGS)/5_eco_antennas.log | grep "DRT-0199" | tail -1 \
+	cd $(PROJECT_DIR) && grep -h "FLW-09[67][0-9]" $(ECO_LOGS)/5_eco.log $(ECO_LOGS)/5_eco_antennas.log \
+	  $(wildcard $(ECO_LOGS)/5_4_repair_*.log)
+	cd $(PROJECT_DIR) && cat $(ECO_LOGS)/5_eco.log $(foreach round,$(shell seq 1 $(ECO_REPAIR_ROUNDS)),$(ECO_LOGS)/5_4_repair_$(round).log) \
+	  $(ECO_LOGS)/5_eco_antennas.log | grep "DRT-0199" | tail -1 \
 	  | awk '{ left = $$NF + 0 } END { if (left != "0") { print "eco-layout: router violations left"; exit 1 } }'
 	cd $(PROJECT_DIR) && python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_cells_routed.txt build/eco/ifdfe_eco_frozen.toml
 	cd $(PROJECT_DIR) && if ! cmp -s build/eco/ifdfe_eco_frozen.toml signoff/ifdfe_eco_frozen.toml; then \

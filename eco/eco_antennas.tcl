@@ -1,9 +1,11 @@
-# ECO stage, second session: antenna rounds, fill and supplies on the
-# detailed route of eco_layout.tcl, then the cell count against the base.
-# Runs under the flow's run target.
+# ECO stage, last session: antenna rounds, fill and supplies on the
+# detailed route of eco_layout.tcl or of the routed repair's last round
+# (ECO_ANTENNA_INPUT names the database), then the cell count against the
+# base. Runs under the flow's run target.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_routed.odb 5_eco_routed.sdc
+set input $::env(ECO_ANTENNA_INPUT)
+load_design $input.odb $input.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(REPORTS_DIR)

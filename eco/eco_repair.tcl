@@ -1,0 +1,149 @@
+# ECO stage: one round of repair on the ECO's detailed route, with the
+# routed wires' parasitics extracted at maximum and minimum RC by the base's
+# flow/scripts/routed_extract.tcl. Runs under the flow's run target.
+#
+# The first session repairs with placement and global-route parasitics, and
+# after its detailed route the patch's paths read worse: in run 015 setup
+# went from -0.189 ns at placement and -0.720 ns at global route to -0.893 ns
+# extracted, through the bound logic that the patch adds ahead of
+# u_dfe_loop/keep_low (mapped for fewest cells, 12.6 ns from tick[6]), with
+# 782 pins over the slew limit.
+#
+# As in the base's repair stage, a round runs twice with the same inputs:
+# the plan pass (REPAIR_PASS=plan) repairs, lists the nets that it would
+# route again and stops; the apply pass frees those nets' wires before the
+# incremental global route starts, so that it does not count them as
+# blockages (run record 012), repairs the same way and routes. Two things
+# differ from the base's repair:
+# * The base's repair inserts buffers only, so as to resize no logic. Run
+#   015's violating paths need their gates sized, so timing repair here may
+#   size any cell on them and insert buffers. Resized base cells count as
+#   moved in the ECO's size.
+# * The placement check leaves the ties' padding out, as the first session
+#   does (eco_layout.tcl, check_legal): the base's antenna repair put a diode
+#   against a tie, u_soft/u_macro_105, which the kit's DRC passes.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/scripts/routed_common.tcl
+source $::env(FLOW_DIR)/scripts/routed_guides.tcl
+source $::env(ECO_DIR)/eco_common.tcl
+set round $::env(REPAIR_ROUND)
+set pass $::env(REPAIR_PASS)
+set touched_list $::env(RESULTS_DIR)/5_4_touched_$round.txt
+load_round_input $round
+source $::env(FLOW_DIR)/scripts/slew_repair.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set base_cells [read_base_cells $reports/eco_base_cells.txt]
+
+read_routed_spef 5_4_before_$round
+routed_summary 960 "ECO round $round, before"
+report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/eco_repair_${round}_before.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 3 >> $reports/eco_repair_${round}_before.rpt
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(FLOW_DIR)/scripts/pre_global_route.tcl
+if {$pass eq "apply"} {
+  set planned {}
+  set stream [open $touched_list]
+  while {[gets $stream name] >= 0} {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend planned $net
+    }
+  }
+  close $stream
+  set freed [destroy_wires $planned]
+  utl::info FLW 963 "ECO repair: wires of $freed planned nets freed before the global route"
+} elseif {$pass ne "plan"} {
+  error "REPAIR_PASS is $pass, not plan or apply"
+}
+global_route -start_incremental
+
+# Slew and capacitance with buffers of buf_6 and up, as in the base's repair
+# (new nets carry no extracted parasitics in this session, so smaller
+# buffers would be sized as if they had no wire); then timing, with the
+# same buffers and any size of logic cell. Buffers are not removed, since a
+# removed buffer's nets would not be listed for routing.
+set_dont_use [get_lib_cells *]
+unset_dont_use [get_lib_cells sky130_fd_sc_hd__buf_*]
+set_dont_use [get_lib_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4}]
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_slew_leftovers {} 0
+unset_dont_use [get_lib_cells *]
+set_dont_use [get_lib_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4}]
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_gate_cloning -setup_margin 0.05 \
+  -repair_tns 100 -max_passes 100 -verbose
+repair_timing -hold -hold_margin 0.02 -verbose
+unset_dont_use [get_lib_cells *]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Only new and resized cells move in legalization
+set held {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+source $::env(FLOW_DIR)/scripts/tie_padding.tcl
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+
+# The nets of every new or resized cell are routed again
+set touched {}
+foreach inst $changed {
+  foreach net [signal_nets $inst] {
+    dict set touched [$net getName] $net
+  }
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+if {$removed > 0} {
+  error "ECO repair removed $removed cells, whose nets are not listed for routing"
+}
+if {$pass eq "plan"} {
+  set stream [open $touched_list w]
+  puts $stream [join [lsort [dict keys $touched]] "\n"]
+  close $stream
+  utl::info FLW 964 "ECO repair, plan: [dict size $touched] nets listed"
+  exit
+}
+destroy_wires [dict values $touched]
+utl::info FLW 961 "ECO repair: [llength $changed] new or resized cells, [dict size $touched] nets routed again"
+cell_count repair_$round
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $reports/congestion_eco_repair_$round.rpt
+report_detoured_nets [dict values $touched]
+
+set route_args [list -output_drc $reports/eco_repair_${round}_drc.rpt -verbose 1 \
+  -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+detailed_route {*}$route_args
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_rerouted_$round.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_rerouted_$round.sdc
