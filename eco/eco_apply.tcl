@@ -82,11 +82,36 @@ proc buffered_nets {net} {
   return $nets
 }
 
+# A flip-flop or macro that a clock leaf drives. Clock gates are sequential
+# cells too, but sit high in the tree: run 015's new registers of the sample
+# unit went on clknet_1_1__leaf_clk_core, whose loads were a clock gate
+# (u_gate_dfe/u_cell), a tree buffer and a load cell, 2.4 ns ahead of the
+# latest port register at sign-off.
+proc is_leaf_load {inst} {
+  return [expr {[is_register $inst] && [[$inst getMaster] findMTerm GCLK] eq "NULL"}]
+}
+
 # Of an anchor's buffered nets, the one with a load nearest to a point.
 # Before placement every net is taken at its root. A clock pin takes a net
-# whose load is a register, that is a leaf of the tree: with any load, run
-# 014a's new registers of the sample unit went on a net whose nearest load
-# was a clock gate, 2.15 ns ahead of the mean port register at sign-off.
+# whose load is a flip-flop or macro, that is a leaf of the tree: with any
+# load, run 014a's new registers of the sample unit went on a net whose
+# nearest load was a clock gate, 2.15 ns ahead of the mean port register at
+# sign-off.
+# A leaf takes new registers only while it drives fewer than 16, the most
+# that a leaf of the base's tree drives: in run 015 one leaf took 24 of them
+# and its clock pins' slew at typical reached 167 ps (34 pins over 150 ps).
+set leaf_load_limit 16
+
+proc leaf_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_leaf_load [$iterm getInst]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc nearest_net {anchor x y {registers_only 0}} {
   set root [anchor_net $anchor]
   if {!$::placed} {
@@ -95,9 +120,12 @@ proc nearest_net {anchor x y {registers_only 0}} {
   set best $root
   set best_distance inf
   foreach net [buffered_nets $root] {
+    if {$registers_only && [leaf_loads $net] >= $::leaf_load_limit} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [is_buffer $inst] || ($registers_only && ![is_register $inst])} {
+      if {![$iterm isInputSignal] || [is_buffer $inst] || ($registers_only && ![is_leaf_load $inst])} {
         continue
       }
       lassign [$inst getLocation] load_x load_y
@@ -107,6 +135,9 @@ proc nearest_net {anchor x y {registers_only 0}} {
         set best_distance $distance
       }
     }
+  }
+  if {$registers_only && $best_distance == inf} {
+    utl::error FLW 949 "No leaf of $anchor drives fewer than $::leaf_load_limit registers."
   }
   return $best
 }
