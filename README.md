@@ -26,22 +26,21 @@ utilization and 1.4:1 (die 2,117.84 × 1,512.32 µm, 3,202,852 µm²).
   at the slow corner and 5 at typical (worst 0.875 ns, mostly on seven
   clock-tree nets), and the project's clock insertion check (4.521 ns
   against 4.50).
-* ECO revision: not signed off. Run 014a, a first rework of the ECO stage
-  on run 012's final database (every signal net routed anew, antenna rounds
-  in a session of their own; that version of the stage is in no commit, and
-  run record 014 lists how commit 1b7b098 differs from it), routed clean and passed
-  DRC, antennas, equivalence with the resynthesized patched RTL (`equiv`),
-  `rtl`, the `[frozen]` table, scan shift and four-state reset; its sign-off
-  (`make eco-signoff`) failed on five clock leaves left open to new
-  registers, slew (1,534 pins at ss), setup (-1.795 ns), port register skew
-  (2.15 ns) and a missing record row, and its size is 599 cells against the
-  goal of 400. Run 014b, the stage of commit 1b7b098 with fixes for those
-  causes that also kept the base's guides for unchanged nets, had not
-  converged in detailed route (2,306 violations after nine iterations) when
-  it was stopped. The stage now routes every signal net globally anew by
-  default (`ECO_GLOBAL_ROUTE = full`, as 014a) with 014b's other fixes; that
-  combination has not run. The ECO has no signed-off layout and no hand-off
-  views. Both are in `signoff/pending`.
+* ECO revision: not signed off. Run 015 (the ECO stage on run 012's final
+  database: its first session at commit 4d4481c, the repair rounds after
+  the detailed route, antennas, GDS and sign-off at e0753af) routed clean
+  and passed DRC, LVS, antennas, equivalence with the resynthesized patched
+  RTL (`equiv`), `rtl`, the `[frozen]` table, power, drop, scan shift and
+  four-state reset; its sign-off ends `SIGNOFF FAIL` with 26 checks passing.
+  It misses setup by 0.711 ns at ss on the patch's bound logic ahead of
+  `u_dfe_loop/keep_low`, slew on 258 pins at ss, the port registers' clock
+  arrival (2.16 ns, the sample unit's new THRESHOLD registers on a net ahead
+  of a clock gate) and clock pin slew at typical (167 ps, 24 new registers
+  on one leaf), and its size is 1,304 cells against the goal of 400. The
+  clock leaf choice is mended in commit faf4ce6, which has not run through
+  the stage; the setup miss needs the bound logic's schedule changed (run
+  record 015). `make handoff-eco` wrote and checked the ECO's views from
+  run 015's failing layout. Both are in `signoff/pending`.
 
 Synthesis counts 83,938 cells, 2.2 times the requirements' estimate of about
 39,000. The planned size was corrected to the count of the first synthesis at
@@ -52,34 +51,35 @@ specification (section Size) gives the count by unit.
 
 The base column comes from run 012 (repair and final stages at commit
 e5b01d1, earlier stages run 010's, whose content keys match; sign-off and own
-checks on a checkout of 9e37cdc), the ECO column from run 014a (`make
-eco-layout` with the first rework of the ECO stage, which is in no commit, on
-run 012's final database, then `make eco-signoff` at the same checkout), unless a cell names another run.
+checks on a checkout of 9e37cdc), the ECO column from run 015 (the ECO
+stage on run 012's final database, its first session at 4d4481c and the rest
+at e0753af; `signoff run signoff/ifdfe_eco.toml --record` and the ECO's own
+checks at e0753af), unless a cell names another run.
 
-| target | limit | base, run 012 | ECO revision, run 014a | from |
+| target | limit | base, run 012 | ECO revision, run 015 | from |
 |---|---|---|---|---|
 | block period, two passes of 16QAM, samples every cycle (`block_cycles`) | 4,096 cycles | 3,336 | 3,336 | bench `test=workload`, sign-off `bench` |
 | latency, last sample to last LLR (`latency_cycles`) | 4,096 cycles | 3,888 (3,343 at the symbol rate) | 3,888 | bench `test=workload`, `test=symrate` |
 | decision recursion (`decision_cycles`) | 2 cycles a symbol | 2 | 2 | bench `test=workload` |
-| clk_core setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 12.5 ns | met, +0.303 ns | missed, -1.795 ns (86 endpoints) through the patched soft map stage | sign-off `slack` |
-| pclk setup, scan shift in both clocks, hold at ss and ff in both modes | 20 ns, 40 ns, 50 ps uncertainty | met, hold +0.085 ns | met, hold +0.064 ns | sign-off `slack` |
+| clk_core setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 12.5 ns | met, +0.303 ns | missed, -0.711 ns (28 endpoints) on the patch's bound logic, from `u_dfe_loop/tick` to `u_dfe_loop/keep_low` | sign-off `slack` |
+| pclk setup, scan shift in both clocks, hold at ss and ff in both modes | 20 ns, 40 ns, 50 ps uncertainty | met, hold +0.085 ns | met, hold +0.070 ns | sign-off `slack` |
 | RTL line and branch coverage | 90% | 99.9% and 98.7% | 99.9% and 98.7% | sign-off `coverage` |
 | mutants caught | 85% and 70% | 86.7% and 95% | 90% and 95% | sign-off `mutants` |
 | cells (planned size) | 84,000, synthesis at most 1.5 times | 83,938 after synthesis, 97,981 in the final database | 84,061 after synthesis of the patched RTL | sign-off `size` |
-| ECO size: cells added plus base cells moved | 400 | – | 599, over (signoff/pending); run 014b's stage count in run record 014 | sign-off `goals` (`eco_cells`) |
-| frozen against the base: ports, pins, pin order, outline, clock tree, placement, met5 and via4 | unchanged but the listed cells | – | pass: 12 removed and 12 moved base cells and 67 new registers listed (generated table) | sign-off `frozen` |
+| ECO size: cells added plus base cells moved | 400 | – | 1,304, over (signoff/pending); the stage's own count with 498 antenna diodes is 1,643 | sign-off `goals` (`eco_cells`) |
+| frozen against the base: ports, pins, pin order, outline, clock tree, placement, met5 and via4 | unchanged but the listed cells | – | pass: 12 removed and 159 moved or resized base cells and 67 new registers listed (generated table) | sign-off `frozen` |
 | outline | die area 3,202,800 to 3,202,900 µm² at 46% ± 2 | 3,202,852 µm², 46.6% routed | as the base | floorplan check (freeze band), sign-off `frozen` |
 | global route overflow | none | 0 after 19 extra iterations (run 010) | – | global route stage |
-| power on the workload, typical corner | none set | 122.0 mW, each SRAM at 6 mW | 122.5 mW | sign-off `power` |
-| detailed route | no violation | 0 router violations; DRC and LVS clean | 0 router violations, DRC clean; LVS and the router's check: 5 clock leaves open to new registers | sign-off `routing`, `drc`, `lvs` |
-| antenna rule | no violation | met | met (604 diodes added in three rounds) | sign-off `antenna` |
-| port registers' clock arrival from their mean, clock pin slew at typical | 0.5 ns, 150 ps | met | missed: 2.15 ns at the sample unit's new THRESHOLD registers | sign-off `clocks` |
+| power on the workload, typical corner | none set | 122.0 mW, each SRAM at 6 mW | 122.7 mW | sign-off `power` |
+| detailed route | no violation | 0 router violations; DRC and LVS clean | 0 router violations; DRC and LVS clean | sign-off `routing`, `drc`, `lvs` |
+| antenna rule | no violation | met | met (498 diodes added in two rounds) | sign-off `antenna` |
+| port registers' clock arrival from their mean, clock pin slew at typical | 0.5 ns, 150 ps | met | missed: 2.16 ns at the sample unit's new THRESHOLD registers; clock pin slew 167 ps at typical on 34 pins of one leaf that took 24 new registers | sign-off `clocks` |
 | SRAM clock pins against their registers | ±0.50 ns | met | met | `make check-clocks` |
-| clock insertion delay, every register | 4.5 ns | 4.521 ns at one transform-engine register | 4.565 ns at the same register | `make check-clocks`, signoff/pending |
-| static IR drop per rail | 3% | 0.52% VDD, 0.48% VSS, fed at the met5 strap ends | 0.52% | sign-off `ir` |
-| soft map stage slack (ECO reserve) | 1.5 ns in the base, met setup in the ECO | 2.49 ns routed, with sign-off's slow-corner parasitics | -1.795 ns | `make soft-map-slack`, `make eco-soft-map-slack` |
-| slew at every corner (SRAM address pins held to the SDC's 0.5 ns) | 0.5 ns | 132 pins over at ss_100C_1v60, 5 at tt, 0 at ff; worst 0.875 ns | 1,534 pins over at ss, worst 4.36 ns on a base net that the patch extends | sign-off `electrical`, signoff/pending |
-| capacitance | Liberty limits | met | 13 pins over at ss in shift mode, 2 in the others | sign-off `electrical` |
+| clock insertion delay, every register | 4.5 ns | 4.521 ns at one transform-engine register | 4.575 ns at the same register | `make check-clocks`, signoff/pending |
+| static IR drop per rail | 3% | 0.52% VDD, 0.48% VSS, fed at the met5 strap ends | 0.52% VDD, 0.49% VSS | sign-off `ir` |
+| soft map stage slack (ECO reserve) | 1.5 ns in the base, met setup in the ECO | 2.49 ns routed, with sign-off's slow-corner parasitics | -0.011 ns | `make soft-map-slack`, `make eco-soft-map-slack` |
+| slew at every corner (SRAM address pins held to the SDC's 0.5 ns) | 0.5 ns | 132 pins over at ss_100C_1v60, 5 at tt, 0 at ff; worst 0.875 ns | 258 pins over at ss, 75 at tt, 39 at ff; worst 2.66 ns on a transform-engine net that the new global route sent another way | sign-off `electrical`, signoff/pending |
+| capacitance | Liberty limits | met | met | sign-off `electrical` |
 | scan chains and four-state reset | every chain shifts, no control output unknown | 9 chains, 4,330 flops; pass | 9 chains, 4,397 flops; pass | `make scan-shift`, `make reset-x` |
 | signal layers, south-edge pin order | met1 to met4, front end's order | as specified | as the base | floorplan check, sign-off `frozen` |
 | continuous integration time | 20 minutes | 22 minutes (1,327 s; `.ci/run` on a clean clone of 516d535 with an empty home folder, beside one detailed route of the ECO) | – | |
@@ -155,22 +155,27 @@ runs the bench, coverage and mutants on that copy. `make eco-synth` and
 `eco/threshold_logic.sv`, written against the base netlist's own nets) and
 check it against the ECO's synthesized netlist on the synthesized base: 370
 cells added and 3 removed. `make eco-layout` applies it to the base's final
-database in two sessions (run record 014): the first frees every signal
+database (run records 014 and 015): its first session frees every signal
 net's wire (the clock tree keeps its own, but for the leaves that gain a
 register), patches, sizes the new cells, repairs slew on every net that the
 patch touches and timing through it, legalizes with the base's cells held,
 routes every signal net globally anew (`ECO_GLOBAL_ROUTE = full`; with
 `incremental` only the changed nets, every other net keeping the guides that
-the base's routing followed), and routes every net in detail; the second
-repairs antennas, fills and writes the result, and the flow's final steps
-write the GDS, netlist and parasitics. `make eco-frozen` writes the
+the base's routing followed), and routes every net in detail. `make
+eco-layout-finish`, which `make eco-layout` runs next and which restarts the
+stage from that detailed route, then runs two repair rounds with the routed
+wires' extracted parasitics (`eco/eco_repair.tcl`: buffers and cell sizing,
+only the changed nets routed again; `ECO_REPAIR_ROUNDS`, and
+`ECO_REPAIR_FIRST` to restart at a later round), the antenna rounds and fill,
+and the flow's final steps, which write the GDS, netlist and parasitics.
+`make eco-frozen` writes the
 `[frozen]` table's exceptions from the stage's cell report
 (`signoff/ifdfe_eco_frozen.toml`, generated).
 
 `make handoff` writes the base's hand-off views to `build/handoff/base` and
 `make handoff-eco` the ECO's to `build/handoff/eco` (see the integration
 notes); each ends with `make handoff-check`, which holds the views to each
-other. `make handoff` ran on run 012's database with the parasitics of its sign-off run and passed `make handoff-check`; the ECO revision has no views yet.
+other. `make handoff` ran on run 012's database with the parasitics of its sign-off run and passed `make handoff-check`; `make handoff-eco` ran on run 015's database, which is not signed off, and passed it too.
 
 The project needs these tools, as installed on the build machine:
 
