@@ -233,16 +233,22 @@ eco-layout-route:
 # repairs with placement and global-route parasitics only, and the patch's
 # paths read worse once routed (run 015: setup -0.189 ns at placement,
 # -0.893 ns extracted after the detailed route).
+# ECO_REPAIR_FIRST restarts at a later round, from the rounds before it.
 ECO_REPAIR_ROUNDS ?= 2
+ECO_REPAIR_FIRST  ?= 1
 ECO_REPAIR_OUT     = $(if $(filter 0,$(ECO_REPAIR_ROUNDS)),5_eco_routed,5_4_rerouted_$(ECO_REPAIR_ROUNDS))
 
 eco-layout-finish:
 	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/5_eco_routed.odb && test -s $(ECO_REPORTS)/eco_base_cells.txt
-	cd $(PROJECT_DIR) && rm -f $(ECO_RESULTS)/5_3_* $(ECO_RESULTS)/5_4_* $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_* \
-	  $(ECO_LOGS)/5_4_* $(ECO_LOGS)/5_eco_antennas* $(ECO_LOGS)/6_* $(ECO_REPORTS)/eco_cells_routed.txt
-	cd $(PROJECT_DIR) && cp $(ECO_RESULTS)/5_eco_routed.odb $(ECO_RESULTS)/5_3_routed.odb \
-	  && cp $(ECO_RESULTS)/5_eco_routed.sdc $(ECO_RESULTS)/5_route.sdc
-	cd $(PROJECT_DIR) && for round in $$(seq 1 $(ECO_REPAIR_ROUNDS)); do \
+	cd $(PROJECT_DIR) && rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_* \
+	  $(ECO_LOGS)/5_eco_antennas* $(ECO_LOGS)/6_* $(ECO_REPORTS)/eco_cells_routed.txt
+	cd $(PROJECT_DIR) && for round in $$(seq $(ECO_REPAIR_FIRST) $(ECO_REPAIR_ROUNDS)); do \
+	  rm -f $(ECO_RESULTS)/5_4_before_$${round}_* $(ECO_RESULTS)/5_4_touched_$$round.txt $(ECO_RESULTS)/5_4_rerouted_$$round.* \
+	    $(ECO_LOGS)/5_4_extract_$$round.log $(ECO_LOGS)/5_4_plan_$$round.log $(ECO_LOGS)/5_4_repair_$$round.log; done
+	cd $(PROJECT_DIR) && if [ $(ECO_REPAIR_FIRST) = 1 ]; then \
+	  cp $(ECO_RESULTS)/5_eco_routed.odb $(ECO_RESULTS)/5_3_routed.odb && cp $(ECO_RESULTS)/5_eco_routed.sdc $(ECO_RESULTS)/5_route.sdc; \
+	else test -s $(ECO_RESULTS)/5_4_rerouted_$$(($(ECO_REPAIR_FIRST) - 1)).odb; fi
+	cd $(PROJECT_DIR) && for round in $$(seq $(ECO_REPAIR_FIRST) $(ECO_REPAIR_ROUNDS)); do \
 	  REPAIR_ROUND=$$round $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/routed_extract.tcl \
 	    RUN_LOG_NAME_STEM=5_4_extract_$$round && \
 	  test -s $(ECO_RESULTS)/5_4_before_$${round}_max.spef -a -s $(ECO_RESULTS)/5_4_before_$${round}_min.spef && \
