@@ -10,16 +10,18 @@ macros, as one flat block that the chip top places eight times.
 
 ![Routed layout](runs/layout.png)
 
-Neither revision is signed off, and no commit is named release 1.0: the
-figures below come from stage-by-stage runs whose content keys matched the
-commits named, not from one `make signoff` on a clean checkout. The RTL is
+Neither revision is signed off, and no commit is named release 1.0. The
+base's figures come from one `make signoff` on a clean checkout of commit
+4d4481c (run 016), which rebuilt run 012's final netlist byte for byte; no
+input of a base stage has changed since. The ECO's come from run 015. The RTL is
 frozen (a later RTL change needs a reason from a report, a review or a
 failing test, recorded in `runs/`), and the outline is fixed at 46%
 utilization and 1.4:1 (die 2,117.84 × 1,512.32 µm, 3,202,852 µm²).
 
-* Base revision, run 012 (repair and final stages at commit e5b01d1, on
-  run 010's detailed route; sign-off run on a checkout of 9e37cdc): sign-off
-  ends `SIGNOFF OPEN` with 29 checks passing. Setup (+0.303 ns) and hold
+* Base revision, run 016 (`make signoff` on a clean checkout of 4d4481c;
+  the same netlist and figures as run 012, whose sign-off had 29 checks
+  passing; `lock` found no locked limits beside the clone's folder and was
+  not applicable): sign-off ends `SIGNOFF OPEN` with 28 checks passing. Setup (+0.303 ns) and hold
   (+0.085 ns) are met in both modes at every corner; DRC, LVS, antennas,
   equivalence and the drop check pass. Open, each in `signoff/pending` with
   its figure, cause and the three fixes tried: slew over 0.5 ns on 132 pins
@@ -49,14 +51,13 @@ specification (section Size) gives the count by unit.
 
 ## Targets
 
-The base column comes from run 012 (repair and final stages at commit
-e5b01d1, earlier stages run 010's, whose content keys match; sign-off and own
-checks on a checkout of 9e37cdc), the ECO column from run 015 (the ECO
+The base column comes from run 016 (`make signoff` on a clean checkout of
+4d4481c, with its own checks; the figures equal run 012's), the ECO column from run 015 (the ECO
 stage on run 012's final database, its first session at 4d4481c and the rest
 at e0753af; `signoff run signoff/ifdfe_eco.toml --record` and the ECO's own
 checks at e0753af), unless a cell names another run.
 
-| target | limit | base, run 012 | ECO revision, run 015 | from |
+| target | limit | base, run 016 | ECO revision, run 015 | from |
 |---|---|---|---|---|
 | block period, two passes of 16QAM, samples every cycle (`block_cycles`) | 4,096 cycles | 3,336 | 3,336 | bench `test=workload`, sign-off `bench` |
 | latency, last sample to last LLR (`latency_cycles`) | 4,096 cycles | 3,888 (3,343 at the symbol rate) | 3,888 | bench `test=workload`, `test=symrate` |
@@ -145,8 +146,11 @@ the ECO revision on that database (`make eco-build`: `eco-synth`,
 eco-signoff`: `signoff run signoff/ifdfe_eco.toml` and the same own checks
 on the ECO's netlist and database, each with its bad case; the ECO's soft map
 check asks for met setup, since its gate takes the base's 1.5 ns reserve).
-Every step runs, and the target fails if any failed. In this form it has not
-run from a clean checkout: runs 012 and 014 ran its steps one by one.
+Every step runs, and the target fails if any failed. Run 016 ran it on a
+clean checkout of 4d4481c in 4 hours 56 minutes, beside another layout job
+(run record 016): the base ended `SIGNOFF OPEN` with its listed misses and
+the insertion check failing as listed; the ECO's sign-off failed (run 015's
+stage, without the repair rounds that came after 4d4481c).
 
 The ECO revision's RTL, model and bench are patches in `eco/` that
 `make eco-src` applies to a copy under `build/eco/src`; `make eco-function`
