@@ -232,9 +232,11 @@ eco-layout-route:
 # eco/eco_antennas.tcl, the final reports and the GDS. The first session
 # repairs with placement and global-route parasitics only, and the patch's
 # paths read worse once routed (run 015: setup -0.189 ns at placement,
-# -0.893 ns extracted after the detailed route).
+# -0.893 ns extracted after the detailed route). Three rounds: sign-off read
+# setup -0.711 ns after two and -0.468 ns after a third, and 258 then 207
+# pins over the slew limit (run record 015).
 # ECO_REPAIR_FIRST restarts at a later round, from the rounds before it.
-ECO_REPAIR_ROUNDS ?= 2
+ECO_REPAIR_ROUNDS ?= 3
 ECO_REPAIR_FIRST  ?= 1
 ECO_REPAIR_OUT     = $(if $(filter 0,$(ECO_REPAIR_ROUNDS)),5_eco_routed,5_4_rerouted_$(ECO_REPAIR_ROUNDS))
 

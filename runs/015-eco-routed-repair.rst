@@ -152,4 +152,28 @@ Fixes committed after the sign-off
   left no leaf with more than 16 registers. It has not run through the
   stage.
 
+A third repair round
+====================
+
+After the sign-off, a third round ran on a copy of the stage's folder
+(``make eco-layout-finish ECO_REPAIR_FIRST=3 ECO_REPAIR_ROUNDS=3`` with
+``ECO_WORK=build/eco/flow_r3``, at 890c3b5), then the antenna rounds and the
+final steps again; sign-off ran on it for the checks that had failed
+(``--only parasitics,slack,electrical,clocks``; the others were not run)::
+
+    [INFO FLW-0960] Routed repair, ECO round 3, before: setup -0.712 ns, hold 0.070 ns, 252 slew and 0 capacitance violators
+    [INFO FLW-0961] ECO repair: 75 new or resized cells, 124 nets routed again
+    [INFO FLW-0966] Route guides: 81758 um over 17428 um of pin boxes on 124 nets, 37 detoured: ...
+    [INFO FLW-0973] ECO cells, routed: added 1426, removed 12, moved 229, in all 1667 of 400
+    fail setup/func/ss_100C_1v60: -0.46774 ns (at least 0), u_dfe_loop/tick[0]$_DFF_PN0_/Q to u_dfe_loop/keep_low[4]$_SDFFCE_PN0P_/D; 22 of 9988 endpoints miss, by 3.634 ns in all
+    fail slew/func/ss_100C_1v60: 207 pins over; worst u_xform/g_product[1].u_cmul/_5135_/B1 1.825 ns (at most 0.5)
+    fail port_skew/func/ss_100C_1v60/clk_core: 2.156 ns (at most 0.5), ...
+    fail slew/func/tt_025C_1v80: 167.39 ps (at most 150), u_seq/threshold[2][5]$_DFFE_PP_/CLK; 34 of 4397 pins over
+
+The round took 0.24 ns off the setup miss and 51 pins off the slew count,
+so the stage now runs three rounds (``ECO_REPAIR_ROUNDS``). Sizing alone
+does not close the path (the round's own estimate stopped at -0.090 ns);
+the fix in the RTL above is still needed. The clock findings are unchanged,
+as they must be: the clock leaf fix acts in the first session.
+
 Layout picture: ``015-layout.png`` (run 015's final database).

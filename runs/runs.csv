@@ -36,3 +36,4 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 014a,eco,84061 cells,-1.795,-74.13,0.064,,0,0.643,76.2,ECO on run 012's final database with the first rework (in no commit): every signal net routed anew; 14 detailed-route iterations to 0; 249 antenna nets and 604 diodes in three rounds; sign-off SIGNOFF FAIL with 23 passed: 5 clock leaves open to new registers; slew 1534 pins at ss; port skew 2.15 ns; no record row; eco_cells 599 of 400
 014b,eco,84061 cells,-0.031,-0.034,-0.191,,,,,ECO at 1b7b098 on run 012's final database: base guides kept for unchanged nets; 632 added 12 removed 109 base cells sized (80 moved) at placement; slack at global-route parasitics; detailed route 2306 violations after nine iterations; stopped at the session's end; no database
 015,eco,84061 cells,-0.711,-9.083,0.070,,0,0.650,,ECO on run 012's final database: first session at 4d4481c (every signal net routed anew; 15 iterations to 0); two repair rounds on the detailed route at e0753af (extracted setup -0.893 then -0.395 ns; 345 and 127 cells changed); 498 diodes in two antenna rounds; sign-off SIGNOFF FAIL with 26 passed: setup on the patch's bound logic to keep_low; slew 258/75/39 pins; port skew 2.16 ns and clock pin slew 167 ps from the new registers' leaves; eco_cells 1304 of 400
+015r3,eco,84061 cells,-0.468,-3.634,,,,,,third repair round on run 015's database at 890c3b5 (ECO_REPAIR_FIRST=3): 75 cells changed and 124 nets routed again (37 detoured); 9 then 0 antenna nets after 242; sign-off --only parasitics slack electrical clocks: setup -0.468 ns (22 endpoints); slew 207/60/25 pins; clocks as run 015; stage count 1667 of 400

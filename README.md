@@ -167,7 +167,7 @@ routes every signal net globally anew (`ECO_GLOBAL_ROUTE = full`; with
 `incremental` only the changed nets, every other net keeping the guides that
 the base's routing followed), and routes every net in detail. `make
 eco-layout-finish`, which `make eco-layout` runs next and which restarts the
-stage from that detailed route, then runs two repair rounds with the routed
+stage from that detailed route, then runs three repair rounds with the routed
 wires' extracted parasitics (`eco/eco_repair.tcl`: buffers and cell sizing,
 only the changed nets routed again; `ECO_REPAIR_ROUNDS`, and
 `ECO_REPAIR_FIRST` to restart at a later round), the antenna rounds and fill,
