@@ -38,7 +38,7 @@ utilization and 1.4:1 (die 2,117.84 × 1,512.32 µm, 3,202,852 µm²).
   `u_dfe_loop/keep_low`, slew on 258 pins at ss, the port registers' clock
   arrival (2.16 ns, the sample unit's new THRESHOLD registers on a net ahead
   of a clock gate) and clock pin slew at typical (167 ps, 24 new registers
-  on one leaf), and its size is 1,304 cells against the goal of 400. The
+  on one leaf), and its size is 1,304 cells against the goal of 400. A third repair round on the same database took the setup miss to 0.468 ns and the slew count to 207 (sign-off of the failed checks only), and the stage now runs three. The
   clock leaf choice is mended in commit faf4ce6, which has not run through
   the stage; the setup miss needs the bound logic's schedule changed (run
   record 015). `make handoff-eco` wrote and checked the ECO's views from
