@@ -239,6 +239,10 @@ eco-layout-route:
 ECO_REPAIR_ROUNDS ?= 3
 ECO_REPAIR_FIRST  ?= 1
 ECO_REPAIR_OUT     = $(if $(filter 0,$(ECO_REPAIR_ROUNDS)),5_eco_routed,5_4_rerouted_$(ECO_REPAIR_ROUNDS))
+# The stage's logs in the order they were written. Named, not found with a
+# wildcard, since make expands a recipe before its repair rounds have run.
+ECO_STAGE_LOGS     = $(ECO_LOGS)/5_eco.log $(foreach round,$(shell seq 1 $(ECO_REPAIR_ROUNDS)),$(ECO_LOGS)/5_4_repair_$(round).log) \
+                     $(ECO_LOGS)/5_eco_antennas.log
 
 eco-layout-finish:
 	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/5_eco_routed.odb && test -s $(ECO_REPORTS)/eco_base_cells.txt
@@ -270,10 +274,8 @@ eco-layout-finish:
 	cd $(PROJECT_DIR) && $(ECO_ORFS) do-gds
 	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds \
 	  && test -s $(ECO_RESULTS)/6_final.v
-	cd $(PROJECT_DIR) && grep -h "FLW-09[67][0-9]" $(ECO_LOGS)/5_eco.log $(ECO_LOGS)/5_eco_antennas.log \
-	  $(wildcard $(ECO_LOGS)/5_4_repair_*.log)
-	cd $(PROJECT_DIR) && cat $(ECO_LOGS)/5_eco.log $(foreach round,$(shell seq 1 $(ECO_REPAIR_ROUNDS)),$(ECO_LOGS)/5_4_repair_$(round).log) \
-	  $(ECO_LOGS)/5_eco_antennas.log | grep "DRT-0199" | tail -1 \
+	cd $(PROJECT_DIR) && grep -h "FLW-09[67][0-9]" $(ECO_STAGE_LOGS)
+	cd $(PROJECT_DIR) && cat $(ECO_STAGE_LOGS) | grep "DRT-0199" | tail -1 \
 	  | awk '{ left = $$NF + 0 } END { if (left != "0") { print "eco-layout: router violations left"; exit 1 } }'
 	cd $(PROJECT_DIR) && python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_cells_routed.txt build/eco/ifdfe_eco_frozen.toml
 	cd $(PROJECT_DIR) && if ! cmp -s build/eco/ifdfe_eco_frozen.toml signoff/ifdfe_eco_frozen.toml; then \
