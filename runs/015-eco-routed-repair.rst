@@ -174,6 +174,7 @@ The round took 0.24 ns off the setup miss and 51 pins off the slew count,
 so the stage now runs three rounds (``ECO_REPAIR_ROUNDS``). Sizing alone
 does not close the path (the round's own estimate stopped at -0.090 ns);
 the fix in the RTL above is still needed. The clock findings are unchanged,
-as they must be: the clock leaf fix acts in the first session.
+as they must be: the clock leaf fix acts in the first session. Layout
+picture of the third round: ``015r3-layout.png``.
 
 Layout picture: ``015-layout.png`` (run 015's final database).

@@ -77,4 +77,4 @@ The ECO's sign-off line and the end of the target::
 ``ifdfe-eco`` (run 015 recorded them, at e80d886). The whole target took
 4 hours 56 minutes (17,736 s), with run 015's stages beside it.
 
-Layout picture: the base's is ``012-layout.png`` (the same database).
+Layout picture: ``016-layout.png`` (the base's final database of this run).
