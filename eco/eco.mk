@@ -221,7 +221,12 @@ eco-layout-route:
 	cd $(PROJECT_DIR) && cp $(ECO_SRAM_VIEWS) $(ECO_WORK)/views/
 	cd $(PROJECT_DIR) && cp $(ECO_ROUTED_IN) $(ECO_RESULTS)/5_base.odb && cp $(ECO_ROUTED_SDC) $(ECO_RESULTS)/5_base.sdc
 	cd $(PROJECT_DIR) && rm -f $(ECO_REPORTS)/eco_base_cells.txt $(ECO_REPORTS)/eco_cells_*.txt
-	cd $(PROJECT_DIR) && $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=5_eco
+	cd $(PROJECT_DIR) && if [ $(ECO_GLOBAL_ROUTE) = kept ]; then \
+	  ECO_ROUTE_PASS=plan $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_layout.tcl \
+	    RUN_LOG_NAME_STEM=5_eco_plan && \
+	  ! grep -q "^\[ERROR" $(ECO_LOGS)/5_eco_plan.log && test -s $(ECO_RESULTS)/5_eco_planned.txt || exit 1; fi
+	cd $(PROJECT_DIR) && ECO_ROUTE_PASS=apply $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_layout.tcl \
+	  RUN_LOG_NAME_STEM=5_eco
 	cd $(PROJECT_DIR) && ! grep -q "^\[ERROR" $(ECO_LOGS)/5_eco.log
 	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/5_eco_routed.odb && test -s $(ECO_REPORTS)/eco_base_cells.txt
 

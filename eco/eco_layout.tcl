@@ -72,41 +72,85 @@ source $::env(FLOW_DIR)/scripts/pre_global_route.tcl
 source $::env(FLOW_DIR)/scripts/routed_guides.tcl
 source $::env(FLOW_DIR)/scripts/routed_common.tcl
 
-# Signal wires freed, clock tree wired
+# Signal wires and the global route
 # An incremental global route on a routed database counts every wire as a
 # blockage and sends changed nets far round where channels are full in that
 # count (run record 012); freeing only the wires near the new cells (run
 # 013: 9,901 nets) still left 43 nets detoured and a detailed route that had
-# not converged after 30 iterations. So every signal net's wire goes here,
-# and the global route after the repair comes in one of two forms
-# (ECO_GLOBAL_ROUTE): full routes every signal net anew, as the base's global
-# route stage does (run 014a: detailed route clean in 14 iterations, but 249
-# of the base's nets on their new paths broke the antenna rule and took 604
-# diodes); incremental routes only the changed nets, every other net keeping
-# the guides that the base's routing followed (run 014b: 2,306 violations
-# after nine iterations, since that route sees none of the kept guides as
-# usage). The clock nets keep their wires, which the global router counts as
-# blockages, but for the leaves that gain a register. Macros, pins, the power
-# grid and the places of the base's cells are not touched.
-set freed {}
-set clock_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  if {[$net getSigType] eq "CLOCK"} {
-    incr clock_nets
-    continue
-  }
-  lappend freed $net
-}
-set destroyed [destroy_wires $freed]
-utl::info FLW 974 "Wires of $destroyed signal nets destroyed, $clock_nets clock nets kept"
+# not converged after 30 iterations, its violations all between new cells
+# placed side by side (since then new cells keep a free site on either side).
+# ECO_GLOBAL_ROUTE sets how the stage routes:
+# * full: every signal net's wire goes and the global router routes all of
+#   them anew, as the base's global route stage does (run 014a: detailed
+#   route clean in 14 iterations; run 015: 258 pins over the slew limit at
+#   sign-off, most on base nets of the transform engine that the new route
+#   sent other ways, and 430 to 500 antenna diodes on the rerouted nets).
+# * incremental: every signal wire goes, and only the changed nets are routed
+#   globally, every other net keeping the guides that the base's routing
+#   followed (run 014b: 2,306 violations after nine iterations, since that
+#   route sees none of the kept guides as usage).
+# * kept: every net that the ECO leaves alone keeps its wire, as the repair
+#   rounds on the detailed route do (run 015: 14 and 10 iterations to none).
+#   The session runs twice with the same inputs: the plan pass
+#   (ECO_ROUTE_PASS=plan) patches, repairs and legalizes, lists the nets that
+#   it changed and stops; the apply pass frees those nets' wires before the
+#   incremental global route starts, so that they are not counted as
+#   blockages, and does the same again.
+# In every form the clock nets keep their wires, which the global router
+# counts as blockages, but for the leaves that gain a register. Macros, pins,
+# the power grid and the places of the base's cells are not touched.
 set global_route_mode $::env(ECO_GLOBAL_ROUTE)
-if {$global_route_mode eq "incremental"} {
+set route_pass [expr {[info exists ::env(ECO_ROUTE_PASS)] ? $::env(ECO_ROUTE_PASS) : "apply"}]
+set planned_list $::env(RESULTS_DIR)/5_eco_planned.txt
+if {$route_pass ni {plan apply}} {
+  error "ECO_ROUTE_PASS is $route_pass, not plan or apply"
+}
+if {$global_route_mode in {full incremental}} {
+  if {$route_pass ne "apply"} {
+    error "ECO_GLOBAL_ROUTE $global_route_mode has no plan pass"
+  }
+  set freed {}
+  set clock_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_nets
+      continue
+    }
+    lappend freed $net
+  }
+  set destroyed [destroy_wires $freed]
+  utl::info FLW 974 "Wires of $destroyed signal nets destroyed, $clock_nets clock nets kept"
+  if {$global_route_mode eq "incremental"} {
+    global_route -start_incremental
+  }
+} elseif {$global_route_mode eq "kept"} {
+  # The kept wires are the real usage, and the base's capacity reserve on top
+  # of them left no room where the soft map stage lies: with it, 133 of the
+  # 1,060 changed nets were detoured (guides 3.3 times their pins' boxes) and
+  # setup read -6.8 ns at the global route.
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+  if {$route_pass eq "apply"} {
+    set planned {}
+    set stream [open $planned_list]
+    while {[gets $stream name] >= 0} {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        lappend planned $net
+      }
+    }
+    close $stream
+    if {[llength $planned] == 0} {
+      error "no planned nets in $planned_list"
+    }
+    set freed [destroy_wires $planned]
+    utl::info FLW 963 "ECO route: wires of $freed planned nets freed before the global route"
+  }
   global_route -start_incremental
-} elseif {$global_route_mode ne "full"} {
-  error "ECO_GLOBAL_ROUTE is $global_route_mode, not incremental or full"
+} else {
+  error "ECO_GLOBAL_ROUTE is $global_route_mode, not full, incremental or kept"
 }
 
 # Netlist patch
@@ -287,9 +331,16 @@ proc changed_nets {} {
 # that has a wire as it is, and in run 014a five such leaves stayed open to
 # their new registers.
 set changed [changed_nets]
+if {$route_pass eq "plan"} {
+  set stream [open $planned_list w]
+  puts $stream [join [lsort [dict keys $changed]] "\n"]
+  close $stream
+  utl::info FLW 964 "ECO route, plan: [dict size $changed] nets listed"
+  exit
+}
 set clock_changed [destroy_wires [dict values $changed]]
 utl::info FLW 979 "[dict size $changed] nets changed, wires of $clock_changed clock nets among them destroyed"
-if {$global_route_mode eq "incremental"} {
+if {$global_route_mode in {incremental kept}} {
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 } else {
   global_route -congestion_report_file $reports/congestion_eco.rpt -congestion_iterations 30 \

@@ -51,6 +51,11 @@ foreach inst [$block getInsts] {
 
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(FLOW_DIR)/scripts/pre_global_route.tcl
+
+# No capacity reserve on top of the routed wires, as in the ECO's first
+# session (eco_layout.tcl, kept): with the base's reserve, 96 of run 015's 609
+# rerouted nets of round 1 were detoured.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
 if {$pass eq "apply"} {
   set planned {}
   set stream [open $touched_list]

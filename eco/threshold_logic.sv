@@ -205,19 +205,21 @@ module eco_dfe_loop (
 
 endmodule
 
-// Fifth digit of the divider and its zero-remainder test. The step's rest is
-// taken from the remainder registers' D pins, which carry it whenever the
-// divider is not loaded, as in tick 33 when the bound registers take it. Only
-// its two top bits are missing there: with the low bits at zero the
-// subtraction borrows nothing, so they are zero exactly when the trial's top
-// bits equal those of the digit's multiple of the divisor.
+// Fifth digit of the divider and its zero-remainder test, both from the
+// divider's registers. The step leaves no remainder exactly when the trial
+// equals the multiple of the divisor that the digit takes (the triple is a
+// register of its own, so the test follows the digit's choice rather than
+// assume that the triple is three divisors). (An earlier form took the step's rest from the
+// remainder registers' D pins. Those carry the divider's load multiplexer,
+// whose select decodes the tick counter, so the bound registers' path began at
+// the tick counter: 11.2 ns of logic, setup -0.711 ns at sign-off, run record
+// 015.)
 (* unit = "u_dfe_loop/u_divider" *)
 module eco_divider (
   (* net = "u_dfe_loop/u_divider/remainder" *)    input  logic [14:0] remainder,
   (* net = "u_dfe_loop/u_divider/dividend" *)     input  logic [7:6]  dividend,
   (* net = "u_dfe_loop/u_divider/divisor" *)      input  logic [14:0] divisor,
   (* net = "u_dfe_loop/u_divider/triple" *)       input  logic [16:1] triple_high,
-  (* pin = "u_dfe_loop/u_divider/remainder[%d]*:D" *) input  logic [14:0] rest_low,
   output logic [1:0] digit,
   output logic       exact
 );
@@ -229,7 +231,6 @@ module eco_divider (
   logic [17:0] minus_two;
   logic [17:0] minus_three;
   (* keep *) logic [3:1] below;
-  logic [1:0]  multiple_high;
 
   assign trial       = {remainder, dividend};
   assign triple      = {triple_high, divisor[0]};
@@ -240,21 +241,19 @@ module eco_divider (
 
   always_comb begin
     if (!below[3]) begin
-      digit         = 2'd3;
-      multiple_high = triple[16:15];
+      digit = 2'd3;
     end else if (!below[2]) begin
-      digit         = 2'd2;
-      multiple_high = {1'b0, divisor[14]};
+      digit = 2'd2;
     end else if (!below[1]) begin
-      digit         = 2'd1;
-      multiple_high = 2'b00;
+      digit = 2'd1;
     end else begin
-      digit         = 2'd0;
-      multiple_high = 2'b00;
+      digit = 2'd0;
     end
   end
 
-  assign exact = rest_low == '0 && trial[16:15] == multiple_high;
+  assign exact = (!below[3] && trial == triple) || (below[3] && !below[2] && trial == {1'b0, divisor, 1'b0})
+                 || (below[3] && below[2] && !below[1] && trial == {2'b00, divisor})
+                 || (below[3] && below[2] && below[1] && trial == 17'd0);
 
 endmodule
 
