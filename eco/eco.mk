@@ -109,8 +109,18 @@ ECO_DUMP        = $(ECO_OPENROAD) eco/netlist_dump.tcl
 
 .PHONY: eco-patch eco-apply eco-equiv eco-equiv-bad eco-prove
 
+# Cells that leave repair no room are not mapped: an a2111oi_2 of the patch
+# read 0.548 ns at 7 fF behind a 0.449 ns input, over the 0.5 ns limit before
+# any wire, and repair_design on the routed ECO then added repeaters at it
+# until it ran out of memory (49 GB). Left out is every cell whose output
+# transition at the slow corner exceeds 0.40 ns at 5 fF behind a 0.45 ns
+# input, the repair's target of 0.5 ns less its 10% margin.
+ECO_SLOW_CELLS_ARGS = --input-slew 0.45 --load 0.005 --limit 0.40
+
 eco-patch:
 	cd $(PROJECT_DIR) && mkdir -p $(ECO_PATCH_DIR)
+	cd $(PROJECT_DIR) && python3 eco/slow_cells.py $(ECO_LIBERTY) $(ECO_SLOW_CELLS_ARGS) > $(ECO_PATCH_DIR)/slow_cells.txt
+	cd $(PROJECT_DIR) && test -s $(ECO_PATCH_DIR)/slow_cells.txt
 	cd $(PROJECT_DIR) && DUMP_DB=$(BASE_RESULTS)/1_synth.odb DUMP_OUT=$(ECO_PATCH_DIR)/base_synth.txt $(ECO_DUMP) > /dev/null
 	cd $(PROJECT_DIR) && DUMP_DB=$(ECO_RESULTS)/1_synth.odb DUMP_OUT=$(ECO_PATCH_DIR)/eco_synth.txt $(ECO_DUMP) > /dev/null
 	cd $(PROJECT_DIR) && python3 -c 'import re, sys; sys.stdout.write(re.sub(r"(\barea\s*:\s*)([0-9.]+)", \
@@ -119,7 +129,7 @@ eco-patch:
 	cd $(PROJECT_DIR) && ECO_LOGIC=$(ECO_LOGIC) ECO_MAP_LIBERTY=$(ECO_MAP_LIBERTY) \
 	  ECO_MAP_JSON=$(ECO_PATCH_DIR)/logic.json ECO_MAP_STAT=$(ECO_PATCH_DIR)/logic_stat.txt \
 	  ECO_DONT_USE="$$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
-	    WORK_HOME=$(PROJECT_DIR)/$(ECO_WORK) print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //')" \
+	    WORK_HOME=$(PROJECT_DIR)/$(ECO_WORK) print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: //') $$(cat $(ECO_PATCH_DIR)/slow_cells.txt)" \
 	  yosys -q -l $(ECO_PATCH_DIR)/logic_map.log -c eco/eco_map.tcl
 	cd $(PROJECT_DIR) && python3 eco/eco_patch.py $(ECO_PATCH_DIR)/base_synth.txt $(ECO_PATCH_DIR)/eco_synth.txt \
 	  $(ECO_PATCH_DIR)/logic.json --liberty $(ECO_LIBERTY) --out $(ECO_PATCH) \
