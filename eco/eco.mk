@@ -205,15 +205,19 @@ ECO_SRAM_VIEWS  = $(addprefix $(BASE_WORK)/views/,sky130_sram_1kbyte_1rw1r_32x25
 .PHONY: eco-layout eco-layout-route eco-layout-finish eco-layout-equiv
 
 # The stage runs in two sessions: eco/eco_layout.tcl patches, repairs,
-# legalizes and routes every signal net again (the clock tree keeps its
-# wires but on the leaves that gain a register), and writes the detailed route; eco/eco_antennas.tcl repairs
-# antennas from that database, fills, and writes the stage's result.
-# ECO_GLOBAL_ROUTE: full routes every signal net globally anew (run 014a:
-# detailed route clean after 14 iterations); incremental routes only the
-# changed nets globally, every other net keeping the guides of the base's
-# routing (run 014b: 2,306 violations after nine iterations of about eight
-# minutes, not converged when the session ended). Run record 014.
-ECO_GLOBAL_ROUTE ?= full
+# legalizes and routes the changed nets, and writes the detailed route;
+# eco/eco_antennas.tcl repairs antennas from that database, fills, and writes
+# the stage's result. ECO_GLOBAL_ROUTE sets how the first session routes:
+# kept routes only the changed nets, every other net keeping its wire, after
+# a plan pass that lists them so that their old wires go before the global
+# route starts (run 017: detailed route clean after 17 iterations); full
+# routes every signal net globally anew (run 014a: clean after 14
+# iterations, but the base's nets on new paths broke the slew and antenna
+# rules, run 015); incremental routes only the changed nets, every other net
+# keeping the guides of the base's routing (run 014b: 2,306 violations after
+# nine iterations of about eight minutes, not converged when the session
+# ended). Run records 014, 015 and 017.
+ECO_GLOBAL_ROUTE ?= kept
 ECO_LAYOUT_ENV = ECO_DIR=$(PROJECT_DIR)/eco ECO_PATCH=$(PROJECT_DIR)/$(ECO_PATCH) \
   ECO_SCAN_REPORT=$(PROJECT_DIR)/$(ECO_REPORTS)/eco_scan_chains.txt ECO_BASE_DB=5_base.odb ECO_BASE_SDC=5_base.sdc \
   ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE)

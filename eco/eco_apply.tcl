@@ -82,13 +82,27 @@ proc buffered_nets {net} {
   return $nets
 }
 
-# A flip-flop or macro that a clock leaf drives. Clock gates are sequential
+# A flip-flop that a clock leaf drives. Clock gates are sequential
 # cells too, but sit high in the tree: run 015's new registers of the sample
 # unit went on clknet_1_1__leaf_clk_core, whose loads were a clock gate
 # (u_gate_dfe/u_cell), a tree buffer and a load cell, 2.4 ns ahead of the
 # latest port register at sign-off.
 proc is_leaf_load {inst} {
-  return [expr {[is_register $inst] && [[$inst getMaster] findMTerm GCLK] eq "NULL"}]
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![$master isBlock] && [$master findMTerm GCLK] eq "NULL"}]
+}
+
+# The SRAMs' clock nets reach across several macros, so they take no new
+# register: in run 017 the sample unit's six THRESHOLD registers went on
+# sram_clk_node_110_clk (a box of 474 by 440 um), and its clock pins' slew at
+# typical reached 491 ps.
+proc drives_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Of an anchor's buffered nets, the one with a load nearest to a point.
@@ -120,7 +134,7 @@ proc nearest_net {anchor x y {registers_only 0}} {
   set best $root
   set best_distance inf
   foreach net [buffered_nets $root] {
-    if {$registers_only && [leaf_loads $net] >= $::leaf_load_limit} {
+    if {$registers_only && ([leaf_loads $net] >= $::leaf_load_limit || [drives_macro $net])} {
       continue
     }
     foreach iterm [$net getITerms] {
