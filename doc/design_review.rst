@@ -15,6 +15,15 @@ name the runs of the ECO revision's testbench, which plays each base run at
 threshold 0 and follows seven of them with an ECO phase, and the tests of
 its model (``model/test_eco.py`` in the patched copy).
 
+Each row also names the run in which its tests last passed. The base's bench
+runs, coverage and mutants are sign-off checks, and passed in run 016
+(``make signoff`` on a clean checkout of 4d4481c). The ECO's bench runs,
+coverage and mutants passed in the ECO's sign-off of run 017. Model tests,
+the bound flow-control checks and the crossing bench are part of ``make
+test``, which continuous integration runs on every commit that lands. The
+ECO's model tests run with ``make eco-model`` (23 passed on the patches of
+run 017).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 34 7 30 24
@@ -31,7 +40,8 @@ its model (``model/test_eco.py`` in the patched copy).
      - high
      - The 256th sample of a block is accepted only when every earlier block
        has entered its last decision phase.
-     - ``test=workload`` (``latency_cycles``), ``test=symrate``
+     - ``test=workload`` (``latency_cycles``), ``test=symrate``; run 016
+       (latency 3,888 cycles)
    * - F2
      - Side-edge SRAM pins (``addr0[7:1]``, ``csb0``, ``web0`` west,
        ``addr1[3:1]``, ``csb1`` east) face the core boundary and cannot be
@@ -44,7 +54,7 @@ its model (``model/test_eco.py`` in the patched copy).
        connected SRAM pin faces open die, its own layer free at the edge),
        seen failing on a moved SRAM and a blocked pin edge. On the frozen
        outline, global route with no overflow and detailed route with no
-       violation (runs 008 and 009).
+       violation (runs 008 and 009, and run 016 from a clean checkout).
    * - F3
      - The full-cancellation weight a = rho² makes pass 2 worse than pass 1
        (h = [0.78, 0.62] at 20 dB: 14.1 dB, then 12.7 dB at rho = 0.95),
@@ -55,20 +65,21 @@ its model (``model/test_eco.py`` in the patched copy).
        bit-exact SINR with pass 1's own reliability. With a forced
        reliability, bit-exact pass 2 trails pass 1 by up to 0.1 dB on
        h = [1, 0.9] at 30 dB with QPSK, which stays open.
-     - ``model/test_model.py``, ``test=channels``
+     - ``model/test_model.py`` (``make test``), ``test=channels`` (run 016)
    * - F4
      - A core reset in the middle of a channel load restarts the tone count,
        so later bursts are equalized with a rotated channel.
      - high
      - The front end restarts its streams with ``rst_core_n``, and the next
        channel beat after a core reset is tone 0.
-     - ``test=core_reset``
+     - ``test=core_reset`` (run 016)
    * - F5
      - Two bursts in flight share one configuration snapshot, so a burst's
        last block can run with the next burst's passes, modulation and tag.
      - high
      - A descriptor per block, written at the burst's ``smp_start``.
      - ``test=mixed`` with ``llr_ready`` low across the burst boundary
+       (run 016)
    * - F6
      - A zero noise variance divides by zero at a spectral null, and W grows
        beyond any one 16-bit format.
@@ -77,7 +88,7 @@ its model (``model/test_eco.py`` in the patched copy).
        products of M fit 16 bits without a shift, with saturation beyond.
        The plan's per-pass shift was dropped, because it cost y up to five
        bits at 30 dB and put pass 2 below pass 1.
-     - ``model/test_model.py``, ``test=channels``
+     - ``model/test_model.py`` (``make test``), ``test=channels`` (run 016)
    * - F7
      - The logic column between the bank columns is denser than the flow
        routes.
@@ -89,7 +100,8 @@ its model (``model/test_eco.py`` in the patched copy).
        placement), seen failing with 0.1 mm² of cells added to L2. It is an
        average per region, so a hot spot inside one shows only at global
        route. Frozen outline: L1 54.2% at placement, no overflow (run 008); L1
-       54.4%, no overflow (runs 009 and 010).
+       54.4%, no overflow (runs 009 and 010); run 016 routed the frozen
+       design from a clean checkout with no router violation.
    * - F8
      - A table addressed by two 6-bit LLRs cannot keep the ECO's 1.5 ns
        reserve in the soft map stage.
@@ -99,7 +111,7 @@ its model (``model/test_eco.py`` in the patched copy).
      - ``flow/scripts/soft_map_slack.tcl``: 2.64 ns at placement
        (``runs/soft-map-slack.rst``), 2.41 ns routed with sign-off's
        slow-corner parasitics (``make soft-map-slack``, run 007), 2.34 ns
-       on the frozen design (run 008), 2.49 ns (runs 009, 011 and 012)
+       on the frozen design (run 008), 2.49 ns (runs 009, 011, 012 and 016)
    * - F9
      - The block takes the whole 3% drop while its met5 straps belong to the
        top.
@@ -109,8 +121,9 @@ its model (``model/test_eco.py`` in the patched copy).
        integration notes state the drop that the top must hold there.
      - sign-off drop check, fed only at the strap ends of each rail
        (``signoff/power_sources.toml``): 0.51% on VDD and 0.44% on VSS
-       (run 007, 56 ends), 0.51% and 0.48% (run 008, 54 ends), 0.52% and 0.48% (runs 009, 011 and 012), so the top
-       must hold 2.4% at the strap ends
+       (run 007, 56 ends), 0.51% and 0.48% (run 008, 54 ends), 0.52% and
+       0.48% (runs 009, 011, 012 and 016), so the top must hold 2.4% at the
+       strap ends
    * - R1
      - One soft table on LLR-scaled values cannot serve 16QAM: a clean +1 at
        17 dB and a clean +3 at 12 dB give the same scaled value, so pass 2
@@ -119,14 +132,14 @@ its model (``model/test_eco.py`` in the patched copy).
      - The loop runs at a fixed constellation scale (one level is 32 codes),
        and the soft map's slope is chosen once a pass from the bias g(0).
        The LLR gain is applied beside the loop.
-     - ``model/test_model.py`` (16QAM soft decisions at two SINRs),
-       ``test=workload``
+     - ``model/test_model.py`` (16QAM soft decisions at two SINRs, ``make
+       test``), ``test=workload`` (run 016)
    * - R2
      - Four blocks can be live (two waiting in the LLR buffers, one waiting
        for a buffer, one being received), but the plan's queue holds three.
      - high
      - Four descriptors, and ``smp_ready`` low while all four are in use.
-     - ``test=long_stall``
+     - ``test=long_stall`` (run 016)
    * - R3
      - The ECO threshold has one copy, so a new burst would change the
        threshold of blocks in flight.
@@ -135,7 +148,7 @@ its model (``model/test_eco.py`` in the patched copy).
        placement budget counts those flops.
      - ECO revision: ``test=qpsk``, ``test=mixed`` and ``test=stalls``,
        where the writer changes THRESHOLD while the burst ahead is in
-       flight
+       flight (run 017)
    * - R4
      - A pclk reset during a configuration transfer clears the presented
        data while the core captures it, so a burst can run with a mixture of
@@ -144,7 +157,7 @@ its model (``model/test_eco.py`` in the patched copy).
      - The presented snapshot is held in flops that ``presetn`` does not
        clear, loaded only while no transfer is open. Status is held the same
        way against ``rst_core_n``.
-     - ``test=both_resets``, ``test=apb_reset``
+     - ``test=both_resets``, ``test=apb_reset`` (run 016)
    * - S1
      - A burst that ends without ``smp_last`` never releases the channel
        memory if the release waits for a block marked last, so the next
@@ -153,19 +166,20 @@ its model (``model/test_eco.py`` in the patched copy).
      - Channel loads and bursts are paired by a two-bit generation count,
        and the channel is released once its burst is closed and its blocks
        are past their last M.
-     - ``test=errors``
+     - ``test=errors`` (run 016)
    * - S2
      - The soft-decision memory is unknown before its first write, and pass
        1 would feed it into the wrap taps.
      - medium
      - The wrap symbols of pass 1 are forced to zero.
-     - gate-level simulation from random starts
+     - gate-level simulation from random starts (``make reset-x`` with
+       its bad case, run 016)
    * - S3
      - A done pulse from a clock-gated unit stays high when the gate closes
        in the same cycle.
      - medium
      - Each gated unit keeps its gate enabled while its done pulse is high.
-     - every bench run
+     - every bench run (run 016)
    * - S4
      - With the plan's budgets, the latency after the 256th-sample hold is
        one decision phase plus two passes, about 3,980 cycles, which leaves
@@ -173,7 +187,7 @@ its model (``model/test_eco.py`` in the patched copy).
      - medium
      - The phase budgets are fixed in the specification, and the measured
        figure is a goal of every sign-off run.
-     - ``test=workload`` (``latency_cycles``)
+     - ``test=workload`` (``latency_cycles``, 3,888 cycles in run 016)
    * - E1
      - One upper bound on ``|z|`` cannot express the rule in 16QAM. Per axis
        the larger LLR is smallest at the inner level, so at ``gq5 = 8`` and
@@ -186,7 +200,7 @@ its model (``model/test_eco.py`` in the patched copy).
      - ``test_qam16_zeroes_a_band``, the exhaustive test of E2;
        ``test=qpsk``, ``test=mixed``, ``test=stalls`` and
        ``test=channels`` (16QAM at threshold 24 with symbols kept only by
-       ``Lk``), seen failing with ``Lk`` tied to zero
+       ``Lk``), seen failing with ``Lk`` tied to zero; run 017
    * - E2
      - Rounding and saturation: QPSK at ``gq = 16``, ``T = 4`` keeps
        ``z = +7`` (LLR 4) and zeroes ``z = -7`` (LLR -3), and at ``T ≥ 32``
@@ -201,7 +215,7 @@ its model (``model/test_eco.py`` in the patched copy).
        ``gq`` 0 to 255, ``gq5`` 0 to 63, every 14-bit ``z``, both
        modulations), ``test_qpsk_rounding_is_not_symmetric``;
        ``test=core_reset`` and ``test=apb_reset`` (QPSK at 9 and 22), seen
-       failing with the negative bound equal to the positive one
+       failing with the negative bound equal to the positive one; run 017
    * - E3
      - Later blocks of a burst take their settings from the sample input's
        burst register, which has no threshold: a three-block burst started
@@ -212,7 +226,8 @@ its model (``model/test_eco.py`` in the patched copy).
        and tag.
      - ``test=channels`` (the write lands after sample 6 of block 0, and
        blocks 1 and 2 must match threshold 0, which the model shows to
-       differ at 20), seen failing with the burst register bypassed
+       differ at 20), seen failing with the burst register bypassed; run
+       017
    * - E4
      - In pass 1 ``gq5`` is registered at tick 28, so a bound divided from
        it is ready at 35, one tick after ``z(0)`` is mapped at 34, and the
@@ -226,21 +241,21 @@ its model (``model/test_eco.py`` in the patched copy).
      - ``test=channels``: STATUS after one-pass bursts that follow a change
        from 32 to 0 and from 0 to 40 (``test_eco_threshold_case`` shows that
        a late bound moves their RHO); seen failing with the bound one tick
-       late (RHO 246 for 247, 1 for 0)
+       late (RHO 246 for 247, 1 for 0); run 017
    * - E5
      - Note: a gate on the soft map's output also takes zeroed symbols out of
        the reliability sum.
      - note
      - The specification says so, and the model sums the gated decisions.
      - ``test_eco_threshold_case`` (pass 2 moves with the ungated sum);
-       STATUS.RHO in every ECO phase
+       STATUS.RHO in every ECO phase (run 017)
    * - E6
      - Note: the gate must sit ahead of the wrap multiplexer, or it would
        judge the wrap decisions by a stale ``z``.
      - note
      - The demapper zeroes the mapped magnitude before the multiplexer.
      - ``test=qpsk``, ``test=mixed``, ``test=stalls`` and ``test=channels``,
-       seen failing with the gate after the multiplexer
+       seen failing with the gate after the multiplexer; run 017
    * - E7
      - Note: the change comes to roughly 300 to 330 cells, inside 400 with
        little room for repair buffers.
@@ -250,4 +265,6 @@ its model (``model/test_eco.py`` in the patched copy).
        core copies of the threshold have no reset, which saves about 110
        cells of reset and enable logic. The margin stays thin.
      - cell count in the specification; the ECO's own sign-off counts the
-       cells added and moved
+       cells added and moved. The netlist patch adds 403 cells, and run 017's
+       sign-off counted 1,012 with repair, over the goal of 400
+       (``signoff/pending``)

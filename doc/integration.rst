@@ -107,14 +107,16 @@ behind it. Its layout is the base's final database with the change added
 by ``make eco-layout``: ports, pins and their order, the outline, the power
 grid on met5 and the clock tree's buffers are the base's, and sign-off holds
 them to the base database (``[frozen]``). Its 67 new registers join existing
-clock leaves and the existing chains, which grow as in the table above. Every
-signal net is routed again, and the clock tree keeps its wires but on the
-leaves that gained a register, so the clock latency of the ECO's views
-differs from the base's by a few tens of picoseconds (run 015: latest
-clk_core register 4.575 ns against 4.521). The top therefore places both
+clock leaves and the existing chains, which grow as in the table above. Only
+the nets that the change touches are routed again, every other net keeping
+the base's wire, and the clock tree keeps its wires but on the leaves that
+gained a register, so the clock latency of the ECO's views differs from the
+base's by a few picoseconds (run 017: latest clk_core register 4.524 ns
+against 4.521). The top therefore places both
 revisions alike; only the timing views, the netlist, the SPEF and the GDS
 differ. ``make handoff-eco`` writes the ECO's views to ``build/handoff/eco``
 from the ECO stage's final database. No ECO layout has passed sign-off yet
-(run record 015: setup, slew and the new registers' clock arrival fail), so
-views written from it are for trials at the top only.
+(run record 017: setup by 9 ps, slew, and the clock pin slew of an SRAM clock
+net that took new registers fail), so views written from it are for trials
+at the top only.
 With THRESHOLD at 0 the ECO revision behaves as the base.

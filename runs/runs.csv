@@ -32,8 +32,9 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 011,final,83938 cells,0.305,0.00,0.078,0,0,0.635,46.6,sign-off both modes all corners: SIGNOFF OPEN with 29 passed; slew 321/157/136 pins; capacitance and antenna pass; DRC and LVS clean; insertion 4.548 ns (own check); make signoff at c7923e5
 012,repair,83938 cells,0.360,,0.088,,0,,,two rounds that free the planned nets' wires before the global route: 138 then 26 cells changed and 253 then 45 nets routed again (0 violations each; 6 then 0 nets detoured); 132 slew and 0 capacitance violators at the flow's count; repair stage at e5b01d1
 012,final,83938 cells,0.303,0.00,0.085,0,0,0.634,46.6,sign-off both modes all corners: SIGNOFF OPEN with 29 passed; slew 132/5/0 pins at ss/tt/ff (SRAM address pins held to the SDC's limit); DRC and LVS clean; insertion 4.521 ns (own check fails); other own checks pass
-013,eco,84061 cells,-0.232,-0.922,0.017,,,,,ECO on run 012's final database at 9e37cdc: 555 added 12 removed 13 moved or resized (sign-off eco_cells 589 of 400); slack at placement parasitics; 9901 nets freed around the new cells; detailed route 16 violations after 30 iterations, then DRT-0352 in the first antenna round; no database written; netlist sign-off: equiv rtl frozen structure crossings pass
+013,eco,84061 cells,-0.232,-0.922,0.017,,,,,"ECO on run 012's final database at 9e37cdc: 555 added 12 removed 13 moved or resized (sign-off eco_cells 589 of 400); slack at placement parasitics; 9901 nets freed around the new cells; detailed route 16 violations after 30 iterations, then DRT-0352 in the first antenna round; no database written; netlist sign-off: equiv rtl frozen structure crossings pass"
 014a,eco,84061 cells,-1.795,-74.13,0.064,,0,0.643,76.2,ECO on run 012's final database with the first rework (in no commit): every signal net routed anew; 14 detailed-route iterations to 0; 249 antenna nets and 604 diodes in three rounds; sign-off SIGNOFF FAIL with 23 passed: 5 clock leaves open to new registers; slew 1534 pins at ss; port skew 2.15 ns; no record row; eco_cells 599 of 400
 014b,eco,84061 cells,-0.031,-0.034,-0.191,,,,,ECO at 1b7b098 on run 012's final database: base guides kept for unchanged nets; 632 added 12 removed 109 base cells sized (80 moved) at placement; slack at global-route parasitics; detailed route 2306 violations after nine iterations; stopped at the session's end; no database
 015,eco,84061 cells,-0.711,-9.083,0.070,,0,0.650,,ECO on run 012's final database: first session at 4d4481c (every signal net routed anew; 15 iterations to 0); two repair rounds on the detailed route at e0753af (extracted setup -0.893 then -0.395 ns; 345 and 127 cells changed); 498 diodes in two antenna rounds; sign-off SIGNOFF FAIL with 26 passed: setup on the patch's bound logic to keep_low; slew 258/75/39 pins; port skew 2.16 ns and clock pin slew 167 ps from the new registers' leaves; eco_cells 1304 of 400
 015r3,eco,84061 cells,-0.468,-3.634,,,,,,third repair round on run 015's database at 890c3b5 (ECO_REPAIR_FIRST=3): 75 cells changed and 124 nets routed again (37 detoured); 9 then 0 antenna nets after 242; sign-off --only parasitics slack electrical clocks: setup -0.468 ns (22 endpoints); slew 207/60/25 pins; clocks as run 015; stage count 1667 of 400
+017,eco,84061 cells,-0.009,-0.017,0.009,,0,0.646,76.3,"ECO on run 012's final database at 64f486e: divider exact test from its registers; patch mapped without cells over the slew limit at light load (403 cells); untouched nets keep their wires (ECO_GLOBAL_ROUTE=kept, no capacity reserve; 101 of 1026 nets detoured; 17 iterations to 0); three repair rounds (-2.505, -0.268, -0.101 ns before); 96 diodes; sign-off SIGNOFF FAIL with 26 passed: setup -0.009 ns (2 endpoints); slew 130/8/0 pins; clock pin slew 491 ps on an SRAM clock net that took the sample unit's new registers; eco_cells 1012 of 400"
