@@ -251,11 +251,12 @@ eco-layout-route:
 # eco/eco_antennas.tcl, the final reports and the GDS. The first session
 # repairs with placement and global-route parasitics only, and the patch's
 # paths read worse once routed (run 015: setup -0.189 ns at placement,
-# -0.893 ns extracted after the detailed route). Three rounds: sign-off read
-# setup -0.711 ns after two and -0.468 ns after a third, and 258 then 207
-# pins over the slew limit (run record 015).
+# -0.893 ns extracted after the detailed route). Four rounds: in run 015
+# sign-off read setup -0.711 ns after two rounds and -0.468 ns after a third;
+# in run 017 the rounds started at -2.505, -0.268 and -0.101 ns, and sign-off
+# read -0.009 ns on two endpoints after the third (run records 015 and 017).
 # ECO_REPAIR_FIRST restarts at a later round, from the rounds before it.
-ECO_REPAIR_ROUNDS ?= 3
+ECO_REPAIR_ROUNDS ?= 4
 ECO_REPAIR_FIRST  ?= 1
 ECO_REPAIR_OUT     = $(if $(filter 0,$(ECO_REPAIR_ROUNDS)),5_eco_routed,5_4_rerouted_$(ECO_REPAIR_ROUNDS))
 # The stage's logs in the order they were written. Named, not found with a

@@ -114,7 +114,8 @@ Causes:
   database (the registers went on ``clknet_leaf_51_clk_core_regs``), and not
   yet run through the stage.
 * Setup: two endpoints of the new zero-remainder test, 9 ps short after three
-  rounds (round 3 started at -0.101 ns).
+  rounds (round 3 started at -0.101 ns). The stage now runs four rounds
+  (``ECO_REPAIR_ROUNDS``), not yet run.
 * Slew: 130 pins at ss, against the base's 132. Most are the base's own
   clock-tree pins, now joined by the SRAM clock net above and by
   ``u_dfe_loop/u_demap/_5470_``, a base net of the soft map stage that the

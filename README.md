@@ -169,7 +169,7 @@ wires, does the same again and routes only the changed nets, globally with
 no capacity reserve over the kept wires and then in detail
 (`ECO_GLOBAL_ROUTE = kept`; `full` routes every signal net anew, as run 015
 did). `make eco-layout-finish`, which `make eco-layout` runs next and which
-restarts the stage from that detailed route, then runs three repair rounds
+restarts the stage from that detailed route, then runs four repair rounds (run 017 ran three)
 with the routed wires' extracted parasitics (`eco/eco_repair.tcl`: buffers
 and cell sizing, only the changed nets routed again; `ECO_REPAIR_ROUNDS`, and
 `ECO_REPAIR_FIRST` to restart at a later round), the antenna rounds and fill,
