@@ -89,3 +89,18 @@ proc read_base_cells {file_name} {
   }
   return $cells
 }
+
+# Nets named in a plan pass's list that exist in this database
+proc read_planned_nets {file_name} {
+  set block [ord::get_db_block]
+  set nets {}
+  set stream [open $file_name]
+  while {[gets $stream name] >= 0} {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  close $stream
+  return $nets
+}

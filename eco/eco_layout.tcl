@@ -133,15 +133,7 @@ if {$global_route_mode in {full incremental}} {
   # setup read -6.8 ns at the global route.
   set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
   if {$route_pass eq "apply"} {
-    set planned {}
-    set stream [open $planned_list]
-    while {[gets $stream name] >= 0} {
-      set net [$block findNet $name]
-      if {$net ne "NULL"} {
-        lappend planned $net
-      }
-    }
-    close $stream
+    set planned [read_planned_nets $planned_list]
     if {[llength $planned] == 0} {
       error "no planned nets in $planned_list"
     }

@@ -57,16 +57,7 @@ source $::env(FLOW_DIR)/scripts/pre_global_route.tcl
 # rerouted nets of round 1 were detoured.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
 if {$pass eq "apply"} {
-  set planned {}
-  set stream [open $touched_list]
-  while {[gets $stream name] >= 0} {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      lappend planned $net
-    }
-  }
-  close $stream
-  set freed [destroy_wires $planned]
+  set freed [destroy_wires [read_planned_nets $touched_list]]
   utl::info FLW 963 "ECO repair: wires of $freed planned nets freed before the global route"
 } elseif {$pass ne "plan"} {
   error "REPAIR_PASS is $pass, not plan or apply"
