@@ -40,8 +40,9 @@ utilization and 1.4:1 (die 2,117.84 × 1,512.32 µm, 3,202,852 µm²).
   unit's six new registers, which also widens the port registers' spread to
   0.852 ns against 0.80), and slew on 130 pins at ss and 8 at typical, against
   the base's 132 and 5. Its size is 1,012 cells against the goal of 400
-  (`signoff/pending`). The clock leaf rule is mended in commit 62627a0, which
-  has not run through the stage. `make handoff-eco` wrote and checked the
+  (`signoff/pending`). The clock leaf rule is mended in commit 62627a0, and
+  the stage now runs a fourth repair round for the setup miss; neither has
+  run through the stage. `make handoff-eco` wrote and checked the
   ECO's views from run 017's layout, which is not signed off.
 
 Synthesis counts 83,938 cells, 2.2 times the requirements' estimate of about
