@@ -126,7 +126,14 @@ Causes:
 ``make handoff-eco`` wrote the views from this database with the parasitics
 of its sign-off and passed ``make handoff-check`` (53 s).
 
-Not run: the stage with 62627a0's leaf rule (a rerun started after the
-sign-off did not finish before the session's end).
+A rerun of the stage with 62627a0's leaf rule (build/eco/flow5) finished
+only its first session before the session's end: the detailed route
+converged in 14 iterations, and the sample unit's registers went on
+``clknet_leaf_50_clk_core_regs``. At the first round's extraction (maximum
+RC, slow corner) their clock pins read 0.24 to 0.26 ns, the slowest clock
+pins of the design, against 0.70 ns on the SRAM clock net in run 017's first
+session; the leaf's pin box grew from 107 to 302 um tall, since the leaves
+near the registers already drive 16. Whether that meets 150 ps at typical
+was not measured. The rest of the stage and its sign-off were not run.
 
 Layout picture: ``017-layout.png``.
