@@ -132,8 +132,9 @@ converged in 14 iterations, and the sample unit's registers went on
 ``clknet_leaf_50_clk_core_regs``. At the first round's extraction (maximum
 RC, slow corner) their clock pins read 0.24 to 0.26 ns, the slowest clock
 pins of the design, against 0.70 ns on the SRAM clock net in run 017's first
-session; the leaf's pin box grew from 107 to 302 um tall, since the leaves
-near the registers already drive 16. Whether that meets 150 ps at typical
+session; the leaf's pin box grew from 107 to 302 um tall (the rule takes the
+nearest leaf that drives fewer than 16 registers; which leaves nearer the
+registers were full was not read). Whether that meets 150 ps at typical
 was not measured. The rest of the stage and its sign-off were not run.
 
 Layout picture: ``017-layout.png``.
