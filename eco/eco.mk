@@ -96,7 +96,9 @@ eco-synth: eco-src
 # The ECO's logic is written against the base's nets in threshold_logic.sv
 # and mapped on its own with the base's cell list. The mapping weighs every
 # cell at 100 plus its area, so that ABC saves cells first, because the
-# patch is counted in cells. Both synthesized databases are dumped with their
+# patch is counted in cells. The units on the soft map and bound paths are
+# mapped for delay all the same (eco/eco_map.tcl), which added 59 cells to
+# the patch (462 for 403). Both synthesized databases are dumped with their
 # flat names: the base to find the nets that the logic names, the ECO to take
 # its register names.
 ECO_PATCH_DIR  ?= build/eco/patch
@@ -255,21 +257,37 @@ eco-layout-route:
 # sign-off read setup -0.711 ns after two rounds and -0.468 ns after a third;
 # in run 017 the rounds started at -2.505, -0.268 and -0.101 ns, and sign-off
 # read -0.009 ns on two endpoints after the third (run records 015 and 017).
-# Each round runs three passes of eco/eco_repair.tcl: plan, detour and
-# apply (see its head; run record 019).
+# Each round runs eco/eco_repair.tcl in a plan and an apply pass, and the
+# rounds in ECO_DETOUR_ROUNDS a detour pass between them (see its head; run
+# record 019). None has one by default: in round 1 of run 020 the detour pass
+# listed 5,003 nets round 74 detoured ones, and the round's detailed route
+# stopped at its 30-iteration limit with 11 violations after 2.5 hours. It
+# left setup at -0.067 ns and 131 slew violators, against -0.163 ns and 237
+# without it (run 019), but a stage of such rounds does not fit in a release
+# run.
+# A round can leave timing worse than it found it, when its incremental
+# global route sends nets round a macro (run 019: -0.157 ns after round 2,
+# -1.219 after round 3, and the stage kept round 4's -0.395). So the last
+# round's result is extracted and read too, and the stage goes on from the
+# round that eco/pick_round.py prefers.
 # ECO_REPAIR_FIRST restarts at a later round, from the rounds before it.
 ECO_REPAIR_ROUNDS ?= 4
 ECO_REPAIR_FIRST  ?= 1
-ECO_REPAIR_OUT     = $(if $(filter 0,$(ECO_REPAIR_ROUNDS)),5_eco_routed,5_4_rerouted_$(ECO_REPAIR_ROUNDS))
+ECO_DETOUR_ROUNDS ?=
+ECO_MEASURE_ROUND  = $(shell echo $$(($(ECO_REPAIR_ROUNDS) + 1)))
+ECO_ROUND_KEPT     = $(ECO_REPORTS)/eco_round_kept.txt
 # The stage's logs in the order they were written. Named, not found with a
 # wildcard, since make expands a recipe before its repair rounds have run.
 ECO_STAGE_LOGS     = $(ECO_LOGS)/5_eco.log $(foreach round,$(shell seq 1 $(ECO_REPAIR_ROUNDS)),$(ECO_LOGS)/5_4_repair_$(round).log) \
+                     $(if $(filter 0,$(ECO_REPAIR_ROUNDS)),,$(ECO_LOGS)/5_4_measure_$(ECO_MEASURE_ROUND).log) \
                      $(ECO_LOGS)/5_eco_antennas.log
 
 eco-layout-finish:
 	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/5_eco_routed.odb && test -s $(ECO_REPORTS)/eco_base_cells.txt
 	cd $(PROJECT_DIR) && rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_* \
-	  $(ECO_LOGS)/5_eco_antennas* $(ECO_LOGS)/6_* $(ECO_REPORTS)/eco_cells_routed.txt
+	  $(ECO_LOGS)/5_eco_antennas* $(ECO_LOGS)/6_* $(ECO_REPORTS)/eco_cells_routed.txt $(ECO_ROUND_KEPT) \
+	  $(ECO_RESULTS)/5_4_before_$(ECO_MEASURE_ROUND)_* $(ECO_LOGS)/5_4_extract_$(ECO_MEASURE_ROUND).log \
+	  $(ECO_LOGS)/5_4_measure_$(ECO_MEASURE_ROUND).log
 	cd $(PROJECT_DIR) && for round in $$(seq $(ECO_REPAIR_FIRST) $(ECO_REPAIR_ROUNDS)); do \
 	  rm -f $(ECO_RESULTS)/5_4_before_$${round}_* $(ECO_RESULTS)/5_4_touched_$$round.txt $(ECO_RESULTS)/5_4_rerouted_$$round.* \
 	    $(ECO_RESULTS)/5_4_detoured_$$round.txt $(ECO_LOGS)/5_4_extract_$$round.log $(ECO_LOGS)/5_4_plan_$$round.log \
@@ -284,16 +302,27 @@ eco-layout-finish:
 	  REPAIR_ROUND=$$round REPAIR_PASS=plan $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_repair.tcl \
 	    RUN_LOG_NAME_STEM=5_4_plan_$$round && \
 	  ! grep -q "^\[ERROR" $(ECO_LOGS)/5_4_plan_$$round.log && test -s $(ECO_RESULTS)/5_4_touched_$$round.txt && \
-	  REPAIR_ROUND=$$round REPAIR_PASS=detour $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_repair.tcl \
-	    RUN_LOG_NAME_STEM=5_4_detour_$$round && \
-	  ! grep -q "^\[ERROR" $(ECO_LOGS)/5_4_detour_$$round.log && test -f $(ECO_RESULTS)/5_4_detoured_$$round.txt && \
+	  if echo " $(ECO_DETOUR_ROUNDS) " | grep -q " $$round "; then \
+	    REPAIR_ROUND=$$round REPAIR_PASS=detour $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_repair.tcl \
+	      RUN_LOG_NAME_STEM=5_4_detour_$$round && \
+	    ! grep -q "^\[ERROR" $(ECO_LOGS)/5_4_detour_$$round.log && test -f $(ECO_RESULTS)/5_4_detoured_$$round.txt; \
+	  else : > $(ECO_RESULTS)/5_4_detoured_$$round.txt; fi && \
 	  REPAIR_ROUND=$$round REPAIR_PASS=apply $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_repair.tcl \
 	    RUN_LOG_NAME_STEM=5_4_repair_$$round && \
 	  test -s $(ECO_RESULTS)/5_4_rerouted_$$round.odb || exit 1; \
 	  ! grep -q "^\[ERROR" $(ECO_LOGS)/5_4_repair_$$round.log || exit 1; \
 	done
-	cd $(PROJECT_DIR) && $(ECO_LAYOUT_ENV) ECO_ANTENNA_INPUT=$(ECO_REPAIR_OUT) $(ECO_ORFS) run \
-	  RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_antennas.tcl RUN_LOG_NAME_STEM=5_eco_antennas
+	cd $(PROJECT_DIR) && if [ $(ECO_REPAIR_ROUNDS) = 0 ]; then echo 0 > $(ECO_ROUND_KEPT); else \
+	  REPAIR_ROUND=$(ECO_MEASURE_ROUND) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/routed_extract.tcl \
+	    RUN_LOG_NAME_STEM=5_4_extract_$(ECO_MEASURE_ROUND) && \
+	  REPAIR_ROUND=$(ECO_MEASURE_ROUND) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_measure.tcl \
+	    RUN_LOG_NAME_STEM=5_4_measure_$(ECO_MEASURE_ROUND) && \
+	  python3 eco/pick_round.py $(foreach round,$(shell seq 2 $(ECO_MEASURE_ROUND)),\
+	    $(ECO_LOGS)/$(if $(filter $(round),$(ECO_MEASURE_ROUND)),5_4_measure,5_4_plan)_$(round).log) > $(ECO_ROUND_KEPT) \
+	  || exit 1; fi
+	cd $(PROJECT_DIR) && round=$$(cat $(ECO_ROUND_KEPT)) && \
+	  $(ECO_LAYOUT_ENV) ECO_ANTENNA_INPUT=$$(if [ $$round = 0 ]; then echo 5_eco_routed; else echo 5_4_rerouted_$$round; fi) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_antennas.tcl RUN_LOG_NAME_STEM=5_eco_antennas
 	cd $(PROJECT_DIR) && ! grep -q "^\[ERROR" $(ECO_LOGS)/5_eco_antennas.log
 	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/5_route.odb && test -s $(ECO_RESULTS)/5_route.sdc
 	cd $(PROJECT_DIR) && $(ECO_ORFS) do-finish
@@ -301,7 +330,9 @@ eco-layout-finish:
 	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/6_final.odb && test -s $(ECO_RESULTS)/6_final.gds \
 	  && test -s $(ECO_RESULTS)/6_final.v
 	cd $(PROJECT_DIR) && grep -h "FLW-09[67][0-9]" $(ECO_STAGE_LOGS)
-	cd $(PROJECT_DIR) && cat $(ECO_STAGE_LOGS) | grep "DRT-0199" | tail -1 \
+	cd $(PROJECT_DIR) && round=$$(cat $(ECO_ROUND_KEPT)) && cat $(ECO_LOGS)/5_eco.log \
+	  $$(for kept in $$(seq 1 $$round); do echo $(ECO_LOGS)/5_4_repair_$$kept.log; done) $(ECO_LOGS)/5_eco_antennas.log \
+	  | grep "DRT-0199" | tail -1 \
 	  | awk '{ left = $$NF + 0 } END { if (left != "0") { print "eco-layout: router violations left"; exit 1 } }'
 	cd $(PROJECT_DIR) && python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_cells_routed.txt build/eco/ifdfe_eco_frozen.toml
 	cd $(PROJECT_DIR) && if ! cmp -s build/eco/ifdfe_eco_frozen.toml signoff/ifdfe_eco_frozen.toml; then \

@@ -18,8 +18,13 @@ dfflibmap -liberty $::env(ECO_MAP_LIBERTY) {*}$dont_use
 opt
 setundef -zero
 
-# Area mapping without ABC's buffering, so that only logic is added. The
-# repair on the patched database sizes and buffers it.
+# No ABC buffering, so that only logic is added. The repair on the patched
+# database sizes and buffers it. The divider's fifth digit, the bound and the
+# keep compares are mapped for delay, since they lie on the soft map and
+# bound paths: area-mapped, the keep compare took eight levels and setup
+# missed by 0.395 ns there, and the bound registers kept 0.064 ns (run
+# record 019). The rest is mapped for area.
+abc -liberty $::env(ECO_MAP_LIBERTY) {*}$dont_use -script "+strash;dch,-f;map;topo;dnsize" eco_divider eco_dfe_loop eco_demap
 abc -liberty $::env(ECO_MAP_LIBERTY) {*}$dont_use -script "+strash;dch,-f;map,-a;topo;dnsize"
 opt_clean -purge
 
