@@ -23,7 +23,8 @@
 #   does (eco_layout.tcl, check_legal): the base's antenna repair put a diode
 #   against a tie, u_soft/u_macro_105, which the kit's DRC passes.
 #
-# Between the two, a detour pass (REPAIR_PASS=detour) runs the apply pass up
+# In the rounds that ECO_DETOUR_ROUNDS lists (none by default), a detour
+# pass (REPAIR_PASS=detour) runs between the two: it runs the apply pass up
 # to its global route, and lists the nets that it detoured with every signal
 # net (no clock net) that has a pin on a cell within 10 um of their pins'
 # boxes. The apply pass then frees those nets' wires too and routes them
@@ -36,7 +37,9 @@
 # in scratch, as this pass now does): the round's 41 nets had 15,132 um of
 # guides for 31,167, one of them detoured; the detailed route converged in 28
 # iterations; extracted setup +0.076 ns, 98 slew violators at the slow
-# corner, against -1.219 ns and 147.
+# corner, against -1.219 ns and 147. In round 1 of run 020 the pass listed
+# 5,003 nets and the round's detailed route took 2.5 hours and stopped at its
+# iteration limit with 11 violations, so no round runs it by default.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/scripts/routed_common.tcl
