@@ -370,9 +370,17 @@ eco-build:
 	$(MAKE) --no-print-directory eco-patch
 	$(MAKE) --no-print-directory eco-layout
 
+# The [frozen] table's exceptions are what this stage added, removed and
+# moved, so the table is written from its cell report first (make
+# eco-frozen); a table that differs from the committed one is printed as
+# such, to be committed with the run's record.
 eco-signoff:
 	@failed=""; \
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || failed="signoff"; \
+	cp signoff/ifdfe_eco_frozen.toml build/eco/ifdfe_eco_frozen.committed.toml; \
+	$(MAKE) --no-print-directory eco-frozen || failed="eco-frozen"; \
+	if ! cmp -s signoff/ifdfe_eco_frozen.toml build/eco/ifdfe_eco_frozen.committed.toml; then \
+	  echo "eco-signoff: signoff/ifdfe_eco_frozen.toml written anew from this stage's cell report"; fi; \
+	signoff run $(ECO_CONFIG) --record --out $(ECO_SIGNOFF_OUT) || failed="signoff"; \
 	for check in $(ECO_OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/eco/$$check.log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check, see build/eco/$$check.log"; failed="$$failed $$check"; fi; \
