@@ -42,3 +42,4 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 018,eco,84061 cells,-0.090,-0.144,0.051,,0,0.646,76.3,"ECO stage in the same make signoff at 10f5a8b (62627a0's leaf rule, four rounds: before -2.760, -0.280, -0.495, -0.190 ns): SIGNOFF FAIL with 25 passed; setup -0.090 ns on 4 endpoints (z_re[13] to u_demap/tap_select); slew 141/13/4; clock pin slew 165.76 ps at tt on the sample unit's THRESHOLD registers; frozen fails with run 017's table; eco_cells 1014"
 019,eco,84061 cells,-0.395,-1.172,0.066,,0,0.647,76.3,"ECO on run 012's final database at 7681e69 (sign-off at 2eec946): new registers join the leaf of their nearest base flip-flop and move beside it (61 of 67); four repair rounds (before: -3.069, -0.163, -0.157, -1.219 ns; round 3 detoured a net of the channel between u_llr1 and u_soft 2 mm round the macro); 80 diodes in two antenna rounds; sign-off --record SIGNOFF FAIL with 27 passed: clocks pass (clock pin slew met, port spread 0.589 ns); setup -0.395 ns on 13 endpoints; slew 140/28/9 pins at ss/tt/ff; eco_cells 1094 of 400"
 020,eco,84061 cells,-0.067,,0.069,,11,,,"round 1 of the ECO stage at bdf52aa with the detour pass (74 detoured nets, 5003 listed with neighbours; detailed route stopped at its 30-iteration limit with 11 violations after 2 h 35 min); flow's extraction at ss before round 2, not sign-off: setup -0.067 ns, 131 slew violators (run 019 after round 1: -0.163 ns, 237); stopped after round 1"
+021,eco,84061 cells,-0.156,,,,,,,"ECO stage at c8bd981 on run 012's final database: patch mapped for delay on the soft map and bound units (462 cells; placed setup +0.438 ns, soft map 1.688 ns); four rounds, no detour pass (before: -10.473, -0.156, -0.490, -0.903 ns at the flow's extraction); cut short in round 4 when the build machine was replaced; no database or sign-off"

@@ -167,30 +167,39 @@ The ECO revision's RTL, model and bench are patches in `eco/` that
 runs the bench, coverage and mutants on that copy. `make eco-synth` and
 `make eco-prove` build the netlist patch (the threshold logic of
 `eco/threshold_logic.sv`, written against the base netlist's own nets) and
-check it against the ECO's synthesized netlist on the synthesized base: 403
-cells added and 3 removed. The mapping leaves out cells that start over the
+check it against the ECO's synthesized netlist on the synthesized base: 462
+cells added and 3 removed. The units on the soft map and bound paths are
+mapped for delay, the rest for fewest cells (`eco/eco_map.tcl`; all for
+fewest cells gave 403). The mapping leaves out cells that start over the
 slew limit at a light load (`eco/slow_cells.py`), since routed repair could
 not mend one of them (run record 017). `make eco-layout` applies the patch to
-the base's final database (run records 014, 015, 017 and 019). A new register
-joins the clock leaf of the nearest base flip-flop on a leaf with room and,
-when that flip-flop is over 20 µm away, moves beside it (run record 019). Its
-first session runs twice: a plan pass patches, sizes the new cells, repairs slew on every
-net that the patch touches and timing through it, legalizes with the base's
-cells held and lists the changed nets; the apply pass frees those nets'
-wires, does the same again and routes only the changed nets, globally with
-no capacity reserve over the kept wires and then in detail
-(`ECO_GLOBAL_ROUTE = kept`; `full` routes every signal net anew, as run 015
-did). `make eco-layout-finish`, which `make eco-layout` runs next and which
-restarts the stage from that detailed route, then runs four repair rounds (run 017 ran three, run 019 four)
-with the routed wires' extracted parasitics (`eco/eco_repair.tcl`: buffers
-and cell sizing, only the changed nets routed again, and with them the
-neighbours of any net that the round's global route detoured, which a
-detour pass lists; that pass has not run through the whole stage; `ECO_REPAIR_ROUNDS`, and
-`ECO_REPAIR_FIRST` to restart at a later round), the antenna rounds and fill,
-and the flow's final steps, which write the GDS, netlist and parasitics.
-`make eco-frozen` writes the
-`[frozen]` table's exceptions from the stage's cell report
-(`signoff/ifdfe_eco_frozen.toml`, generated).
+the base's final database (run records 014, 015, 017, 019 and 020). A new
+register joins the clock leaf of the nearest base flip-flop on a leaf with
+room and, when that flip-flop is over 20 µm away, moves beside it (run record
+019). Its first session runs twice: a plan pass patches, sizes the new cells,
+repairs slew on every net that the patch touches and timing through it,
+legalizes with the base's cells held and lists the changed nets; the apply
+pass frees those nets' wires, does the same again and routes only the changed
+nets, globally with no capacity reserve over the kept wires and then in
+detail (`ECO_GLOBAL_ROUTE = kept`; `full` routes every signal net anew, as
+run 015 did). `make eco-layout-finish`, which `make eco-layout` runs next and
+which restarts the stage from that detailed route, then runs four repair
+rounds with the routed wires' extracted parasitics (`eco/eco_repair.tcl`:
+buffers and cell sizing, only the changed nets routed again;
+`ECO_REPAIR_ROUNDS`, and `ECO_REPAIR_FIRST` to restart at a later round). A
+round can leave timing worse than it found it, so the last round's result is
+extracted and read too, and the stage goes on from the round that
+`eco/pick_round.py` prefers (setup and hold met first, then the fewest slew
+and capacitance violators, else the least negative setup slack), written to
+the stage's `eco_round_kept.txt`. A detour pass, which also frees and routes
+again the neighbours of any net that the round's global route detoured, runs
+only in the rounds that `ECO_DETOUR_ROUNDS` lists, none by default: in run
+020 it took round 1 to 2.5 hours and left 11 router violations. Then come the
+antenna rounds and fill, and the flow's final steps, which write the GDS,
+netlist and parasitics. `make eco-frozen` writes the `[frozen]` table's
+exceptions from the stage's cell report (`signoff/ifdfe_eco_frozen.toml`,
+generated), and `make eco-signoff` runs it first, so that the sign-off of a
+clean checkout is judged against the table of the layout that it built.
 
 `make handoff` writes the base's hand-off views to `build/handoff/base` and
 `make handoff-eco` the ECO's to `build/handoff/eco` (see the integration
