@@ -102,16 +102,17 @@ early: ci-place
 # Sign-off: the command on the final database, then the project's own checks
 # of that database with the bad cases that each must fail. The ECO revision
 # is built on that database beside them (eco/eco.mk), and signed off the same
-# way once both are done. Both sign-off runs write their figures to
-# runs/signoff.csv (--record). Every step runs, and the target fails if any of
-# them failed.
+# way once both are done. Neither sign-off run is given --record, so that
+# each compares its figures with runs/signoff.csv (the command's record
+# check); `signoff run ... --record` writes them there. Every step runs, and
+# the target fails if any of them failed.
 OWN_CHECKS = check-floorplan-final scan-shift scan-shift-bad reset-x reset-x-bad \
              check-clocks check-clocks-bad soft-map-slack soft-map-slack-bad
 
 signoff: final
 	@failed=""; mkdir -p build/eco; rm -f build/eco-build.status; \
 	( $(MAKE) --no-print-directory eco-build > build/eco-build.log 2>&1; echo $$? > build/eco-build.status ) & \
-	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT) || failed="signoff"; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || failed="signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/$$check.log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check, see build/$$check.log"; failed="$$failed $$check"; fi; \

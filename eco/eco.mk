@@ -380,7 +380,7 @@ eco-signoff:
 	$(MAKE) --no-print-directory eco-frozen || failed="eco-frozen"; \
 	if ! cmp -s signoff/ifdfe_eco_frozen.toml build/eco/ifdfe_eco_frozen.committed.toml; then \
 	  echo "eco-signoff: signoff/ifdfe_eco_frozen.toml written anew from this stage's cell report"; fi; \
-	signoff run $(ECO_CONFIG) --record --out $(ECO_SIGNOFF_OUT) || failed="signoff"; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || failed="signoff"; \
 	for check in $(ECO_OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/eco/$$check.log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check, see build/eco/$$check.log"; failed="$$failed $$check"; fi; \
