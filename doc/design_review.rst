@@ -16,10 +16,11 @@ threshold 0 and follows seven of them with an ECO phase, and the tests of
 its model (``model/test_eco.py`` in the patched copy).
 
 Each row also names the run in which its tests last passed. The base's bench
-runs, coverage and mutants are sign-off checks, and passed in run 018
-(``make signoff`` on a clean checkout of 10f5a8b), as in run 016. The ECO's
-bench runs, coverage and mutants passed in the ECO's sign-off of run 019, as
-in run 017. Model tests,
+runs, coverage and mutants are sign-off checks, and passed in run 022
+(``make signoff`` on a clean checkout of adfbd71, release 1.0), as in runs
+016 and 018. The ECO's
+bench runs, coverage and mutants passed in the ECO's sign-off of run 022, as
+in runs 017 and 019. Model tests,
 the bound flow-control checks and the crossing bench are part of ``make
 test``, which continuous integration runs on every commit that lands. The
 ECO's model tests run with ``make eco-model`` (23 passed on the patches of
@@ -41,7 +42,7 @@ run 017).
      - high
      - The 256th sample of a block is accepted only when every earlier block
        has entered its last decision phase.
-     - ``test=workload`` (``latency_cycles``), ``test=symrate``; run 018
+     - ``test=workload`` (``latency_cycles``), ``test=symrate``; run 022
        (latency 3,888 cycles)
    * - F2
      - Side-edge SRAM pins (``addr0[7:1]``, ``csb0``, ``web0`` west,
@@ -55,7 +56,7 @@ run 017).
        connected SRAM pin faces open die, its own layer free at the edge),
        seen failing on a moved SRAM and a blocked pin edge. On the frozen
        outline, global route with no overflow and detailed route with no
-       violation (runs 008 and 009, and run 018 from a clean checkout).
+       violation (runs 008 and 009, and run 022 from a clean checkout).
    * - F3
      - The full-cancellation weight a = rho² makes pass 2 worse than pass 1
        (h = [0.78, 0.62] at 20 dB: 14.1 dB, then 12.7 dB at rho = 0.95),
@@ -66,21 +67,21 @@ run 017).
        bit-exact SINR with pass 1's own reliability. With a forced
        reliability, bit-exact pass 2 trails pass 1 by up to 0.1 dB on
        h = [1, 0.9] at 30 dB with QPSK, which stays open.
-     - ``model/test_model.py`` (``make test``), ``test=channels`` (run 018)
+     - ``model/test_model.py`` (``make test``), ``test=channels`` (run 022)
    * - F4
      - A core reset in the middle of a channel load restarts the tone count,
        so later bursts are equalized with a rotated channel.
      - high
      - The front end restarts its streams with ``rst_core_n``, and the next
        channel beat after a core reset is tone 0.
-     - ``test=core_reset`` (run 018)
+     - ``test=core_reset`` (run 022)
    * - F5
      - Two bursts in flight share one configuration snapshot, so a burst's
        last block can run with the next burst's passes, modulation and tag.
      - high
      - A descriptor per block, written at the burst's ``smp_start``.
      - ``test=mixed`` with ``llr_ready`` low across the burst boundary
-       (run 018)
+       (run 022)
    * - F6
      - A zero noise variance divides by zero at a spectral null, and W grows
        beyond any one 16-bit format.
@@ -89,7 +90,7 @@ run 017).
        products of M fit 16 bits without a shift, with saturation beyond.
        The plan's per-pass shift was dropped, because it cost y up to five
        bits at 30 dB and put pass 2 below pass 1.
-     - ``model/test_model.py`` (``make test``), ``test=channels`` (run 018)
+     - ``model/test_model.py`` (``make test``), ``test=channels`` (run 022)
    * - F7
      - The logic column between the bank columns is denser than the flow
        routes.
@@ -101,7 +102,7 @@ run 017).
        placement), seen failing with 0.1 mm² of cells added to L2. It is an
        average per region, so a hot spot inside one shows only at global
        route. Frozen outline: L1 54.2% at placement, no overflow (run 008); L1
-       54.4%, no overflow (runs 009 and 010); run 018 routed the frozen
+       54.4%, no overflow (runs 009 and 010); run 022 routed the frozen
        design from a clean checkout with no router violation.
    * - F8
      - A table addressed by two 6-bit LLRs cannot keep the ECO's 1.5 ns
@@ -134,13 +135,13 @@ run 017).
        and the soft map's slope is chosen once a pass from the bias g(0).
        The LLR gain is applied beside the loop.
      - ``model/test_model.py`` (16QAM soft decisions at two SINRs, ``make
-       test``), ``test=workload`` (run 018)
+       test``), ``test=workload`` (run 022)
    * - R2
      - Four blocks can be live (two waiting in the LLR buffers, one waiting
        for a buffer, one being received), but the plan's queue holds three.
      - high
      - Four descriptors, and ``smp_ready`` low while all four are in use.
-     - ``test=long_stall`` (run 018)
+     - ``test=long_stall`` (run 022)
    * - R3
      - The ECO threshold has one copy, so a new burst would change the
        threshold of blocks in flight.
@@ -158,7 +159,7 @@ run 017).
      - The presented snapshot is held in flops that ``presetn`` does not
        clear, loaded only while no transfer is open. Status is held the same
        way against ``rst_core_n``.
-     - ``test=both_resets``, ``test=apb_reset`` (run 018)
+     - ``test=both_resets``, ``test=apb_reset`` (run 022)
    * - S1
      - A burst that ends without ``smp_last`` never releases the channel
        memory if the release waits for a block marked last, so the next
@@ -167,20 +168,20 @@ run 017).
      - Channel loads and bursts are paired by a two-bit generation count,
        and the channel is released once its burst is closed and its blocks
        are past their last M.
-     - ``test=errors`` (run 018)
+     - ``test=errors`` (run 022)
    * - S2
      - The soft-decision memory is unknown before its first write, and pass
        1 would feed it into the wrap taps.
      - medium
      - The wrap symbols of pass 1 are forced to zero.
      - gate-level simulation from random starts (``make reset-x`` with
-       its bad case, run 018)
+       its bad case, run 022)
    * - S3
      - A done pulse from a clock-gated unit stays high when the gate closes
        in the same cycle.
      - medium
      - Each gated unit keeps its gate enabled while its done pulse is high.
-     - every bench run (run 018)
+     - every bench run (run 022)
    * - S4
      - With the plan's budgets, the latency after the 256th-sample hold is
        one decision phase plus two passes, about 3,980 cycles, which leaves
@@ -188,7 +189,7 @@ run 017).
      - medium
      - The phase budgets are fixed in the specification, and the measured
        figure is a goal of every sign-off run.
-     - ``test=workload`` (``latency_cycles``, 3,888 cycles in run 018)
+     - ``test=workload`` (``latency_cycles``, 3,888 cycles in run 022)
    * - E1
      - One upper bound on ``|z|`` cannot express the rule in 16QAM. Per axis
        the larger LLR is smallest at the inner level, so at ``gq5 = 8`` and
@@ -201,7 +202,7 @@ run 017).
      - ``test_qam16_zeroes_a_band``, the exhaustive test of E2;
        ``test=qpsk``, ``test=mixed``, ``test=stalls`` and
        ``test=channels`` (16QAM at threshold 24 with symbols kept only by
-       ``Lk``), seen failing with ``Lk`` tied to zero; run 019
+       ``Lk``), seen failing with ``Lk`` tied to zero; run 022
    * - E2
      - Rounding and saturation: QPSK at ``gq = 16``, ``T = 4`` keeps
        ``z = +7`` (LLR 4) and zeroes ``z = -7`` (LLR -3), and at ``T ≥ 32``
@@ -216,7 +217,7 @@ run 017).
        ``gq`` 0 to 255, ``gq5`` 0 to 63, every 14-bit ``z``, both
        modulations), ``test_qpsk_rounding_is_not_symmetric``;
        ``test=core_reset`` and ``test=apb_reset`` (QPSK at 9 and 22), seen
-       failing with the negative bound equal to the positive one; run 019
+       failing with the negative bound equal to the positive one; run 022
    * - E3
      - Later blocks of a burst take their settings from the sample input's
        burst register, which has no threshold: a three-block burst started
@@ -242,21 +243,21 @@ run 017).
      - ``test=channels``: STATUS after one-pass bursts that follow a change
        from 32 to 0 and from 0 to 40 (``test_eco_threshold_case`` shows that
        a late bound moves their RHO); seen failing with the bound one tick
-       late (RHO 246 for 247, 1 for 0); run 019
+       late (RHO 246 for 247, 1 for 0); run 022
    * - E5
      - Note: a gate on the soft map's output also takes zeroed symbols out of
        the reliability sum.
      - note
      - The specification says so, and the model sums the gated decisions.
      - ``test_eco_threshold_case`` (pass 2 moves with the ungated sum);
-       STATUS.RHO in every ECO phase (run 019)
+       STATUS.RHO in every ECO phase (run 022)
    * - E6
      - Note: the gate must sit ahead of the wrap multiplexer, or it would
        judge the wrap decisions by a stale ``z``.
      - note
      - The demapper zeroes the mapped magnitude before the multiplexer.
      - ``test=qpsk``, ``test=mixed``, ``test=stalls`` and ``test=channels``,
-       seen failing with the gate after the multiplexer; run 019
+       seen failing with the gate after the multiplexer; run 022
    * - E7
      - Note: the change comes to roughly 300 to 330 cells, inside 400 with
        little room for repair buffers.
@@ -266,6 +267,8 @@ run 017).
        core copies of the threshold have no reset, which saves about 110
        cells of reset and enable logic. The margin stays thin.
      - cell count in the specification; the ECO's own sign-off counts the
-       cells added and moved. The netlist patch adds 403 cells, and run 019's
-       sign-off counted 1,094 with repair (run 017: 1,012), over the goal of 400
+       cells added and moved. The netlist patch adds 462 cells (403 when
+       every unit is mapped for fewest cells), and run 022's sign-off
+       counted 1,149 with repair (run 019: 1,094; run 017: 1,012), over the
+       goal of 400
        (``signoff/pending``)

@@ -43,3 +43,5 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 019,eco,84061 cells,-0.395,-1.172,0.066,,0,0.647,76.3,"ECO on run 012's final database at 7681e69 (sign-off at 2eec946): new registers join the leaf of their nearest base flip-flop and move beside it (61 of 67); four repair rounds (before: -3.069, -0.163, -0.157, -1.219 ns; round 3 detoured a net of the channel between u_llr1 and u_soft 2 mm round the macro); 80 diodes in two antenna rounds; sign-off --record SIGNOFF FAIL with 27 passed: clocks pass (clock pin slew met, port spread 0.589 ns); setup -0.395 ns on 13 endpoints; slew 140/28/9 pins at ss/tt/ff; eco_cells 1094 of 400"
 020,eco,84061 cells,-0.067,,0.069,,11,,,"round 1 of the ECO stage at bdf52aa with the detour pass (74 detoured nets, 5003 listed with neighbours; detailed route stopped at its 30-iteration limit with 11 violations after 2 h 35 min); flow's extraction at ss before round 2, not sign-off: setup -0.067 ns, 131 slew violators (run 019 after round 1: -0.163 ns, 237); stopped after round 1"
 021,eco,84061 cells,-0.156,,,,,,,"ECO stage at c8bd981 on run 012's final database: patch mapped for delay on the soft map and bound units (462 cells; placed setup +0.438 ns, soft map 1.688 ns); four rounds, no detour pass (before: -10.473, -0.156, -0.490, -0.903 ns at the flow's extraction); cut short in round 4 when the build machine was replaced; no database or sign-off"
+022,final,83938 cells,0.303,0.00,0.085,0,0,0.634,46.6,"release 1.0: make signoff on a clean checkout of adfbd71 on a new build machine; base rebuilt to the figures of runs 012, 016 and 018; SIGNOFF OPEN with 27 passed (record N/A under --record, figures written equal to those committed); slew 132/5/0 pins; own checks pass but check-clocks (insertion 4.521 ns, listed); whole target 6 h 41 min"
+022,eco,84061 cells,-0.202,-0.428,0.068,,0,0.646,76.3,"ECO stage in the same make signoff at adfbd71 (462-cell patch mapped for delay on the soft map and bound units; rounds before -10.473, -0.156, -0.490, -0.903 ns and -1.481 after round 4; round 1 kept; 77 diodes): SIGNOFF FAIL with 26 passed; setup -0.202 ns on 4 endpoints, smp_start to u_smp_in/smp_ready; slew 294/77/28 pins; 1 capacitance pin; frozen passes with the table written from this stage; clock pin slew 128.7 ps; soft map +0.087 ns; eco_cells 1149 of 400"

@@ -18,17 +18,17 @@ ifdfe,wire_length_um,2.91593e+06
 ifdfe-eco,bench_block_cycles,3336
 ifdfe-eco,bench_decision_cycles,2
 ifdfe-eco,bench_latency_cycles,3888
-ifdfe-eco,cell_area_um2,646646
+ifdfe-eco,cell_area_um2,646295
 ifdfe-eco,core_area_um2,3.1266e+06
 ifdfe-eco,die_area_um2,3.20285e+06
-ifdfe-eco,eco_cells,1094
+ifdfe-eco,eco_cells,1149
 ifdfe-eco,excepted_endpoints,1532
 ifdfe-eco,exceptions,12
-ifdfe-eco,hold_slack_ns,0.066187
+ifdfe-eco,hold_slack_ns,0.067927
 ifdfe-eco,max_delays_ns,72.5
 ifdfe-eco,period_ns,12.5
-ifdfe-eco,power_mw,122.497
-ifdfe-eco,setup_slack_ns,-0.395048
+ifdfe-eco,power_mw,122.509
+ifdfe-eco,setup_slack_ns,-0.201865
 ifdfe-eco,synth_cells,84061
 ifdfe-eco,timed_endpoints,21341
-ifdfe-eco,wire_length_um,3.04185e+06
+ifdfe-eco,wire_length_um,3.06872e+06

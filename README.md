@@ -10,47 +10,54 @@ macros, as one flat block that the chip top places eight times.
 
 ![Routed layout](runs/layout.png)
 
-Neither revision is signed off, and no commit is named release 1.0. The
-base's figures come from one `make signoff` on a clean checkout of commit
-10f5a8b (run 018), which rebuilt run 012's final database byte for byte; no
-input of a base stage has changed since. The ECO's come from run 019, the ECO
-stage at 7681e69 on that database. The RTL is
-frozen (a later RTL change needs a reason from a report, a review or a
-failing test, recorded in `runs/`), and the outline is fixed at 46%
-utilization and 1.4:1 (die 2,117.84 × 1,512.32 µm, 3,202,852 µm²).
+Release 1.0 is commit adfbd71. Every figure below comes from one `make
+signoff` on a clean clone of it with an empty `build` folder (run 022), which
+rebuilt both revisions to GDS, signed off each and ran every own check with
+its bad case. Neither revision is signed off. The RTL is frozen (a later RTL
+change needs a reason from a report, a review or a failing test, recorded in
+`runs/`), and the outline is fixed at 46% utilization and 1.4:1 (die
+2,117.84 × 1,512.32 µm, 3,202,852 µm²). The commits after adfbd71 hold the
+run's records, the ECO's `[frozen]` table that the run wrote, these notes,
+and one change to `make signoff`: adfbd71 passed `--record` to both sign-off
+runs, which writes the figures to `runs/signoff.csv` in place of the
+command's `record` check (not applicable in run 022); the commits after it
+run that check again.
 
-* Base revision, run 018 (`make signoff` on a clean checkout of 10f5a8b;
-  the same database as runs 012 and 016; `lock` found no locked limits
-  beside the clone's folder and was not applicable): sign-off ends
-  `SIGNOFF OPEN` with 28 checks passing. Setup (+0.303 ns) and hold
+* Base revision, run 022: sign-off ends `SIGNOFF OPEN` with 27 checks
+  passing (`lock` finds no locked limits beside a clone's folder and is not
+  applicable; `record` as above, with the figures written equal, byte for
+  byte, to those committed from runs 012 and 018). The final database gives
+  the figures of runs 012, 016 and 018. Setup (+0.303 ns) and hold
   (+0.085 ns) are met in both modes at every corner; DRC, LVS, antennas,
   equivalence and the drop check pass. Open, each in `signoff/pending` with
   its figure, cause and the three fixes tried: slew over 0.5 ns on 132 pins
   at the slow corner and 5 at typical (worst 0.875 ns, mostly on seven
   clock-tree nets), and the project's clock insertion check (4.521 ns
-  against 4.50).
-* ECO revision: not signed off. Run 019 (the ECO stage at commit 7681e69 on
-  the base's final database: new registers join the clock leaf of their
-  nearest base flip-flop and move beside it, every net that the ECO leaves
-  alone keeps its wire, then four repair rounds on the detailed route)
-  routed clean and passed DRC, LVS, antennas, equivalence with the
-  resynthesized patched RTL (`equiv`), `rtl`, the `[frozen]` table, clocks
-  (clock pin slew 129 ps at typical, port skew), hold (+0.066 ns), power,
-  drop, scan shift and four-state reset; its sign-off ends `SIGNOFF FAIL`
-  with 27 checks passing. It misses setup by 0.395 ns on 13 endpoints, from
-  `u_dfe_loop/z_re[13]` through the patch's zero gate in the demapper (the
-  soft map check reads the same), and slew on 140 pins at ss, 28 at typical
-  and 9 at ff, against the base's 132, 5 and 0. Both come from nets of the
-  demapper in the channel between `u_llr1` and `u_soft`, which the repair
-  rounds route again and the incremental global route sends round the macro
-  (run record 019). A detour pass in each repair round, added after run
-  019, frees and routes those nets' neighbours again; on run 019's third
-  round it turned -1.219 ns into +0.076 ns at the flow's extraction, and
-  it has not run through the whole stage. Its size is 1,094 cells
-  against the goal of 400 (`signoff/pending`). Run 017 (the stage before
-  the new leaf rule) missed setup by 9 ps but failed clock pin slew.
-  `make handoff-eco` wrote and checked the ECO's views from run 019's
-  layout, which is not signed off.
+  against 4.50). Every other own check passes.
+* ECO revision, run 022: not signed off. The ECO stage (the 462-cell patch
+  with the soft map and bound units mapped for delay, four repair rounds on
+  the detailed route, round 1 kept since rounds 2 to 4 each left setup
+  worse) routed clean, and its sign-off ends `SIGNOFF FAIL` with 26 checks
+  passing: DRC, LVS, antennas, equivalence with the resynthesized patched
+  RTL (`equiv`), `rtl`, the `[frozen]` table (written from this run's
+  stage), clocks (clock pin slew 129 ps at typical), hold (+0.068 ns),
+  power, drop, bench, coverage and mutants. It misses setup by 0.202 ns on
+  4 endpoints, on a port path from `smp_start`, whose net the patch's
+  threshold multiplexers load, to `u_smp_in/smp_ready`; slew on 294 pins at
+  ss, 77 at typical and 28 at ff (worst 1.991 ns), mostly on demapper nets
+  that the repair rounds' incremental global route sends round `u_llr1`;
+  capacitance on one pin; and its size, 1,149 cells against the goal of
+  400. At adfbd71 the setup and slew misses stood under the project's own
+  `eco_layout` row only, so the command failed them; the commits after it
+  list them as `ifdfe-eco:slack` and `ifdfe-eco:electrical` in
+  `signoff/pending`, with the attempts (runs 015, 017, 019 and 022; best
+  setup -0.009 ns in run 017, which failed clock pin slew) and their cause.
+  Own checks: scan shift, four-state reset and the soft map stage (+0.087
+  ns) pass with their bad cases; `eco-check-clocks` fails on the listed
+  insertion limit only (4.523 ns). `make handoff-eco` wrote and checked
+  the ECO's views from this layout, which is not signed off.
+* `make signoff` took 6 hours 41 minutes (24,051 s) and failed, on
+  `check-clocks` and `eco-signoff` as above.
 
 Synthesis counts 83,938 cells, 2.2 times the requirements' estimate of about
 39,000. The planned size was corrected to the count of the first synthesis at
@@ -59,39 +66,38 @@ specification (section Size) gives the count by unit.
 
 ## Targets
 
-The base column comes from run 018 (`make signoff` on a clean checkout of
-10f5a8b, with its own checks; the database and figures equal runs 012 and
-016), the ECO column from run 019 (the ECO stage on that database at
-7681e69, then `signoff run signoff/ifdfe_eco.toml --record` and the ECO's own
-checks at 2eec946), unless a cell names another run.
+Both columns come from run 022, one `make signoff` on a clean checkout of
+adfbd71 (release 1.0) that built both revisions and ran both sign-offs and
+every own check, unless a cell names another run. The base's figures equal
+those of runs 012, 016 and 018, whose final database run 022 rebuilt.
 
-| target | limit | base, run 018 | ECO revision, run 019 | from |
+| target | limit | base, run 022 (adfbd71) | ECO revision, run 022 (adfbd71) | from |
 |---|---|---|---|---|
 | block period, two passes of 16QAM, samples every cycle (`block_cycles`) | 4,096 cycles | 3,336 | 3,336 | bench `test=workload`, sign-off `bench` |
 | latency, last sample to last LLR (`latency_cycles`) | 4,096 cycles | 3,888 (3,343 at the symbol rate) | 3,888 | bench `test=workload`, `test=symrate` |
 | decision recursion (`decision_cycles`) | 2 cycles a symbol | 2 | 2 | bench `test=workload` |
-| clk_core setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 12.5 ns | met, +0.303 ns | missed, -0.395 ns (13 endpoints), from `u_dfe_loop/z_re[13]` through the patch's zero gate to `u_dfe_loop/u_demap/tap_select` (run 017: -0.009 ns) | sign-off `slack` |
-| pclk setup, scan shift in both clocks, hold at ss and ff in both modes | 20 ns, 40 ns, 50 ps uncertainty | met, hold +0.085 ns | met, hold +0.066 ns | sign-off `slack` |
+| clk_core setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 12.5 ns | met, +0.303 ns | missed, -0.202 ns (4 endpoints), from the input port `smp_start`, whose net the patch's threshold multiplexers load, through `u_seq` to `u_smp_in/smp_ready` (run 017: -0.009 ns; run 019: -0.395 ns) | sign-off `slack` |
+| pclk setup, scan shift in both clocks, hold at ss and ff in both modes | 20 ns, 40 ns, 50 ps uncertainty | met, hold +0.085 ns | met, hold +0.068 ns | sign-off `slack` |
 | RTL line and branch coverage | 90% | 99.9% and 98.7% | 99.9% and 98.7% | sign-off `coverage` |
 | mutants caught | 85% and 70% | 86.7% and 95% | 90% and 95% | sign-off `mutants` |
 | cells (planned size) | 84,000, synthesis at most 1.5 times | 83,938 after synthesis, 97,981 in the final database | 84,061 after synthesis of the patched RTL | sign-off `size` |
-| ECO size: cells added plus base cells moved | 400 | – | 1,094, over (signoff/pending); the stage's own count with 80 antenna diodes is 1,073 (run 017: 1,012) | sign-off `goals` (`eco_cells`) |
-| frozen against the base: ports, pins, pin order, outline, clock tree, placement, met5 and via4 | unchanged but the listed cells | – | pass: 12 removed and 101 moved or resized base cells and 67 new registers listed (generated table) | sign-off `frozen` |
+| ECO size: cells added plus base cells moved | 400 | – | 1,149, over (signoff/pending): 856 added, 14 removed, 114 moved, 165 resized; the stage's own count with 77 antenna diodes is 1,112 (run 019: 1,094) | sign-off `goals` (`eco_cells`) |
+| frozen against the base: ports, pins, pin order, outline, clock tree, placement, met5 and via4 | unchanged but the listed cells | – | pass: 14 removed and 114 moved base cells and 67 new registers listed (table generated from this run's stage) | sign-off `frozen` |
 | outline | die area 3,202,800 to 3,202,900 µm² at 46% ± 2 | 3,202,852 µm², 46.6% routed | as the base | floorplan check (freeze band), sign-off `frozen` |
-| global route overflow | none | 0 after 19 extra iterations (run 010) | – | global route stage |
+| global route overflow | none | 0 after 19 extra iterations | – (the changed nets only, over the kept wires) | global route stage |
 | power on the workload, typical corner | none set | 122.0 mW, each SRAM at 6 mW | 122.5 mW | sign-off `power` |
 | detailed route | no violation | 0 router violations; DRC and LVS clean | 0 router violations; DRC and LVS clean | sign-off `routing`, `drc`, `lvs` |
-| antenna rule | no violation | met | met (80 diodes added in two rounds) | sign-off `antenna` |
-| port registers' clock arrival from their mean, clock pin slew at typical | 0.5 ns, 150 ps | met | met: clock pin slew 129 ps at typical (run 017: 491 ps, missed) | sign-off `clocks` |
-| SRAM clock pins against their registers | ±0.50 ns | met | met | `make check-clocks` |
-| clock insertion delay, every register | 4.5 ns | 4.521 ns at one transform-engine register | 4.522 ns at the same register; the port registers' spread 0.589 ns against 0.80 (`make eco-check-clocks`) | `make check-clocks`, signoff/pending |
+| antenna rule | no violation | met | met (77 diodes added) | sign-off `antenna` |
+| port registers' clock arrival from their mean, clock pin slew at typical | 0.5 ns, 150 ps | met, clock pin slew 105 ps | met, clock pin slew 129 ps | sign-off `clocks` |
+| SRAM clock pins against their registers | ±0.50 ns | met | met, 18 SRAM clock pins | `make check-clocks`, `make eco-check-clocks` |
+| clock insertion delay, every register | 4.5 ns | 4.521 ns at one transform-engine register | 4.523 ns at the same register (listed); the port registers' spread 0.589 ns against 0.80 | `make check-clocks`, signoff/pending |
 | static IR drop per rail | 3% | 0.52% VDD, 0.48% VSS, fed at the met5 strap ends | 0.52% | sign-off `ir` |
-| soft map stage slack (ECO reserve) | 1.5 ns in the base, met setup in the ECO | 2.49 ns routed, with sign-off's slow-corner parasitics | missed, -0.395 ns (the setup path above; run 017: +0.146 ns) | `make soft-map-slack`, `make eco-soft-map-slack` |
-| slew at every corner (SRAM address pins held to the SDC's 0.5 ns) | 0.5 ns | 132 pins over at ss_100C_1v60, 5 at tt, 0 at ff; worst 0.875 ns | 140 pins over at ss, 28 at tt, 9 at ff; worst 1.366 ns at `u_dfe_loop/u_demap/_5470_/B`, on a demapper net routed round `u_llr1` (run 017: 130, 8 and 0) | sign-off `electrical`, signoff/pending |
-| capacitance | Liberty limits | met | met | sign-off `electrical` |
+| soft map stage slack (ECO reserve) | 1.5 ns in the base, met setup in the ECO | 2.49 ns routed, with sign-off's slow-corner parasitics | met, +0.087 ns over its 80 endpoints (the setup miss above is a port path) | `make soft-map-slack`, `make eco-soft-map-slack` |
+| slew at every corner (SRAM address pins held to the SDC's 0.5 ns) | 0.5 ns | 132 pins over at ss_100C_1v60, 5 at tt, 0 at ff; worst 0.875 ns | 294 pins over at ss, 77 at tt, 28 at ff; worst 1.991 ns at `slew_buffer29390/A` and 1.892 ns at the demapper's `u_dfe_loop/u_demap/_5470_/B` (run 019: 140, 28 and 9) | sign-off `electrical`, signoff/pending |
+| capacitance | Liberty limits | met | missed on 1 pin at ss: `u_dfe_loop/u_demap/eco_cell_328/X`, 369.5 fF against 339.7 | sign-off `electrical` |
 | scan chains and four-state reset | every chain shifts, no control output unknown | 9 chains, 4,330 flops; pass | 9 chains, 4,397 flops; pass | `make scan-shift`, `make reset-x` |
 | signal layers, south-edge pin order | met1 to met4, front end's order | as specified | as the base | floorplan check, sign-off `frozen` |
-| continuous integration time | 20 minutes | 22 minutes (1,327 s; `.ci/run` on a clean clone of 516d535 with an empty home folder, beside one detailed route of the ECO) | – | |
+| continuous integration time | 20 minutes | 25 minutes (1,517 s; `.ci/run` on a clean clone of adfbd71 with an empty home folder, beside run 022's base flow; run 018's era: 22 minutes on 516d535) | – | |
 
 ## Layout of the repository
 
@@ -122,12 +128,12 @@ flow-control assertions of `tb/ifdfe_checks.sv` bound into the RTL
 design through synthesis, floorplan and global placement with the flow's own
 checks and the floorplan check (and its bad cases), checks that the committed
 drop-check feed points are what the floorplan gives, and runs
-`signoff run --early` on the placed database. A dry run of `.ci/run` on a
-clean clone of commit 516d535, with an empty home folder, took 22 minutes
-(1,327 s) beside one detailed route of the ECO on the build machine, against
-the aim of 20 (one of 5aca1f1 on the otherwise idle machine took 24).
-Placement is most of the flow part: its repair with margins takes 5 of its
-17 minutes.
+`signoff run --early` on the placed database. A run of `.ci/run` on a
+clean clone of commit adfbd71, with an empty home folder, took 25 minutes
+(1,517 s) beside the base flow of run 022, against the aim of 20 (22
+minutes on 516d535 beside one detailed route of the ECO; 24 on 5aca1f1 on
+the otherwise idle machine). Placement is most of the flow part: in that run its repair with margins
+took 8 of its 18 minutes.
 
 The later stages run with `make cts`, `make groute`, `make route`,
 `make repair` and `make final`, each restarting from the saved database of
@@ -154,13 +160,12 @@ the ECO revision on that database (`make eco-build`: `eco-synth`,
 eco-signoff`: `signoff run signoff/ifdfe_eco.toml` and the same own checks
 on the ECO's netlist and database, each with its bad case; the ECO's soft map
 check asks for met setup, since its gate takes the base's 1.5 ns reserve).
-Every step runs, and the target fails if any failed. Run 018 ran it on a
-clean checkout of 10f5a8b in 4 hours 16 minutes, beside another layout job
-at the lowest priority (run record 018): the base ended `SIGNOFF OPEN` with
-its listed misses and the insertion check failing as listed; the ECO's
-sign-off failed (10f5a8b's stage, before the leaf choice of 7681e69, with
-setup -0.090 ns, clock pin slew and slew missed, and `frozen` failing on the
-table of run 017). Run 016 ran it on 4d4481c in 4 hours 56 minutes.
+Every step runs, and the target fails if any failed. Run 022 (release
+1.0) ran it on a clean checkout of adfbd71 in 6 hours 41 minutes (run record
+022): the base ended `SIGNOFF OPEN` with its listed misses and the insertion
+check failing as listed, and the ECO's sign-off failed on setup and
+electrical, with its own insertion check failing as listed. Run 018 ran it
+on 10f5a8b in 4 hours 16 minutes, run 016 on 4d4481c in 4 hours 56.
 
 The ECO revision's RTL, model and bench are patches in `eco/` that
 `make eco-src` applies to a copy under `build/eco/src`; `make eco-function`
@@ -204,7 +209,7 @@ clean checkout is judged against the table of the layout that it built.
 `make handoff` writes the base's hand-off views to `build/handoff/base` and
 `make handoff-eco` the ECO's to `build/handoff/eco` (see the integration
 notes); each ends with `make handoff-check`, which holds the views to each
-other. `make handoff` ran on run 012's database with the parasitics of its sign-off run and passed `make handoff-check`; `make handoff-eco` ran on run 019's database, which is not signed off, with the parasitics of its sign-off run, and passed it too (38 s).
+other. In run 022 (release 1.0) `make handoff` ran on the base's final database and `make handoff-eco` on the ECO's, which is not signed off, each with the parasitics of its own sign-off, and both passed `make handoff-check` (49 s and 37 s).
 
 The project needs these tools, as installed on the build machine:
 
