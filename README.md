@@ -44,8 +44,9 @@ run that check again.
   power, drop, bench, coverage and mutants. It misses setup by 0.202 ns on
   4 endpoints, on a port path from `smp_start`, whose net the patch's
   threshold multiplexers load, to `u_smp_in/smp_ready`; slew on 294 pins at
-  ss, 77 at typical and 28 at ff (worst 1.991 ns), mostly on demapper nets
-  that the repair rounds' incremental global route sends round `u_llr1`;
+  ss, 77 at typical and 28 at ff (worst 1.991 ns at a slew buffer of the
+  ECO's repair, then 1.892 ns on the demapper net that run 019 found routed
+  round `u_llr1`; the other pins were not sorted by cause);
   capacitance on one pin; and its size, 1,149 cells against the goal of
   400. At adfbd71 the setup and slew misses stood under the project's own
   `eco_layout` row only, so the command failed them; the commits after it
