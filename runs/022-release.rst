@@ -167,3 +167,19 @@ open). What this run showed for later work:
   ``smp_start``, which the flow's measure of the kept round did not show
   as worst; the patch's six multiplexers on that net and its repair buffer
   are the first suspects.
+
+Sign-off at 45fdb6a on the same databases
+=========================================
+
+After the records were committed, ``signoff run signoff/ifdfe.toml`` and
+``signoff run signoff/ifdfe_eco.toml`` ran once more in the release clone,
+brought to commit 45fdb6a (the written ``[frozen]`` table and figures
+committed, ``--record`` out of the target, the ECO's misses listed under the
+command's keys), each with its own ``--out``, on run 022's databases::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN ifdfe (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN ifdfe-eco (not signed off): 27 passed; open: slack, electrical, goals; not applicable: lock, rebuilt, levels, faults
+
+The own checks were not run again; their inputs did not change.

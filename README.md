@@ -59,6 +59,10 @@ run that check again.
   the ECO's views from this layout, which is not signed off.
 * `make signoff` took 6 hours 41 minutes (24,051 s) and failed, on
   `check-clocks` and `eco-signoff` as above.
+* Both sign-offs ran once more at 45fdb6a on run 022's databases (run
+  record 022): `SIGNOFF OPEN ifdfe` with 28 passed and `SIGNOFF OPEN
+  ifdfe-eco` with 27 passed (open: slack, electrical, goals), the `record`
+  check passing in both. The own checks were not run again.
 
 Synthesis counts 83,938 cells, 2.2 times the requirements' estimate of about
 39,000. The planned size was corrected to the count of the first synthesis at
