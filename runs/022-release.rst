@@ -110,7 +110,9 @@ moved, 165 resized).
   ``u_smp_in/smp_ready``: six of the patch's ``mux2`` cells (the
   descriptor's threshold, ``smp_start ? cfg_threshold : threshold``) take
   ``smp_start`` on their select pins, and the buffers that repair put on
-  that net lengthen the port path. The
+  that net lengthen the port path. The stage's cell report lists
+  ``wire29382`` and ``slew_buffer29390`` as added, ``u_smp_in/place27358``
+  as moved and ``u_smp_in/place27357`` as resized. The
   flow's extraction after round 1 (-0.156 ns) read another worst path.
 * Slew: 294 pins at ss against run 019's 140, worst 1.991 ns at
   ``slew_buffer29390/A`` and 1.892 ns at ``u_dfe_loop/u_demap/_5470_/B``,
