@@ -6,7 +6,8 @@ Run 022 is ``make signoff`` on a fresh clone of commit adfbd71, with its
 ``build`` folder an empty folder on a newly installed build machine (no
 earlier build was left on it), started at 14:17. It is the run behind
 release 1.0. Beside it, for its first 40 minutes, ran ``.ci/run`` on another
-clean clone of adfbd71 with an empty home folder (passed, 1,517 s), and the
+clean clone of adfbd71 with an empty home folder (passed, 1,517 s, of which
+placement took 18 minutes and its repair with margins 8 of them), and the
 function checks of ``make test`` in the working checkout (passed).
 
 At adfbd71 the target passed ``--record`` to both sign-off runs, so that the
