@@ -12,8 +12,8 @@ earlier stages, its scripts) and of the key before it. A stage is redone when
 its key changes, whatever the files' dates, and otherwise restarts from its
 saved database. The settings are kept by stage in ``flow/settings/``.
 
-Results repeat exactly only at a fixed thread count, so the flow pins 8
-threads and a fixed seed (``OR_SEED = 42``), and 14 threads for the
+Results repeat exactly only at a fixed thread count, so the flow runs on a
+pinned 8 threads with a fixed seed (``OR_SEED = 42``), and on 14 for the
 detailed route and the routed repair. For example, run 018 rebuilt the
 final database of run 012 from a clean checkout, and ``cmp`` found the two
 files identical.
@@ -66,9 +66,9 @@ Every ``repair_design`` of the flow keeps a fifth of the slew and capacitance
 limits in hand (``SLEW_MARGIN`` and ``CAP_MARGIN`` of 20). The margin covers
 the wire that detailed routing adds to the global router's estimate. In run
 008, before the margin, global route left 1,146 slew violators, and
-sign-off found 1,404 pins over the limit. Repair may also swap between cell families of the
-same function, such as buf and clkbuf (``MATCH_CELL_FOOTPRINT = 0``), whose
-effect alone has not been measured. The optimizer after legalization is
+sign-off found 1,404 pins over the limit. Repair may also swap between cell
+families of the same function, such as buf and clkbuf
+(``MATCH_CELL_FOOTPRINT = 0``), whose effect alone has not been measured. The optimizer after legalization is
 off, because it ignores the ties' padding and fails the placement check
 (DPL-0011).
 
@@ -93,8 +93,8 @@ Global route
 
 The global router keeps back 0.2 of met1 and met2 and 0.1 of met3 and met4
 for the detailed router. Holding back more of met1 and met2 (0.35 and 0.3)
-moved wire to met3 and met4 but left 203 overflows after 30 extra iterations (run
-009a), so the reserve stayed as in run 008.
+moved wire to met3 and met4 but left 203 overflows after 30 extra
+iterations (run 009a), so the reserve stayed as in run 008.
 
 On this outline the first route clears its overflow only in extra
 iterations (19 in run 022). The stock repair and antenna steps after the
@@ -225,8 +225,9 @@ The ECO revision's RTL, model and testbench are patches in ``eco/``, which
 needs fuzz or fails a hunk stops the copy. ``make eco-function`` runs the
 testbench, coverage and mutants on the copy.
 
-The layout is not resynthesized. ``make eco-synth`` synthesizes the patched
-RTL with the base's settings, as the reference for equivalence.
+The ECO's layout keeps the base's netlist and adds a patch to it.
+``make eco-synth`` synthesizes the patched RTL with the base's settings only
+as the reference for equivalence.
 ``make eco-patch`` maps the threshold logic of ``eco/threshold_logic.sv``,
 which is written against the base netlist's own nets, and ``make eco-prove``
 checks the patched base netlist against the reference. The patch adds 462

@@ -104,12 +104,12 @@ Release 1.0
 Run 022 is ``make signoff`` on a clean checkout of adfbd71 on a newly
 installed build machine. At adfbd71 the target passed ``--record`` to both
 sign-off runs, which writes the figures to ``signoff.csv`` in this folder in
-place of the command's ``record`` check. So the base
-ended ``SIGNOFF OPEN`` with 27 checks passed, against 28 in run 018, with
-``record`` not applicable and the figures that it wrote equal, byte for
-byte, to those committed from runs 012 and 018. The ``lock`` check was not
-applicable either, since the clone had no locked limits beside it. The
-commit after the run (77d64ce) takes ``--record`` out of the target.
+place of the command's ``record`` check. So the base ended ``SIGNOFF OPEN``
+with 27 checks passed, against 28 in run 018, with ``record`` not applicable
+and the figures that it wrote equal, byte for byte, to those committed from
+runs 012 and 018. The ``lock`` check was not applicable either, since the
+clone had no locked limits beside it. A later commit (77d64ce) takes
+``--record`` out of the target.
 
 At adfbd71 the ECO's setup and slew misses stood under our own
 ``eco_layout`` row of ``signoff/pending`` only, so the command failed them
