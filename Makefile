@@ -4,10 +4,10 @@
 SHELL          = /bin/bash
 SIGNOFF_CONFIG = signoff/ifdfe.toml
 FLOW           = $(MAKE) --no-print-directory -j1 -f flow/flow.mk
-PLACED_ODB     = build/flow/results/sky130hd/ifdfe/base/3_place.odb
+GLOBAL_PLACED  = build/flow/results/sky130hd/ifdfe/base/3_3_place_gp.odb
 
 .PHONY: test model vectors vectors-check bench function synth floorplan place cts groute \
-        route repair final crossing ci-place early signoff check-clocks check-clocks-bad \
+        route repair final crossing ci-place ci-global-place early signoff check-clocks check-clocks-bad \
         power-sources power-sources-check soft-map-slack soft-map-slack-bad clean test-function test-flow bound-checks \
         check-floorplan-final
 
@@ -82,7 +82,7 @@ bound-checks:
 	@echo "the bound assertions pass every run and fail each forced fault, as they must"
 
 # Physical flow
-synth floorplan place cts groute route repair final ci-place:
+synth floorplan place cts groute route repair final ci-place ci-global-place:
 	$(FLOW) $@
 
 # Feed points of the static drop check, from the floorplan's met5 straps
@@ -96,8 +96,9 @@ power-sources-check: floorplan
 	openroad -python -exit scripts/power_sources.py $(FLOORPLAN_ODB) build/power_sources.toml
 	cmp build/power_sources.toml signoff/power_sources.toml
 
-early: ci-place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+# On the database that CI stops at, with the cells spread but not legalized
+early: ci-global-place
+	signoff run $(SIGNOFF_CONFIG) --early $(GLOBAL_PLACED) --out build/signoff/early
 
 # Sign-off: the command on the final database, then the project's own checks
 # of that database with the bad cases that each must fail. The ECO revision

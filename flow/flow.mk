@@ -14,6 +14,7 @@ include $(FLOW_DIR)/config.mk
 
 SHELL := /bin/bash
 PLACED := $(RESULTS)/3_place.odb
+GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
 
 ORFS = $(MAKE) --no-print-directory -C $(PROJECT_DIR) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(WORK_HOME)
@@ -39,7 +40,7 @@ REPAIR_FILES = $(addprefix $(SCRIPTS)/,routed_common.tcl routed_guides.tcl route
   pre_global_route.tcl tie_padding.tcl supplies.tcl)
 
 .PHONY: synth floorplan place cts groute route repair final views clean FORCE
-.PHONY: ci-place ci-checks check-floorplan check-floorplan-bad signoff-early run-openroad
+.PHONY: ci-place ci-global-place ci-checks ci-checks-bad check-floorplan check-floorplan-bad signoff-early run-openroad
 .PHONY: check-floorplan-outline-bad check-floorplan-access-bad check-floorplan-density-bad check-floorplan-final
 .PHONY: check-floorplan-scan-bad
 synth:     $(STAMPS)/synth.done
@@ -184,13 +185,42 @@ $(STAMPS)/final.done: $(STAMPS)/final.key
 	cp $< $@
 
 # CI through global placement
-ci-place: ci-checks check-floorplan check-floorplan-bad check-floorplan-outline-bad \
+# The stage runs the first three steps of ORFS placement, up to the database
+# that the scan stitch writes. It shares its files with the place stage, so
+# a run of it clears place.done unless that stamp holds the same key, in
+# which case the full flow's own database is checked as it stands.
+$(STAMPS)/place_gp.key: $(STAMPS)/floorplan.done FORCE
+	$(call content_key,$@,$(CONFIG) $(SETTINGS)/place.mk $(PLACE_FILES),,$<)
+
+$(STAMPS)/place_gp.done: $(STAMPS)/place_gp.key
+	@if cmp -s $< $(STAMPS)/place.done && test -s $(GLOBAL_PLACED); then \
+	  echo "place_gp: the place stage holds the same key, so its global placement is used"; \
+	else \
+	  rm -f $(STAMPS)/place.done $(GLOBAL_PLACED) && \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  test -s $(GLOBAL_PLACED); \
+	fi
+	cp $< $@
+
+ci-global-place: $(STAMPS)/place_gp.done
+
+# CI checks the globally placed database, where the cells are spread but not
+# yet legal, repaired or buffered at the SRAM pins. It still judges the
+# constraints in every mode, the SRAMs' placement, that every cell is placed
+# in the core, the supplies after the flow's own connection step, the grid
+# with its taps, and the floorplan check with the scan chains. Two things
+# need legal placement and are left to the full flow: the row and site
+# legality of standard cells (detailed placement fails on it), and cells
+# under the SRAM halos (the floorplan check judges that no row reaches a
+# halo instead, and prints the count). Utilization and density read up to
+# three points lower than after detailed placement (run 023).
+ci-place: ci-checks ci-checks-bad check-floorplan check-floorplan-bad check-floorplan-outline-bad \
   check-floorplan-access-bad check-floorplan-density-bad check-floorplan-scan-bad
 
-ci-checks: $(STAMPS)/place.done
+ci-checks: $(STAMPS)/place_gp.done
 	@for mode in flow func shift; do \
 	  log=$(REPORTS)/ci_$$mode.log; \
-	  cd $(PROJECT_DIR) && CI_MODE=$$mode CI_DB=$(PLACED) $(OPENROAD) $(SCRIPTS)/ci_check.tcl > $$log 2>&1; status=$$?; \
+	  cd $(PROJECT_DIR) && CI_MODE=$$mode CI_DB=$(GLOBAL_PLACED) $(OPENROAD) $(SCRIPTS)/ci_check.tcl > $$log 2>&1; status=$$?; \
 	  grep "^CI " $$log; \
 	  if sed -n '/^CI_SDC_BEGIN/,/^CI_SDC_END/p' $$log | grep -E '^\[(WARNING|ERROR)'; then \
 	    echo "CI FAIL $$mode: the SDC names something that does not exist"; exit 1; fi; \
@@ -198,9 +228,21 @@ ci-checks: $(STAMPS)/place.done
 	    echo "CI FAIL $$mode: see $$log"; exit 1; fi; \
 	done
 
-check-floorplan: $(STAMPS)/place.done
-	set -o pipefail; cd $(PROJECT_DIR) && openroad -python -exit scripts/check_floorplan.py $(PLACED) \
-	  2>&1 | tee $(REPORTS)/check_floorplan.log | grep -v "^\[WARNING ORD-0039\]"
+# The checks must fail on an SRAM moved onto another and left movable, on a
+# supply pin that no connection rule names, and on a floating grid shape.
+ci-checks-bad: $(STAMPS)/place_gp.done
+	@cd $(PROJECT_DIR) && if CI_MODE=flow CI_DB=$(GLOBAL_PLACED) CI_EDIT=tests/cases/ci_bad/placement.tcl \
+	    $(OPENROAD) $(SCRIPTS)/ci_check.tcl > $(WORK_HOME)/ci_checks_bad.log 2>&1; then \
+	  echo "ci_check passed a broken placement"; exit 1; fi
+	@grep "^CI FAIL flow macro u_bank3/u_macro is PLACED, not fixed" $(WORK_HOME)/ci_checks_bad.log
+	@grep "^CI FAIL flow macro u_bank2/u_macro overlaps u_bank3/u_macro" $(WORK_HOME)/ci_checks_bad.log
+	@grep -x "CI FAIL flow unconnected supply: ci_bad_kapwr/KAPWR" $(WORK_HOME)/ci_checks_bad.log
+	@grep "^CI FAIL flow check_power_grid VDD" $(WORK_HOME)/ci_checks_bad.log
+	@echo "ci_check fails the moved SRAM, the open supply pin and the floating shape, as it must"
+
+check-floorplan: $(STAMPS)/place_gp.done
+	set -o pipefail; cd $(PROJECT_DIR) && openroad -python -exit scripts/check_floorplan.py --db-stage global \
+	  $(GLOBAL_PLACED) 2>&1 | tee $(REPORTS)/check_floorplan.log | grep -v "^\[WARNING ORD-0039\]"
 
 # The check must fail on a pin order with two south pins swapped.
 check-floorplan-bad:
@@ -213,7 +255,9 @@ check-floorplan-bad:
 
 # It must also fail on a die with width and height swapped, on SRAM pins that
 # lack room or face a blockage, and on L2 filled past the density limit.
-# The last two edit the placed database in memory and skip the scan chains.
+# The last two edit the globally placed database in memory and skip the scan
+# chains. The moved SRAM of the pin case also brings rows into its halo,
+# which is how the halos are judged at global placement.
 check-floorplan-outline-bad:
 	@mkdir -p $(WORK_HOME)
 	@cd $(PROJECT_DIR) && if python3 scripts/check_floorplan.py --settings-only \
@@ -222,24 +266,25 @@ check-floorplan-outline-bad:
 	@grep "^FAIL settings outline" $(WORK_HOME)/check_floorplan_outline_bad.log
 	@echo "check_floorplan fails the swapped die, as it must"
 
-check-floorplan-access-bad: $(STAMPS)/place.done
-	@cd $(PROJECT_DIR) && if openroad -python -exit scripts/check_floorplan.py --no-chains \
-	    --edit tests/cases/floorplan_bad/pin_access.py $(PLACED) > $(WORK_HOME)/check_floorplan_access_bad.log 2>&1; then \
+check-floorplan-access-bad: $(STAMPS)/place_gp.done
+	@cd $(PROJECT_DIR) && if openroad -python -exit scripts/check_floorplan.py --no-chains --db-stage global \
+	    --edit tests/cases/floorplan_bad/pin_access.py $(GLOBAL_PLACED) > $(WORK_HOME)/check_floorplan_access_bad.log 2>&1; then \
 	  echo "check_floorplan passed SRAM pins without access"; exit 1; fi
 	@grep -E "^FAIL SRAM pin access: .*u_bank0 [0-9]+.*u_llr1 [0-9]+" $(WORK_HOME)/check_floorplan_access_bad.log
+	@grep "^FAIL rows under halos" $(WORK_HOME)/check_floorplan_access_bad.log
 	@echo "check_floorplan fails the blocked and moved SRAM pins, as it must"
 
-check-floorplan-density-bad: $(STAMPS)/place.done
-	@cd $(PROJECT_DIR) && if openroad -python -exit scripts/check_floorplan.py --no-chains \
-	    --edit tests/cases/floorplan_bad/density.py $(PLACED) > $(WORK_HOME)/check_floorplan_density_bad.log 2>&1; then \
+check-floorplan-density-bad: $(STAMPS)/place_gp.done
+	@cd $(PROJECT_DIR) && if openroad -python -exit scripts/check_floorplan.py --no-chains --db-stage global \
+	    --edit tests/cases/floorplan_bad/density.py $(GLOBAL_PLACED) > $(WORK_HOME)/check_floorplan_density_bad.log 2>&1; then \
 	  echo "check_floorplan passed an overfilled L2"; exit 1; fi
 	@grep "^FAIL density L2" $(WORK_HOME)/check_floorplan_density_bad.log
 	@echo "check_floorplan fails the overfilled L2, as it must"
 
 # A chain whose scan_out gate is not enabled by scan_en is not stitched.
-check-floorplan-scan-bad: $(STAMPS)/place.done
-	@cd $(PROJECT_DIR) && if openroad -python -exit scripts/check_floorplan.py \
-	    --edit tests/cases/floorplan_bad/scan_gate.py $(PLACED) > $(WORK_HOME)/check_floorplan_scan_bad.log 2>&1; then \
+check-floorplan-scan-bad: $(STAMPS)/place_gp.done
+	@cd $(PROJECT_DIR) && if openroad -python -exit scripts/check_floorplan.py --db-stage global \
+	    --edit tests/cases/floorplan_bad/scan_gate.py $(GLOBAL_PLACED) > $(WORK_HOME)/check_floorplan_scan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a scan_out gate without scan_en"; exit 1; fi
 	@grep "^FAIL scan chains: chain 3 is not stitched" $(WORK_HOME)/check_floorplan_scan_bad.log
 	@echo "check_floorplan fails the scan_out gate without scan_en, as it must"
@@ -249,8 +294,8 @@ check-floorplan-final: $(STAMPS)/final.done
 	set -o pipefail; cd $(PROJECT_DIR) && openroad -python -exit scripts/check_floorplan.py --db-stage final --stage freeze \
 	  $(RESULTS)/6_final.odb 2>&1 | tee $(REPORTS)/check_floorplan_final.log | grep -v "^\[WARNING ORD-0039\]"
 
-signoff-early: $(STAMPS)/place.done
-	cd $(PROJECT_DIR) && signoff run signoff/ifdfe.toml --early $(PLACED)
+signoff-early: $(STAMPS)/place_gp.done
+	cd $(PROJECT_DIR) && signoff run signoff/ifdfe.toml --early $(GLOBAL_PLACED)
 
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(STAMPS)

@@ -2,7 +2,7 @@
 """Hold a placed or routed ifdfe and the flow's settings to the floorplan and scan targets.
 
 Run under OpenROAD's Python:
-    openroad -python -exit scripts/check_floorplan.py build/flow/results/sky130hd/ifdfe/base/3_place.odb
+    openroad -python -exit scripts/check_floorplan.py --db-stage global build/flow/results/sky130hd/ifdfe/base/3_3_place_gp.odb
 """
 
 import argparse
@@ -272,7 +272,7 @@ def check_macros(block, slots):
     return srams, height
 
 
-def check_keepouts(block, srams, bands=True):
+def check_keepouts(block, srams, db_stage):
     halo = int(HALO_UM * block.getDbUnitsPerMicron())
     grown = []
     for inst in srams:
@@ -288,9 +288,13 @@ def check_keepouts(block, srams, bands=True):
     intruders = [inst.getName() for inst in block.getInsts()
                  if not inst.getMaster().isBlock() and inst.isPlaced()
                  and any(inside(inst.getBBox(), area) for area in grown)]
-    record(not intruders, "cells under halos", f"{len(intruders)} cells, first {intruders[:3]}" if intruders
-           else "none")
-    if not bands:
+    if db_stage == "global":
+        print(f"note: cells under halos not judged, because global placement leaves some on the SRAMs "
+              f"({len(intruders)} here) and legalization moves them to rows, which no halo holds")
+    else:
+        record(not intruders, "cells under halos", f"{len(intruders)} cells, first {intruders[:3]}" if intruders
+               else "none")
+    if db_stage == "final":
         print("note: pin-edge bands not checked, because soft blockages steer global placement only")
         return
     soft = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
@@ -697,8 +701,8 @@ def main():
     parser.add_argument("--settings-only", action="store_true",
                         help="check the settings alone, without a database")
     parser.add_argument("--no-chains", action="store_true", help="before the chains are stitched")
-    parser.add_argument("--db-stage", choices=["place", "final"], default="place",
-                        help="flow stage that wrote the database")
+    parser.add_argument("--db-stage", choices=["global", "place", "final"], default="place",
+                        help="flow stage that wrote the database: global placement, detailed placement or final")
     parser.add_argument("--edit", type=Path, help="Python file run on the loaded block before the checks")
     args = parser.parse_args()
     if args.edit and args.settings_only:
@@ -726,13 +730,13 @@ def main():
             if args.edit:
                 exec(compile(args.edit.read_text(), str(args.edit), "exec"), {"block": block, "odb": odb})
                 print(f"note: database edited by {args.edit} before the checks")
-            placed = args.db_stage == "place"
+            placed = args.db_stage != "final"
             check_pins(block, south, north, top_layer)
             die = block.getDieArea()
             check_outline("outline", microns(block, die.dx()), microns(block, die.dy()))
             slots = macro_slots()
             srams, _ = check_macros(block, slots)
-            check_keepouts(block, srams, bands=placed)
+            check_keepouts(block, srams, args.db_stage)
             check_pin_access(block, srams)
             check_utilization(block, srams, args.stage)
             if placed:
