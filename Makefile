@@ -12,8 +12,10 @@ GLOBAL_PLACED  = build/flow/results/sky130hd/ifdfe/base/3_3_place_gp.odb
         check-floorplan-final
 
 # The function checks run beside the flow, which keeps its stages in order.
+# The flow is named first so that it takes a job slot at once, and it stops
+# at global placement (flow/flow.mk says what its checks judge there).
 test:
-	$(MAKE) --no-print-directory -j2 --output-sync=target test-function test-flow
+	$(MAKE) --no-print-directory -j2 --output-sync=target test-flow test-function
 
 test-function: model vectors-check crossing function bound-checks
 
