@@ -214,35 +214,92 @@ never ends on a first stage, and flops on the falling edge shift first.
 Clock tree
 ==========
 
-``clk_core`` enters on the north edge and drives four kinds of sink: the
-ungated registers (sequencer, stream units, crossings), three clock gates
-(transform engine, coefficient unit, decision loop) with some 1,000 to
-1,600 registers behind each, and the two clock pins of each SRAM. The tree
-builder gives macro sinks a tree of their own and balances it against the
-registers only coarsely. In run 004 the gates sat on that macro tree, so
-the gated registers were clocked about 1.4 ns before the ungated ones and
-the SRAMs.
+``clk_core`` enters on the north edge over L1 and drives 4,268 sinks: about
+680 ungated registers (sequencer, stream units, crossings), the registers
+behind the three unit clock gates (transform engine, coefficient unit,
+decision loop, some 1,000 to 1,600 each) and the two clock pins of each
+SRAM. The registers of one unit are spread over most of the die (the
+transform engine's from the west strip to column B), so a gated tree that
+starts from one gate crosses up to 1.5 mm. With the tree builder's stock
+H-tree, that gave clock nets of 0.7 to 2.1 mm on one clkbuf_16, slew up to
+0.875 ns at ss, and an insertion delay of 4.52 ns, because every other
+register was delayed to match the slowest gated tree (runs 012 to 022).
 
-The flow therefore takes the SRAM clock pins off ``clk_core`` before the
-tree is built (``pre_cts.tcl``). The tree builder then balances the three
-gated trees against the ungated registers, with delay buffers on the
-shorter branches. Afterwards ``clock_branches.tcl`` puts a clkbuf_16 at
-each clock port, because the port's driving cell cannot drive the wire to
-the tree's root, and builds a separate tree for the 18 SRAM clock pins from
-a root at their centre. Each node of that tree splits its pins in two at
-the median of their wider extent, down to leaf nets of two or three pins, so
-every pin is four buffers below the root. The branch is then delayed by
-clkbuf_16 stages until its mean arrival is within half a stage of the mean
-arrival of the ``clk_core`` registers. A second call of the tree builder
-would do the same job, but in the flow's session it stops with CTS-0065
-(run 005). ``pclk`` has about 100 sinks in L2 and gets one
-level of buffers.
+The tree is therefore built in three parts before the tree builder runs.
+
+* Clock gates split by cluster (``clock_gates.tcl``). Each unit's gate is
+  cloned once for every cluster of its registers, found by k-means on their
+  locations with about 120 registers a cluster (a cluster larger than 1.25
+  times the mean is halved again). Every clone stands at the centre of its
+  cluster with the unit's enable and ``scan_en``. The clones compute the
+  same function, so equivalence and the scan shift test see the same
+  design. The three gates become 43.
+* A tap for each cluster of ungated registers, a clkbuf_16 at its centre,
+  found the same way with at most 100 registers.
+* A trunk of clkinv_16 from the port to every tap and SRAM clock pin
+  (``clock_trunk.tcl``). The root stands at the centre of the taps. Each
+  node drives its taps on one net when they fit the load below, and
+  otherwise splits them by their median into eight, four or two groups,
+  whichever one net can still reach, with an inverter at the centre of each
+  group. A node reached through an odd number of inverters gets one more
+  beside it, so every tap sees the port's phase.
+
+The tree builder then builds only the trees below the register taps
+(``-clk_nets``), with a leaf buffer for at most 20 registers within 60 µm.
+Afterwards ``clock_branches.tcl`` puts a clkbuf_16 at each clock port and
+balances the taps: each tap whose registers' mean arrival (an SRAM pin's
+own arrival) is more than 0.15 ns before the latest tap gets clkbuf_16
+stages at its input. ``pclk`` has about 100 sinks in L2 and gets its tree
+from the tree builder.
+
+Stage load
+----------
+
+The trunk is sized from the drive of its cells at ss_100C_1v60 and the
+wire's capacitance. From the library, with a 0.3 ns input edge:
+
+============  ========  =================  ====================
+cell          load pF   delay ns           output edge ns
+============  ========  =================  ====================
+clkbuf_16     0.10      0.42 / 0.44        0.18 / 0.13
+clkbuf_16     0.20      0.53 / 0.52        0.32 / 0.22
+clkinv_16     0.20      0.30 / 0.32        0.22 / 0.23
+clkinv_16     0.30      0.37 / 0.39        0.31 / 0.33
+============  ========  =================  ====================
+
+A clkinv_16 stage is about 0.2 ns faster than a clkbuf_16 stage at the same
+load and drives half as much again at the same edge, so the trunk is made
+of inverters. We hold each trunk net to 0.30 pF, which gives an edge of
+0.33 ns at the placement estimate and leaves 0.17 ns of the SDC's 0.5 ns
+limit to the router's detours and the sign-off extraction. The wire is
+taken at 0.2 fF/µm (met3 0.215, met4 0.148 in the platform's figures), and
+the loads at their input capacitance (clkinv_16 38.4 fF, clkbuf_16 7.5 fF,
+sdlclkp_4 4.0 fF, SRAM clock pin 6.9 fF). A net's wire is estimated as the
+box of its driver and loads times 1 + n/20 for n loads. Two inverters at
+the ends of 1,000 µm take 0.08 + 0.20 = 0.28 pF, so a single edge is held
+to 1,000 µm, with inverters along it beyond that.
+
+The leaf buffers below the taps drive at most 20 register clock pins (about
+1.8 fF each) and the wire of a 60 µm cluster, about 90 fF in all, which is a
+0.16 ns edge at ss and about 75 ps at typical. A detour to twice the box
+adds about 50 fF and keeps the typical edge under the sign-off's 150 ps for
+clock pins. The tree builder puts buffers 300 µm apart on longer wires
+within a tap's tree. The leaf nets drive registers, so the global router
+routes them on met1 and met2 like signal nets (``MIN_CLK_ROUTING_LAYER``
+applies to clock nets without register pins only); in L1 and the channels
+they are short enough that a detour there does not reach the limit. The
+trunk's nets, which drive no register, stay on met3 and met4.
+
+Targets
+-------
 
 Targets, at ss_100C_1v60 in functional mode:
 
 ======================  =============================================
 item                    target
 ======================  =============================================
+clock net slew          no clock pin over the 0.5 ns limit at any
+                        corner, clock pins within 150 ps at typical
 SRAM clock pins         within ±0.50 ns of the mean arrival of the
                         registers that drive or capture the SRAM
 port registers          spread at most 0.80 ns within each interface
@@ -254,12 +311,22 @@ Half a nanosecond is 4% of the ``clk_core`` period, which the SRAM's
 address setup and read paths absorb without a change of pipeline. The
 port spread is that of the registers themselves; the port budgets count
 from their mean arrival, so the spread shows up at the chip top as skew
-between the block's ports. The insertion limit keeps the latency that the
-chip top must match at each of the eight instances below a third of the
-period. ``scripts/check_clocks.tcl`` (``make check-clocks``) measures all
+between the block's ports.
+
+The insertion limit comes from the interfaces. The top times the block's
+ports from its clock pin plus this latency, so it must clock its own
+stream registers that much later, and the two trees share nothing below the
+block's clock pin. With 5% OCV on both, a path between the top and the
+block loses about 10% of the uncommon latency, 0.45 ns at 4.5 ns, which is
+a tenth of the 4.4 ns sample and channel budget. The limit keeps that loss
+to a tenth. The latency is also what the top must match at each of the
+eight instances.
+
+``scripts/check_clocks.tcl`` (``make check-clocks``) measures the last
 three on the tree and on the final database, and ``make check-clocks-bad``
 runs it with one SRAM's ``clk0`` moved to the net after the port buffer,
-where it must fail.
+where it must fail. Sign-off's ``electrical`` and ``clocks`` checks judge
+the slew.
 
 Checks
 ======
@@ -306,9 +373,11 @@ scan                   no flop without scan, every SCE on ``scan_en``, nine
 
 The trial band is loose because the cell area is not known before the RTL
 is complete. From RTL freeze the routed database is held to the freeze band
-(``check-floorplan-final``). CI checks the placed database, which holds less
-cell area than the routed one because the tree, repair and diodes come later
-(0.608 mm² placed in run 008), so it keeps the trial band. On the routed
+(``check-floorplan-final``). CI checks the globally placed database, which
+holds less cell area than the routed one because repair, the tree and the
+diodes come later (0.608 mm² placed in run 008, and about 1 point of
+utilization less again before placement's repair, run 023), so it keeps the
+trial band. On the routed
 database (``--db-stage final``) the check leaves out the pin-edge bands and
 the density, which steer placement only, and says so in its output.
 

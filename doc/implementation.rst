@@ -209,13 +209,16 @@ the RTL (``make bound-checks``). Each of its three forced faults must fail on
 its own assertion.
 
 The second group takes the design through synthesis, floorplan and global
-placement. On the placed database it checks each mode's constraints for
-anything that matches nothing, unconstrained endpoints, illegal placement and
-unconnected supplies (``ci_check.tcl``), and runs the floorplan check in the
-trial band with its five bad cases. It then checks that the committed feed
-points of the drop check are what the floorplan gives, and runs
-``signoff run --early`` on the placed database. Placement takes most of the
-flow group's time.
+placement, and stops there (``3_3_place_gp.odb``, with the scan chains
+stitched). On that database it checks each mode's constraints for anything
+that matches nothing and for unconstrained endpoints, the SRAMs' placement,
+the supplies after the flow's own connection step, and the grid with its
+taps and SRAMs (``ci_check.tcl``, with a bad case), and runs the floorplan
+check in the trial band with its five bad cases. Row and site legality of
+the standard cells is left to the full flow's detailed placement. It then
+checks that the committed feed points of the drop check are what the
+floorplan gives, and runs ``signoff run --early`` on the same database
+(run 023: 824 s for the whole of ``.ci/run``).
 
 ECO stage
 =========

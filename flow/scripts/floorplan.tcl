@@ -93,7 +93,22 @@ foreach column {A B C} {
   }
 }
 
+# ECO room
+# The ECO revision adds its threshold compares, bound and gate beside the
+# decision loop's soft map, which stands in C23 beside u_llr1 and u_soft. A
+# partial blockage in L2 at the mouth of C23 holds the base's cells there to
+# 40%, so that the ECO's cells find free sites and routing room without
+# moving base cells. floorplan.rst derives its size.
+set room_density 40
+set room_lx [expr {$column_x(L2) + 20.0}]
+set room_ux [expr {$column_x(C) - $band}]
+set room_ly [expr {$row_top(2) - 100.0}]
+set room_uy $row_y(3)
+create_blockage -region [list $room_lx $room_ly $room_ux $room_uy] -max_density $room_density
+
 utl::info FLW 912 [format "Columns A %.2f, L1 %.2f, B %.2f, L2 %.2f (%.2f wide), C %.2f" \
   $column_x(A) $column_x(L1) $column_x(B) $column_x(L2) $column_width(L2) $column_x(C)]
 utl::info FLW 913 [format "Rows at %.2f, %.2f, %.2f; channels S %.2f, C12 %.2f, C23 %.2f" \
   $row_y(1) $row_y(2) $row_y(3) $channel_height(S) $channel_height(C12) $channel_height(C23)]
+utl::info FLW 914 [format "ECO room (%.2f, %.2f) to (%.2f, %.2f), base cells at most %d%%" \
+  $room_lx $room_ly $room_ux $room_uy $room_density]

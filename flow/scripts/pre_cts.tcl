@@ -1,11 +1,11 @@
 # Before the clock tree
 source $::env(FLOW_DIR)/scripts/tie_padding.tcl
+source $::env(FLOW_DIR)/scripts/long_wires.tcl
 
 # The tree builder puts SRAM clock pins on a macro tree of their own and
 # balances it against the registers only coarsely (run 004: SRAMs clocked
 # about 3 ns before the transform engine's registers). The SRAM clock pins are
-# taken off clk_core here, so that one tree serves the registers and the clock
-# gates, and clock_branches.tcl gives them a branch of their own afterwards.
+# taken off clk_core here, and clock_trunk.tcl drives them from its trunk.
 set ::ifdfe_sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SRAM_NAME)} { continue }
@@ -23,3 +23,6 @@ puts "pre_cts: [llength $::ifdfe_sram_clock_pins] SRAM clock pins taken off clk_
 if {[llength $::ifdfe_sram_clock_pins] != 18} {
   error "pre_cts: expected 18 SRAM clock pins"
 }
+
+source $::env(FLOW_DIR)/scripts/clock_gates.tcl
+source $::env(FLOW_DIR)/scripts/clock_trunk.tcl

@@ -6,3 +6,10 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/post_cts.tcl
 export IFDFE_SDC              = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.1
+
+# Tree builder, below the trunk's taps only
+# clock_trunk.tcl adds -clk_nets with the tap nets. A leaf buffer takes 20
+# registers within 60 um, about 0.1 pF, and buffers stand 300 um apart on
+# longer wires, the trunk's edge length. floorplan.rst derives both.
+export IFDFE_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 80 -distance_between_buffers 300

@@ -1,0 +1,9 @@
+# Long signal wires, buffered before the tree
+
+# Six signal nets of 560 to 720 um, four of them into SRAM input buffers,
+# ended at 0.51 to 0.62 ns of slew at ss (run 022), because routing added
+# length and antenna diodes that the placement estimate did not have. Every
+# signal wire over 400 um gets buffers here, so that the tree and the router
+# see them. floorplan.rst derives the length.
+estimate_parasitics -placement
+repair_design -max_wire_length 400 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)

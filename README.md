@@ -68,10 +68,13 @@ The test command is
 
 and continuous integration runs it through `.ci/run`. It runs the model's
 tests, the crossing bench, the testbench with coverage and mutants, and the
-flow through global placement with its own checks and `signoff run --early`.
-A run of `.ci/run` on a clean clone of adfbd71, with an empty home folder and
-beside the base flow of run 022, took 25 minutes (1,517 s) against the aim
-of 20.
+flow through global placement with its own checks and `signoff run --early`
+on the globally placed database. A run of `.ci/run` on a clean clone of
+14b87d1 with an empty home folder passed in 824 s (13.7 minutes, run 023),
+within the aim of 20. The flow group takes all of it: synthesis and
+floorplan 163 s, global placement 446 s (it shared the CPUs with the
+mutants), the checks and their bad cases 164 s, and the early sign-off
+50 s. Release 1.0's CI took 1,517 s.
 
 ## Building
 
