@@ -660,34 +660,152 @@ the descriptor's allocation).
 Size and timing
 ---------------
 
-=============  =====  =====  ========  ==========================================================
-module         flops  alone  in ifdfe  added logic
-=============  =====  =====  ========  ==========================================================
-apb_regs       6      15     18        THRESHOLD, its read-back
-cfg_sync       12     12     12        6 bits of the pclk hold, the core's copy
-smp_in         6      22     23        burst register, descriptor multiplexer
-seq            24     18     40        threshold of four descriptors, the block's multiplexer
-dfe_loop       19     126    141       divider inputs, ``H``, ``Lk`` and the all-zero flag
-seq_div        0      48     55        fifth digit and zero-remainder test brought out
-demap          0      95     112       two key compares per axis, gate on 14 magnitude bits
-total          67     336    401
-=============  =====  =====  ========  ==========================================================
+The patch in ``eco/`` adds 462 cells (67 flops) to the synthesized base, or
+403 when every unit is mapped for fewest cells (``make eco-patch``, run 024).
+That is more than the ECO's limit of 400 before any repair buffer, move or
+resize, and run 022's repair brought the stage to 1,149. The table splits
+the 462 by function. We mapped the patch's logic once more with each
+function in a module of its own and patched the same synthesized base with
+it, because the patch's own units join several functions. The module
+boundaries cost 25 cells (487 against 462), so the split is close but not
+exact.
 
-The counts are the differences of a Yosys mapping to sky130hd before and
-after the patch, without repair, once for each changed module alone and once
-within the whole design. In the whole design the unchanged units moved by
--17 to +32 cells between the two mappings, so the estimate is about 340 to
-400 cells against the ECO's limit of 400, with little room for repair
-buffers. The reset-free threshold copies already save about 110 cells of
-reset and enable logic against copies with a reset. In a mapping of the
-decision loop alone with the flow's ABC area script, timed without wires at
-the slow corner, the soft map path from ``z`` to its registers grew from
-5.10 to 5.13 ns, and the bound registers reach the same
-endpoints in 4.50 ns, so the gate is not on the critical path. The routed
-figure is the soft map stage slack on the ECO's database. The flops join the
-existing clock leaves of the registers, the crossings, the sample input, the
-sequencer and the decision loop. The decision loop's region is placed at
-most 65% dense, so that the gate and its cells fit beside their clock leaves.
+============================================  =====  ============  ===========
+function                                      flops  split, delay  split, area
+============================================  =====  ============  ===========
+THRESHOLD register (``u_apb_regs``)           6      14            14
+read-back into PRDATA                         0      16            16
+snapshot: pclk hold and core copy             12     13            13
+burst register (``u_smp_in``)                 6      6             6
+descriptor multiplexer on ``smp_start``       0      6             6
+descriptor slots (``u_seq``)                  24     24            24
+slot read by the running block                0      18            18
+divider leg: load, steps, input multiplexers  0      80            54
+fifth digit and zero-remainder test           0      62            53
+bound registers ``H``, ``Lk``, all-zero flag  19     96            86
+key compares, both axes                       0      106           86
+gate on 46 decision nets                      0      46            46
+total of the split                            67     487           422
+as patched, units joined                      67     462           403
+============================================  =====  ============  ===========
+
+The delay column maps the divider, the bound and the demapper for delay, as
+the release did. The same patch by unit is 21 cells in ``u_apb_regs``, 13 in
+``u_cfg_sync``, 12 in ``u_smp_in``, 42 in ``u_seq``, 163 in ``u_dfe_loop``,
+62 in its divider and 149 in its demapper. A synthesis of the whole patched
+RTL with the flow's settings (``make eco-synth``) is no use for this split.
+It counts 279 cells more in the changed units, but the unchanged transform
+engine and coefficient unit moved by -705 and +549 cells between the two
+runs.
+
+Smaller patch
+-------------
+
+This is the form that we propose for the next revision of the patches. It
+keeps the rule and the bound above exactly, and the reference model keeps
+its role: its compare form must equal its LLR form for every ``T``, gain and
+``z`` in both modulations. Until the patches are rewritten, ``eco/`` holds
+the form of the sections above.
+
+=====================================  =========================  ==============  =====================
+form                                   patch cells, area / delay  slack estimate  exact rule
+=====================================  =========================  ==============  =====================
+current patch                          403 / 462                  about 2.1 ns    yes
+LLR magnitudes in the soft map cycle   about 2,100 more           about -10 ns    yes, misses timing
+five-step bound, remainder test first  292 / 348                  about 0.2 ns    yes, uses the reserve
+five-step bound, remainder test last   326 / 423                  about 2.5 ns    yes (proposed)
+=====================================  =========================  ==============  =====================
+
+The cell counts are patches of the synthesized base with the flow's own
+mapping (fewest cells, or delay on the divider and the demapper). The LLR
+form was counted on the demapper alone, which it grows from 1,679 to 3,758
+cells, because its four multipliers rule it out before any patch. The slack
+estimates come from the demapper synthesized alone with each form and timed
+with OpenSTA at ss_100C_1v60 with no wire load. We subtract the form's loss
+against the base demapper under the same mapping from the routed 2.49 ns of
+the base. They are estimates only, because two mappings of the current form
+differed by 1.9 ns before the flow's cell exclusions were applied. They
+rank the forms but do not predict the routed figure: the current patch, estimated at 2.1 ns, read 1.688 ns placed and
+0.087 ns routed in run 022, where its nets left the channel beside
+``u_llr1``.
+
+The proposed form changes four parts.
+
+* Bound. The divider takes a fifth step, so its quotient register holds
+  ``q`` and ``e`` is the test for a nonzero remainder, from tick
+  ``SYMBOL0 + 2`` to the end of the pass. The bound registers, the fifth
+  digit beside the divider and the 19 flops go. ``H`` and ``Lk`` become
+  logic on the divider's registers, the block's ``T`` and the modulation,
+  all of which stay constant while the symbols run. The remainder is below
+  the gain, so only its low 8 bits are tested. The compares take ``q``
+  early and ``e`` last, because ``e`` sits at the least significant end
+  of ``H`` (``key ≥ 2q + e`` is ``key > 2q``, or ``key = 2q`` and ``e = 0``).
+  ``T = 0`` and the all-zero case act on the gate, not on ``H``.
+* Schedule. The divider steps in ticks ``SYMBOL0 - 3`` to ``SYMBOL0 + 1``
+  (29 to 33) and then idles until the next pass loads it. Nothing else
+  moves, and the bound is still valid when ``z(0)`` is mapped.
+* Gate. A zeroed symbol forces the select of the wrap multiplexer, and the
+  wrap word is zero outside the wrap ticks (``second_pass_q`` and the wrap
+  window both enable it). The decision registers then load a zero word, so
+  sign and magnitude are both zero. This takes one gate on the select and
+  one on the wrap word's enable, against 46 gates on the decision nets.
+* Configuration. No new load is placed on ``smp_start``. There is no
+  registered start flag in the sample input, so the slot is written one
+  cycle after the allocation, into the slot that the sequencer already
+  calls ``alloc_ptr - 1``. The first block of a burst is recognized because
+  ``burst_gen`` differs from a 2-bit copy taken at the previous slot write.
+  That block takes the core copy of THRESHOLD, and every later block the
+  threshold kept with that copy (a 6-bit register in ``u_seq``). The core
+  copy is captured one cycle after the base's own fields, so one cycle
+  after a start it still holds the value that passes, modulation and tag
+  took at that start. The burst register and the multiplexer in
+  ``u_smp_in`` go. The 2-bit copy must take ``rst_core_n``, because after
+  a core reset it could equal ``burst_gen`` by chance and the first burst
+  would keep a stale threshold.
+
+Some savings were looked for and not found. The compares cannot be shared
+between the axes, because both axes are judged in the same A cycle and
+their larger key would itself need a compare. Signs already share one
+compare through the key, and the passes use one compare each by nature.
+The slots cannot carry fewer than 6 bits, because ``T`` has 33 distinct
+behaviours (0, 1 to 31, and 32 or more). No existing field is free: passes,
+modulation, tag and generation are all in use, and the spare SRAM bits lie
+in ``u_chan``, which the next burst may overwrite before the block's D, and
+in ``u_llr0`` and ``u_llr1``, which D itself writes. Two slots chosen by
+parity are not enough either, because a block's next-but-one successor can
+be allocated while the block is still in its last D.
+
+For example, a three-block burst starts at ``T = 0`` in cycle 100, and a
+snapshot carrying a THRESHOLD write of 20 reaches the base's fields in cycle
+101. The late core copy changes only in cycle 102, so the first slot, written
+in cycle 101, holds 0 as passes, modulation and tag hold the old snapshot.
+The register in ``u_seq`` takes 0 with it, and blocks 1 and 2 take 0 from
+that register, which is review case E3. When a one-sample block is followed
+by a start in the next cycle, the two slot writes fall in consecutive cycles
+in allocation order, and the second one sees the new ``burst_gen``.
+
+================================================  =====  =====
+proposed patch, mapped for fewest cells           cells  flops
+================================================  =====  =====
+``u_apb_regs``: THRESHOLD and read-back           21     6
+``u_cfg_sync``: hold, late core copy              14     13
+``u_seq``: slots, first-block test, slot read     67     33
+``u_dfe_loop``: divider leg, wrap enable, bound   96     0
+``u_demap``: compares and gate                    128    0
+total                                             326    52
+================================================  =====  =====
+
+Against the limit of 400 this leaves 74 cells for buffers, moves and
+resizes, half of the 150 that the goal sets aside for them (run 022's repair
+changed about 700). The
+proposed form therefore does not reach the goal of about 250 cells.
+The descriptor path costs 14 cells more than before, which is the price of
+keeping ``smp_start`` free. The candidates that remain are a 4:1
+multiplexer cell for the slot read (about 12 cells, since the mapper builds
+it from three 2:1 multiplexers a bit) and a read-back on the base's own
+address decode (about 6). The compares, at 127 cells, are the largest item
+left. None of the proposed counts has been through the equivalence check,
+because no RTL of this form exists yet.
 
 Verification
 ------------
