@@ -7,7 +7,12 @@ it: areas and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. A second review of the plan added cases R1 to R4, and writing the
 specification added S1 to S4. A review of the ECO design-in added E1 to E4,
-worked by hand against the design-in, and the notes E5 to E7. Each row gives
+worked by hand against the design-in, and the notes E5 to E7. A review of
+the smaller patch that the design-in proposes added E8 to E11. Its reviewer
+read the requirements, the ECO design-in and what it leans on, and the base
+RTL, patch and model where a case was open, and ran nothing but an
+exhaustive check of the bound table and its compare logic and a timing
+analysis of the form's sketches. Each row gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Bench runs are named by their plusargs
 (``test=workload``), and flow runs by their record in ``runs/``. ECO rows
@@ -272,3 +277,41 @@ run 017).
        counted 1,149 with repair (run 019: 1,094; run 017: 1,012), over the
        goal of 400
        (``signoff/pending``)
+   * - E8
+     - The proposed form's 326 cells and its slack estimate of about 2.5 ns
+       come from different mappings. 326 is the fewest-cells mapping. With
+       the project's own recipe the demapper sketch loses 2.76 ns against
+       the base, on a path from ``qam16`` through the band and wide terms,
+       the compare and ``zeroed`` to the wrap select, which gives about
+       -0.3 ns by the specification's method. Mapped as the release maps
+       (delay on the divider, bound and demapper) the form takes 423 cells,
+       and with delay on the demapper alone 402.
+     - high
+     - One mapping is chosen and both its cell count and its slack estimate
+       are given from it, or the specification says that the form does not
+       fit.
+     - specification, ECO design-in, Size and timing (open until the
+       mapping is counted and timed)
+   * - E9
+     - The 74-cell margin leaves out cells that the goal counts. The goal
+       counts added, removed, moved and resized cells, so the sketch's 7
+       removed cells and the 2 cells of the burst copy's reset leave 65, and
+       the delay mapping is at 430.
+     - medium
+     - The budget is stated against the goal's own sum.
+     - specification, ECO design-in, Size and timing (open until the
+       mapping is counted)
+   * - E10
+     - The aim of about 250 cells and the 150 cells set aside for the
+       repair are defined nowhere but in the one paragraph that uses them.
+     - low
+     - The specification states the aim and its reason where the budget is
+       kept.
+     - specification, ECO design-in, Size and timing
+   * - E11
+     - ``H`` reaches 1,952, not 1,953: it is largest at ``gq = 1``,
+       ``T = 31``, where ``q = 976`` and ``e = 0``.
+     - low
+     - Corrected in the specification.
+     - ``test_bound_form_equals_llr_form_everywhere``, whose sweep includes
+       that case

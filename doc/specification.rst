@@ -596,7 +596,7 @@ and ``Lk`` 7. For example, QPSK at ``gq = 16`` and ``T = 4`` gives ``q = 7``,
 band, and ``(16, 0)`` is kept.
 
 The bound needs ``z`` beyond the soft map's 8 bits, since ``H`` reaches
-1,953. Above 12 bits every LLR of the axis is 31, so the compare gives the
+1,952 (QPSK, ``gq = 1``, ``T = 31``, so ``q = 976`` and ``e = 0``). Above 12 bits every LLR of the axis is 31, so the compare gives the
 same result on ``z`` before or after its 12-bit saturation, and the RTL
 compares the loop's 14-bit sum. The reference model holds both forms, and
 its test proves them equal for every ``T`` from 0 to 63, every gain (``gq``
@@ -660,10 +660,18 @@ the descriptor's allocation).
 Size and timing
 ---------------
 
+The ECO's limit is 400 cells, and sign-off's ``eco_cells`` goal counts
+every base cell that the stage touches: cells added, base cells removed,
+moved and resized. The patch itself is only the first part of that count,
+because the layout stage then buffers, moves and resizes cells round it
+(run 022 counted 1,149 for a patch of 462). We therefore aim at a patch of
+about 250 cells, which leaves about 150 for the repair. That share is a
+plan, not a measured need, and run 022's repair alone changed about 700.
+
 The patch in ``eco/`` adds 462 cells (67 flops) to the synthesized base, or
 403 when every unit is mapped for fewest cells (``make eco-patch``, run 024).
 That is more than the ECO's limit of 400 before any repair buffer, move or
-resize, and run 022's repair brought the stage to 1,149. The table splits
+resize. The table splits
 the 462 by function. We mapped the patch's logic once more with each
 function in a module of its own and patched the same synthesized base with
 it, because the patch's own units join several functions. The module
@@ -796,9 +804,8 @@ total                                             326    52
 ================================================  =====  =====
 
 Against the limit of 400 this leaves 74 cells for buffers, moves and
-resizes, half of the 150 that the goal sets aside for them (run 022's repair
-changed about 700). The
-proposed form therefore does not reach the goal of about 250 cells.
+resizes, half of the 150 that the aim above leaves for them. The proposed
+form therefore does not reach the aim of about 250 cells.
 The descriptor path costs 14 cells more than before, which is the price of
 keeping ``smp_start`` free. The candidates that remain are a 4:1
 multiplexer cell for the slot read (about 12 cells, since the mapper builds
