@@ -287,20 +287,21 @@ run 017).
        (delay on the divider, bound and demapper) the form takes 423 cells,
        and with delay on the demapper alone 402.
      - high
-     - One mapping is chosen and both its cell count and its slack estimate
-       are given from it, or the specification says that the form does not
-       fit.
-     - specification, ECO design-in, Size and timing (open until the
-       mapping is counted and timed)
+     - One mapping of one netlist is counted and timed: the compare cone
+       for delay, the rest for fewest cells, on a cheaper form of the same
+       rule (290 cells added). Its slack estimate is about -0.2 ns as
+       patched and about +1.3 ns with the patch's cells sized, and the
+       specification gives both as estimates.
+     - specification, ECO design-in, Mapping and budget; run 026
    * - E9
      - The 74-cell margin leaves out cells that the goal counts. The goal
        counts added, removed, moved and resized cells, so the sketch's 7
        removed cells and the 2 cells of the burst copy's reset leave 65, and
        the delay mapping is at 430.
      - medium
-     - The budget is stated against the goal's own sum.
-     - specification, ECO design-in, Size and timing (open until the
-       mapping is counted)
+     - The budget is stated against the goal's own sum: 290 added and 7
+       removed count 297 before the layout stage, which leaves 103.
+     - specification, ECO design-in, Mapping and budget; run 026
    * - E10
      - The aim of about 250 cells and the 150 cells set aside for the
        repair are defined nowhere but in the one paragraph that uses them.

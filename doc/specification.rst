@@ -792,27 +792,58 @@ that register, which is review case E3. When a one-sample block is followed
 by a start in the next cycle, the two slot writes fall in consecutive cycles
 in allocation order, and the second one sees the new ``burst_gen``.
 
-================================================  =====  =====
-proposed patch, mapped for fewest cells           cells  flops
-================================================  =====  =====
-``u_apb_regs``: THRESHOLD and read-back           21     6
-``u_cfg_sync``: hold, late core copy              14     13
-``u_seq``: slots, first-block test, slot read     67     33
-``u_dfe_loop``: divider leg, wrap enable, bound   96     0
-``u_demap``: compares and gate                    128    0
-total                                             326    52
-================================================  =====  =====
+Mapping and budget
+------------------
 
-Against the limit of 400 this leaves 74 cells for buffers, moves and
-resizes, half of the 150 that the aim above leaves for them. The proposed
-form therefore does not reach the aim of about 250 cells.
-The descriptor path costs 14 cells more than before, which is the price of
-keeping ``smp_start`` free. The candidates that remain are a 4:1
-multiplexer cell for the slot read (about 12 cells, since the mapper builds
-it from three 2:1 multiplexers a bit) and a read-back on the base's own
-address decode (about 6). The compares, at 127 cells, are the largest item
-left. None of the proposed counts has been through the equivalence check,
-because no RTL of this form exists yet.
+The 326 cells above and the 2.5 ns estimate came from different mappings,
+and neither number holds for the other. We therefore count and time one
+mapping of one netlist. The compare cone (the bound terms from the divider's
+registers, both axes' compares and ``zeroed``) is mapped for delay, because
+it lies on the soft map path, and every other unit is mapped for fewest
+cells. The form itself was also made cheaper while keeping the rule exact:
+
+* The slot read is six 4:1 multiplexer cells instead of eighteen 2:1.
+* ``H`` and ``Lk`` are each one compare per axis. ``key ≥ H`` is an 11-bit
+  compare against ``2q + e``, or against ``64 + (q OR e)`` when the 16QAM
+  quotient reaches 64. ``key < Lk`` is a 7-bit compare against
+  ``2m + 1`` with ``m = (NOT q) + 1 - e`` on 6 bits. This replaces three
+  compares per axis (below, equal and equal to the next value).
+* The all-zero flag for a zero gain tests ``q`` bits 9 to 5 instead of all
+  ten bits. A zero gain divides to 1,023, and no real quotient exceeds 976.
+* The 16QAM band no longer has a term for ``q = 64`` with ``e = 0``. That
+  case cannot occur, because ``16 (2T - 1)`` has exactly four factors of two
+  and so is never 64 times a gain.
+
+We counted each mapping as a patch of the synthesized base (run 026). The
+timing was read with OpenSTA at ss_100C_1v60 on the patched synthesized
+netlist, with the functional constraints and no wires, on the soft map
+stage's 80 endpoints, whose worst path runs through ``zeroed`` to the wrap
+select. It was read twice: as patched, and after the patch's cells alone were
+sized up as the layout stage does first, with every base cell held. The
+estimate subtracts the loss against the base (6.281 ns in the same analysis)
+from the base's routed 2.49 ns.
+
+==================================  ======  ========  =============  =============
+form and mapping                    added   eco_cells  slack as       slack with
+                                                       patched        cells sized
+==================================  ======  ========  =============  =============
+proposed, fewest cells              326     333       2.892 ns       4.046 ns
+proposed, delay on the demapper     402     409       2.656 ns       not read
+this form, fewest cells             269     276       2.362 ns       3.555 ns
+this form, delay on the cone        290     297       3.572 ns       5.086 ns
+==================================  ======  ========  =============  =============
+
+We take the last row. Its estimate is about -0.2 ns as patched and about
++1.3 ns with the patch's cells sized. The stage sizes them before anything
+else, so we expect the second to be nearer, but both are estimates on a
+netlist without wires. Run 022 read 0.087 ns routed for a patch estimated at
+2.1 ns, so neither figure predicts the routed slack.
+
+The budget follows the goal's own sum. The patch adds 290 cells (52 of them
+flops) and removes 7, so it counts 297 of the 400 before the layout stage
+runs. That leaves 103 for the repair's buffers, moves and resizes, against
+the 150 that the aim of about 250 cells would leave. The form therefore
+comes in under 300 cells, but not near 250.
 
 Verification
 ------------
