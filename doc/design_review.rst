@@ -289,10 +289,12 @@ run 017).
      - high
      - One mapping of one netlist is counted and timed: the compare cone
        for delay, the rest for fewest cells, on a cheaper form of the same
-       rule (290 cells added). Its slack estimate is about -0.2 ns as
-       patched and about +1.3 ns with the patch's cells sized, and the
+       rule (290 cells added). Its slack estimate is about -0.2 ns unsized
+       and about +1.3 ns with the patch's cells sized, and the
        specification gives both as estimates.
-     - specification, ECO design-in, Mapping and budget; run 026
+     - ``make eco-patch`` and ``make eco-estimate`` (run 026);
+       ``test_hardware_form_equals_llr_form_everywhere``, seen failing
+       with ``Lk`` built without ``e``; the routed slack is not measured
    * - E9
      - The 74-cell margin leaves out cells that the goal counts. The goal
        counts added, removed, moved and resized cells, so the sketch's 7
@@ -301,7 +303,8 @@ run 017).
      - medium
      - The budget is stated against the goal's own sum: 290 added and 7
        removed count 297 before the layout stage, which leaves 103.
-     - specification, ECO design-in, Mapping and budget; run 026
+     - specification, ECO design-in, Size and timing; ``make eco-patch``
+       (run 026); the stage's own count is not measured
    * - E10
      - The aim of about 250 cells and the 150 cells set aside for the
        repair are defined nowhere but in the one paragraph that uses them.

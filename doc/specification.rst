@@ -611,9 +611,10 @@ The sequential divider of the pass constants computes ``q`` and ``e`` after
 ``gq5`` (``gq`` for QPSK), with no wait for the ``gq5`` register, a remainder
 of zero and the dividend ``4 (2T - 1)``. Its 8-bit dividend register is
 enough because ``16 (2T - 1)`` has four zero bits at the bottom, which the
-last two steps shift in. Four steps follow, and in tick ``SYMBOL0 + 1`` the
-fifth digit and the test for a zero remainder are taken from the step logic
-without a fifth step, and ``H``, ``Lk`` and the all-zero flag are registered.
+last two steps shift in. After five steps the quotient register holds ``q``,
+and ``e`` is the test for a nonzero remainder. The remainder is below the
+gain, so only its low 8 bits are tested. The divider then idles until the
+next pass loads it, so ``q`` and ``e`` stay put while the symbols run.
 
 ===================================  ===========================  ===============
 event                                tick                         FB_TAPS = 4
@@ -621,8 +622,7 @@ event                                tick                         FB_TAPS = 4
 ``gq`` registered (pass 1 only)      21                           21
 ``205 gq`` at the product adder      SYMBOL0 - 4                  28
 divider loaded for the bound         SYMBOL0 - 4                  28
-four divider steps                   SYMBOL0 - 3 to SYMBOL0       29 to 32
-bound registered at the end of       SYMBOL0 + 1                  33
+five divider steps                   SYMBOL0 - 3 to SYMBOL0 + 1   29 to 33
 wrap decisions mapped                SYMBOL0 - 6 to SYMBOL0 + 1   26 to 33
 first soft map, of ``z(0)``          SYMBOL0 + 2                  34
 ===================================  ===========================  ===============
@@ -631,31 +631,88 @@ The bound is valid from tick ``SYMBOL0 + 2``, which is the A cycle in which
 ``z(0)`` is mapped, in both passes. Pass 2 computes the same bound again,
 because it keeps pass 1's ``gq``. A bound one tick late would judge ``z(0)``
 of pass 1 by the previous block's bound, which changes that block's
-reliability.
+reliability. Note that the bound has no register of its own. ``H`` and
+``Lk`` are logic on the divider's registers, the block's ``T`` and the
+modulation, so the path from the divider through the compares into the
+decision registers is a one-cycle path in tick ``SYMBOL0 + 2``.
+
+The RTL forms the table as follows. ``key ≥ H`` is one 11-bit compare
+against ``2q + e``, or against ``64 + (q OR e)`` once the 16QAM quotient
+reaches 64. ``key < Lk`` is one 7-bit compare against ``2m + 1``, with
+``m = (NOT q) + 1 - e`` on 6 bits, and applies only in 16QAM below 64. Two
+cases of the table reduce to cheaper tests:
+
+* A zero gain divides to 1,023, and no real quotient passes 976, so the
+  all-zero flag tests bits 9 to 5 of ``q``.
+* The 16QAM case ``q = 64`` with ``e = 0`` cannot occur, because
+  ``16 (2T - 1)`` has exactly four factors of two and so is never 64 times
+  a gain. The band has no term for it.
+
+``T = 0`` and the all-zero case act on the gate, not on ``H``. The model's
+test builds this form bit for bit, from the five-step division to the two
+compares, and proves it equal to the LLR form over the same sweep as above.
 
 Gate
 ----
 
 The demapper compares both axes' keys against ``H`` and ``Lk`` in parallel
-with the soft map, and forces the mapped magnitude of both axes to zero when
-neither is kept. The gate sits ahead of the wrap multiplexer, so a zeroed
-symbol gives zero in ``s``, in the nearest tap's digits, in the far taps'
-digits, in the stored decision and in the reliability sum, while the wrap
-decisions of the previous pass, gated when they were stored, pass unchanged.
-The LLR path does not see the gate.
+with the soft map. Outside the wrap ticks, a symbol that neither axis keeps
+(``zeroed``) forces the select of the wrap multiplexer ahead of the decision
+registers, and the wrap word is zero outside the wrap ticks
+(``second_pass_q`` and the wrap window both enable it). The registers then
+load a zero word, so a zeroed symbol gives zero in ``s``, in the nearest
+tap's digits, in the far taps' digits, in the stored decision and in the
+reliability sum. The wrap decisions of the previous pass, gated when they
+were stored, pass unchanged. In the netlist this takes one gate on the
+select and one on the wrap word's enable. The LLR path does not see the gate.
 
 Configuration
 -------------
 
 THRESHOLD joins CTRL and TAG_BASE in the configuration snapshot, so a burst
-takes it with the rest of its configuration at its ``smp_start``. The sample
-input keeps the burst's threshold in its burst register beside passes,
-modulation and tag, so the later blocks of a burst keep the threshold of its
-start, and each block descriptor carries its block's copy to the decision
-loop, so that a new burst never changes the threshold of a block in flight.
-The core's copy, the burst register and the descriptor copies have no reset,
-because each is written before it is read (``cfg_valid``, ``smp_start`` and
-the descriptor's allocation).
+takes it with the rest of its configuration at its ``smp_start``. The core
+copy of the threshold is captured one cycle after the base's own fields. The
+pclk hold register still holds the same snapshot then, because it changes
+only after the acknowledge has come back through its synchronizer, about
+40 ns later. So one cycle after a start the core copy still holds the value
+that passes, modulation and tag took at that start.
+
+Each of the sequencer's four descriptor slots keeps a 6-bit threshold. A
+slot is written one cycle after its allocation, into the slot that the
+sequencer calls ``open_ptr`` (``alloc_ptr - 1``), so no new load is placed
+on ``smp_start``. The first block of a burst is the one that finds
+``burst_gen`` changed since the previous slot write, which a 2-bit copy
+(``burst_seen``) records. That block takes the core copy, and every later
+block of the burst the threshold kept from it. The decision loop reads the
+slot of its running block, so a new burst never changes the threshold of a
+block in flight. The sample input is not changed.
+
+=====================  ==========  ====  ========  ============
+register               unit        bits  clock     reset
+=====================  ==========  ====  ========  ============
+``cfg_threshold``      u_apb_regs  6     pclk      presetn
+``config_hold[15:10]`` u_cfg_sync  6     pclk      none
+``capture_late``       u_cfg_sync  1     clk_core  none
+``cfg_threshold``      u_cfg_sync  6     clk_core  none
+``alloc_late``         u_seq       1     clk_core  none
+``burst_seen``         u_seq       2     clk_core  rst_core_n
+``burst_threshold``    u_seq       6     clk_core  none
+``threshold[0..3]``    u_seq       24    clk_core  none
+=====================  ==========  ====  ========  ============
+
+The copies without a reset are written before they are read (``cfg_valid``,
+and the slot write that follows every allocation). ``burst_seen`` takes
+``rst_core_n``, because after a core reset it could equal ``burst_gen`` by
+chance and the first burst would keep a stale threshold.
+
+For example, a three-block burst starts at ``T = 0`` in cycle 100, and a
+snapshot carrying a THRESHOLD write of 20 reaches the base's fields in cycle
+101. The late core copy changes only in cycle 102, so the first slot, written
+in cycle 101, holds 0 as passes, modulation and tag hold the old snapshot.
+The kept threshold in ``u_seq`` takes 0 with it, and blocks 1 and 2 take 0
+from it, which is review case E3. When a one-sample block is followed by a
+start in the next cycle, the two slot writes fall in consecutive cycles in
+allocation order, and the second one sees the new ``burst_gen``.
 
 Size and timing
 ---------------
@@ -668,108 +725,54 @@ because the layout stage then buffers, moves and resizes cells round it
 about 250 cells, which leaves about 150 for the repair. That share is a
 plan, not a measured need, and run 022's repair alone changed about 700.
 
-The patch in ``eco/`` adds 462 cells (67 flops) to the synthesized base, or
-403 when every unit is mapped for fewest cells (``make eco-patch``, run 024).
-That is more than the ECO's limit of 400 before any repair buffer, move or
-resize. The table splits
-the 462 by function. We mapped the patch's logic once more with each
-function in a module of its own and patched the same synthesized base with
-it, because the patch's own units join several functions. The module
-boundaries cost 25 cells (487 against 462), so the split is close but not
-exact.
+The patch adds 290 cells (52 of them flops) to the synthesized base and
+removes 7 (``make eco-patch``, run 026). So it counts 297 of the 400 before
+the layout stage runs, which leaves 103 for the repair, against the 150 of
+the aim. The form comes in under 300 cells, but not near 250.
 
-============================================  =====  ============  ===========
-function                                      flops  split, delay  split, area
-============================================  =====  ============  ===========
-THRESHOLD register (``u_apb_regs``)           6      14            14
-read-back into PRDATA                         0      16            16
-snapshot: pclk hold and core copy             12     13            13
-burst register (``u_smp_in``)                 6      6             6
-descriptor multiplexer on ``smp_start``       0      6             6
-descriptor slots (``u_seq``)                  24     24            24
-slot read by the running block                0      18            18
-divider leg: load, steps, input multiplexers  0      80            54
-fifth digit and zero-remainder test           0      62            53
-bound registers ``H``, ``Lk``, all-zero flag  19     96            86
-key compares, both axes                       0      106           86
-gate on 46 decision nets                      0      46            46
-total of the split                            67     487           422
-as patched, units joined                      67     462           403
-============================================  =====  ============  ===========
+=========================  =====  =====  =======
+unit                       added  flops  removed
+=========================  =====  =====  =======
+u_apb_regs                 21     6      0
+u_cfg_sync                 14     13     0
+u_seq                      60     33     0
+u_dfe_loop                 54     0      1
+u_dfe_loop/u_divider       0      0      3
+u_dfe_loop/u_demap         141    0      3
+total                      290    52     7
+=========================  =====  =====  =======
 
-The delay column maps the divider, the bound and the demapper for delay, as
-the release did. The same patch by unit is 21 cells in ``u_apb_regs``, 13 in
-``u_cfg_sync``, 12 in ``u_smp_in``, 42 in ``u_seq``, 163 in ``u_dfe_loop``,
-62 in its divider and 149 in its demapper. A synthesis of the whole patched
-RTL with the flow's settings (``make eco-synth``) is no use for this split.
-It counts 279 cells more in the changed units, but the unchanged transform
-engine and coefficient unit moved by -705 and +549 cells between the two
-runs.
+The compare cone (the bound terms, both axes' compares and ``zeroed``) is
+mapped for delay, because it lies on the soft map path, and every other
+unit for fewest cells. The slot read is six 4:1 multiplexer cells, which
+the mapper would build from three 2:1 cells each. The cone takes 141 cells,
+21 more than with fewest cells.
 
-Smaller patch
--------------
+We read the soft map stage's 80 endpoints with OpenSTA at ss_100C_1v60 on
+the patch applied to the synthesized base, with the functional constraints
+and no wires (``make eco-estimate``, run 026). The worst path runs from
+``qam16_q`` through the wide-quotient term, ``H``, the compare and the gate
+to the wrap select. It was read twice: as patched, and after the patch's
+own cells were sized up as the layout stage does first, with every base
+cell held. The estimate subtracts the loss against the base (6.281 ns in
+the same analysis) from the base's routed 2.49 ns.
 
-This is the form that we propose for the next revision of the patches. It
-keeps the rule and the bound above exactly, and the reference model keeps
-its role: its compare form must equal its LLR form for every ``T``, gain and
-``z`` in both modulations. Until the patches are rewritten, ``eco/`` holds
-the form of the sections above.
+==================================  =====  ==========  ========  ==========
+form and mapping                    added  eco_cells   unsized   sized
+==================================  =====  ==========  ========  ==========
+release's patch (run 022)           462    465         --        --
+proposed form, fewest cells         326    333         2.892 ns  4.046 ns
+proposed form, delay on demapper    402    409         2.656 ns  not read
+this form, fewest cells             269    276         2.362 ns  3.555 ns
+this form, delay on the cone        290    297         3.572 ns  5.086 ns
+==================================  =====  ==========  ========  ==========
 
-=====================================  =========================  ==============  =====================
-form                                   patch cells, area / delay  slack estimate  exact rule
-=====================================  =========================  ==============  =====================
-current patch                          403 / 462                  about 2.1 ns    yes
-LLR magnitudes in the soft map cycle   about 2,100 more           about -10 ns    yes, misses timing
-five-step bound, remainder test first  292 / 348                  about 0.2 ns    yes, uses the reserve
-five-step bound, remainder test last   326 / 423                  about 2.5 ns    yes (proposed)
-=====================================  =========================  ==============  =====================
-
-The cell counts are patches of the synthesized base with the flow's own
-mapping (fewest cells, or delay on the divider and the demapper). The LLR
-form was counted on the demapper alone, which it grows from 1,679 to 3,758
-cells, because its four multipliers rule it out before any patch. The slack
-estimates come from the demapper synthesized alone with each form and timed
-with OpenSTA at ss_100C_1v60 with no wire load. We subtract the form's loss
-against the base demapper under the same mapping from the routed 2.49 ns of
-the base. They are estimates only, because two mappings of the current form
-differed by 1.9 ns before the flow's cell exclusions were applied. They
-rank the forms but do not predict the routed figure: the current patch, estimated at 2.1 ns, read 1.688 ns placed and
-0.087 ns routed in run 022, where its nets left the channel beside
-``u_llr1``.
-
-The proposed form changes four parts.
-
-* Bound. The divider takes a fifth step, so its quotient register holds
-  ``q`` and ``e`` is the test for a nonzero remainder, from tick
-  ``SYMBOL0 + 2`` to the end of the pass. The bound registers, the fifth
-  digit beside the divider and the 19 flops go. ``H`` and ``Lk`` become
-  logic on the divider's registers, the block's ``T`` and the modulation,
-  all of which stay constant while the symbols run. The remainder is below
-  the gain, so only its low 8 bits are tested. The compares take ``q``
-  early and ``e`` last, because ``e`` sits at the least significant end
-  of ``H`` (``key ≥ 2q + e`` is ``key > 2q``, or ``key = 2q`` and ``e = 0``).
-  ``T = 0`` and the all-zero case act on the gate, not on ``H``.
-* Schedule. The divider steps in ticks ``SYMBOL0 - 3`` to ``SYMBOL0 + 1``
-  (29 to 33) and then idles until the next pass loads it. Nothing else
-  moves, and the bound is still valid when ``z(0)`` is mapped.
-* Gate. A zeroed symbol forces the select of the wrap multiplexer, and the
-  wrap word is zero outside the wrap ticks (``second_pass_q`` and the wrap
-  window both enable it). The decision registers then load a zero word, so
-  sign and magnitude are both zero. This takes one gate on the select and
-  one on the wrap word's enable, against 46 gates on the decision nets.
-* Configuration. No new load is placed on ``smp_start``. There is no
-  registered start flag in the sample input, so the slot is written one
-  cycle after the allocation, into the slot that the sequencer already
-  calls ``alloc_ptr - 1``. The first block of a burst is recognized because
-  ``burst_gen`` differs from a 2-bit copy taken at the previous slot write.
-  That block takes the core copy of THRESHOLD, and every later block the
-  threshold kept with that copy (a 6-bit register in ``u_seq``). The core
-  copy is captured one cycle after the base's own fields, so one cycle
-  after a start it still holds the value that passes, modulation and tag
-  took at that start. The burst register and the multiplexer in
-  ``u_smp_in`` go. The 2-bit copy must take ``rst_core_n``, because after
-  a core reset it could equal ``burst_gen`` by chance and the first burst
-  would keep a stale threshold.
+The ``eco_cells`` column counts the patch alone (added and removed). The
+form in ``eco/`` is the last row. Its estimate is about -0.2 ns unsized and
+about +1.3 ns sized. The stage sizes the patch's cells before anything
+else, so we expect the second to be nearer, but both are estimates on a
+netlist without wires. Run 022 read 0.087 ns routed for a patch estimated
+at 2.1 ns, so neither figure predicts the routed slack.
 
 Some savings were looked for and not found. The compares cannot be shared
 between the axes, because both axes are judged in the same A cycle and
@@ -781,69 +784,8 @@ modulation, tag and generation are all in use, and the spare SRAM bits lie
 in ``u_chan``, which the next burst may overwrite before the block's D, and
 in ``u_llr0`` and ``u_llr1``, which D itself writes. Two slots chosen by
 parity are not enough either, because a block's next-but-one successor can
-be allocated while the block is still in its last D.
-
-For example, a three-block burst starts at ``T = 0`` in cycle 100, and a
-snapshot carrying a THRESHOLD write of 20 reaches the base's fields in cycle
-101. The late core copy changes only in cycle 102, so the first slot, written
-in cycle 101, holds 0 as passes, modulation and tag hold the old snapshot.
-The register in ``u_seq`` takes 0 with it, and blocks 1 and 2 take 0 from
-that register, which is review case E3. When a one-sample block is followed
-by a start in the next cycle, the two slot writes fall in consecutive cycles
-in allocation order, and the second one sees the new ``burst_gen``.
-
-Mapping and budget
-------------------
-
-The 326 cells above and the 2.5 ns estimate came from different mappings,
-and neither number holds for the other. We therefore count and time one
-mapping of one netlist. The compare cone (the bound terms from the divider's
-registers, both axes' compares and ``zeroed``) is mapped for delay, because
-it lies on the soft map path, and every other unit is mapped for fewest
-cells. The form itself was also made cheaper while keeping the rule exact:
-
-* The slot read is six 4:1 multiplexer cells instead of eighteen 2:1.
-* ``H`` and ``Lk`` are each one compare per axis. ``key ≥ H`` is an 11-bit
-  compare against ``2q + e``, or against ``64 + (q OR e)`` when the 16QAM
-  quotient reaches 64. ``key < Lk`` is a 7-bit compare against
-  ``2m + 1`` with ``m = (NOT q) + 1 - e`` on 6 bits. This replaces three
-  compares per axis (below, equal and equal to the next value).
-* The all-zero flag for a zero gain tests ``q`` bits 9 to 5 instead of all
-  ten bits. A zero gain divides to 1,023, and no real quotient exceeds 976.
-* The 16QAM band no longer has a term for ``q = 64`` with ``e = 0``. That
-  case cannot occur, because ``16 (2T - 1)`` has exactly four factors of two
-  and so is never 64 times a gain.
-
-We counted each mapping as a patch of the synthesized base (run 026). The
-timing was read with OpenSTA at ss_100C_1v60 on the patched synthesized
-netlist, with the functional constraints and no wires, on the soft map
-stage's 80 endpoints, whose worst path runs through ``zeroed`` to the wrap
-select. It was read twice: as patched, and after the patch's cells alone were
-sized up as the layout stage does first, with every base cell held. The
-estimate subtracts the loss against the base (6.281 ns in the same analysis)
-from the base's routed 2.49 ns.
-
-==================================  ======  ========  =============  =============
-form and mapping                    added   eco_cells  slack as       slack with
-                                                       patched        cells sized
-==================================  ======  ========  =============  =============
-proposed, fewest cells              326     333       2.892 ns       4.046 ns
-proposed, delay on the demapper     402     409       2.656 ns       not read
-this form, fewest cells             269     276       2.362 ns       3.555 ns
-this form, delay on the cone        290     297       3.572 ns       5.086 ns
-==================================  ======  ========  =============  =============
-
-We take the last row. Its estimate is about -0.2 ns as patched and about
-+1.3 ns with the patch's cells sized. The stage sizes them before anything
-else, so we expect the second to be nearer, but both are estimates on a
-netlist without wires. Run 022 read 0.087 ns routed for a patch estimated at
-2.1 ns, so neither figure predicts the routed slack.
-
-The budget follows the goal's own sum. The patch adds 290 cells (52 of them
-flops) and removes 7, so it counts 297 of the 400 before the layout stage
-runs. That leaves 103 for the repair's buffers, moves and resizes, against
-the 150 that the aim of about 250 cells would leave. The form therefore
-comes in under 300 cells, but not near 250.
+be allocated while the block is still in its last D. The read-back of
+THRESHOLD takes one cell a bit, whatever decode it uses.
 
 Verification
 ------------
@@ -875,3 +817,8 @@ apb_reset       ``presetn`` at 16 offsets after a THRESHOLD write, the burst tha
                 starts under it runs with the old or the new value whole, and the
                 default reaches the next burst
 ==============  ==================================================================
+
+Because the bound is logic on the divider's registers, ``make
+eco-bound-checks`` runs every bench run with a check bound into the decision
+loop that the bound terms stay put from the A cycle of ``z(0)`` to the end
+of the pass. A divider load forced into the symbols must fail it.

@@ -65,6 +65,32 @@ eco-function: eco-src
 	cd $(PROJECT_DIR) && signoff run $(ECO_CONFIG) -D eco_src=$(ECO_SRC) $(ECO_SIGNOFF_ARGS) \
 	  --only lock,design,bench,coverage,mutants --out $(ECO_FUNCTION_OUT)
 
+# The bench with the base's bound assertions and the ECO's bound check in the
+# decision loop, on the patched RTL. Every run must pass, and the forced
+# divider load must fail the bound check.
+ECO_BOUND_DIR = build/eco/bound_checks
+ECO_BENCH_JSON = python3 -c "import json; d = json.load(open('$(ECO_SRC)/design.json')); print($(1))"
+
+.PHONY: eco-bound-checks
+eco-bound-checks: eco-src
+	cd $(PROJECT_DIR) && rm -rf $(ECO_BOUND_DIR) && mkdir -p $(ECO_BOUND_DIR)
+	cd $(PROJECT_DIR) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique --top-module ifdfe_tb -Mdir $(ECO_BOUND_DIR)/obj -o bench \
+	  $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	  $$($(call ECO_BENCH_JSON,' '.join(d['files'] + d['bench']['files']))) $(ECO_SRC)/tb/ifdfe_checks.sv \
+	  > $(ECO_BOUND_DIR)/build.log 2>&1
+	cd $(PROJECT_DIR) && $(call ECO_BENCH_JSON,'\n'.join(d['bench']['plusargs'])) | while read args; do \
+	  log=$(ECO_BOUND_DIR)/$$(echo $$args | tr -d '+' | tr ' ' ','); \
+	  timeout 600 $(ECO_BOUND_DIR)/obj/bench $$args +period_ns=12.5 < /dev/null > $$log.log 2>&1; \
+	  result=$$(grep -v '^- ' $$log.log | tail -1); \
+	  echo "$$args: $$(grep '^ifdfe_checks: bound' $$log.log); $$result"; \
+	  test "$$result" = "BENCH PASS" || exit 1; \
+	done
+	cd $(PROJECT_DIR) && timeout 600 $(ECO_BOUND_DIR)/obj/bench +test=workload +check_fault=bound_load +period_ns=12.5 \
+	  < /dev/null > $(ECO_BOUND_DIR)/fault_bound_load.log 2>&1; \
+	  grep -q '^BENCH FAIL: cycle .*: zeroing bound changed during the symbols' $(ECO_BOUND_DIR)/fault_bound_load.log
+	@echo "eco-bound-checks: the bound holds in every run and the forced divider load fails, as it must"
+
 # Layout side
 
 ECO_WORK     ?= build/eco/flow
@@ -96,9 +122,9 @@ eco-synth: eco-src
 # The ECO's logic is written against the base's nets in threshold_logic.sv
 # and mapped on its own with the base's cell list. The mapping weighs every
 # cell at 100 plus its area, so that ABC saves cells first, because the
-# patch is counted in cells. The units on the soft map and bound paths are
-# mapped for delay all the same (eco/eco_map.tcl), which added 59 cells to
-# the patch (462 for 403). Both synthesized databases are dumped with their
+# patch is counted in cells. The compare cone on the soft map path is mapped
+# for delay all the same (eco/eco_map.tcl), which adds 21 cells to the patch
+# (290 for 269, run 026). Both synthesized databases are dumped with their
 # flat names: the base to find the nets that the logic names, the ECO to take
 # its register names.
 ECO_PATCH_DIR  ?= build/eco/patch
@@ -173,6 +199,21 @@ eco-equiv-bad:
 	    --liberty $(ECO_LIBERTY) --work $(ECO_PATCH_DIR)/equiv_bad > $(ECO_PATCH_DIR)/equiv_bad/run.log 2>&1; then \
 	  echo "eco-equiv-bad: the unpatched base passed"; exit 1; fi
 	cd $(PROJECT_DIR) && grep "NOT EQUIVALENT\|only in" $(ECO_PATCH_DIR)/equiv_bad/run.log | head -3
+
+# Estimate of the soft map stage's slack: the synthesized base and the patch
+# applied to it (make eco-apply ECO_STAGE=1_synth), timed at the slow corner
+# without wires, the patch also with its own cells sized up. The estimate is
+# the base's routed slack less the loss against the base (run 026).
+ECO_ESTIMATE = SLOW_LIB_FILES="$(ECO_LIBERTY) $(BASE_WORK)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
+               $(ECO_OPENROAD) eco/eco_estimate.tcl
+
+.PHONY: eco-estimate
+eco-estimate:
+	cd $(PROJECT_DIR) && test -s $(ECO_PATCH_DIR)/1_synth.odb
+	cd $(PROJECT_DIR) && ESTIMATE_DB=$(BASE_RESULTS)/1_synth.odb $(ECO_ESTIMATE) > $(ECO_PATCH_DIR)/estimate_base.log 2>&1
+	cd $(PROJECT_DIR) && ESTIMATE_DB=$(ECO_PATCH_DIR)/1_synth.odb ESTIMATE_PATCH=$(ECO_PATCH) $(ECO_ESTIMATE) \
+	  > $(ECO_PATCH_DIR)/estimate_patched.log 2>&1
+	cd $(PROJECT_DIR) && grep -h "^ESTIMATE" $(ECO_PATCH_DIR)/estimate_base.log $(ECO_PATCH_DIR)/estimate_patched.log
 
 # Patch, apply and check on the synthesized base until the check passes. The
 # simulation that matches the logic to base nets can miss a rare difference,

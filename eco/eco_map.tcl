@@ -7,6 +7,8 @@ foreach cell $::env(ECO_DONT_USE) {
   lappend dont_use -dont_use $cell
 }
 
+# The slot read places sky130hd cells by hand
+read_liberty -lib $::env(ECO_MAP_LIBERTY)
 read_slang $::env(ECO_LOGIC)
 
 # Every module is a top of its own, so none may be taken as the one top
@@ -19,12 +21,12 @@ opt
 setundef -zero
 
 # No ABC buffering, so that only logic is added. The repair on the patched
-# database sizes and buffers it. The divider's fifth digit, the bound and the
-# keep compares are mapped for delay, since they lie on the soft map and
-# bound paths: area-mapped, the keep compare took eight levels and setup
-# missed by 0.395 ns there, and the bound registers kept 0.064 ns (run
-# record 019). The rest is mapped for area.
-abc -liberty $::env(ECO_MAP_LIBERTY) {*}$dont_use -script "+strash;dch,-f;map;topo;dnsize" eco_divider eco_dfe_loop eco_demap
+# database sizes and buffers it. The compare cone (bound terms, both axes'
+# compares and the zeroing gate) lies on the soft map path and is mapped for
+# delay: area-mapped, run 019's keep compare took eight levels and missed
+# setup by 0.395 ns, and here it lost 1.5 ns more than the delay mapping on
+# the patched synthesized base (run 026). Everything else is mapped for area.
+abc -liberty $::env(ECO_MAP_LIBERTY) {*}$dont_use -script "+strash;dch,-f;map;topo;dnsize" eco_demap
 abc -liberty $::env(ECO_MAP_LIBERTY) {*}$dont_use -script "+strash;dch,-f;map,-a;topo;dnsize"
 opt_clean -purge
 

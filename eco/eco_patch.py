@@ -342,6 +342,8 @@ class Logic:
         outputs = {}
         pending = []
         for module in design.values():
+            if "unit" not in module["attributes"]:
+                continue
             unit = module["attributes"]["unit"]
             self.units[unit] = module
             for wire, entry in module["netnames"].items():

@@ -53,16 +53,17 @@
    input  logic [15:0] core_blocks,
    input  logic [7:0]  core_rho,
    input  logic [7:0]  core_short,
-@@ -39,7 +41,7 @@
+@@ -39,7 +41,8 @@
    logic        config_acknowledge_sync;
    logic        config_load;
    logic        config_capture;
 -  logic [9:0]  config_hold;
 +  logic [15:0] config_hold;
++  logic        capture_late;
    logic [1:0]  pclk_wait;
  
    logic        status_request;
-@@ -78,7 +80,7 @@
+@@ -78,7 +81,7 @@
  
    always_ff @(posedge pclk) begin
      if (config_load) begin
@@ -71,13 +72,17 @@
      end
    end
  
-@@ -109,6 +111,13 @@
+@@ -109,6 +112,17 @@
      end
    end
  
-+  // The threshold copy needs no reset, because a burst takes it only once cfg_valid is set.
++  // The threshold is copied one cycle after the other fields, while the hold
++  // register still holds the same snapshot. A burst that starts in the capture
++  // cycle then takes the old threshold with the old fields. No reset is needed,
++  // because a burst takes the copy only once cfg_valid is set.
 +  always_ff @(posedge clk_core) begin
-+    if (config_capture) begin
++    capture_late <= config_capture;
++    if (capture_late) begin
 +      cfg_threshold <= config_hold[15:10];
 +    end
 +  end
@@ -87,73 +92,74 @@
    sync_2ff u_status_acknowledge_sync (
 --- a/rtl/demap.sv
 +++ b/rtl/demap.sv
-@@ -2,8 +2,9 @@
+@@ -2,8 +2,10 @@
  // Each axis of z is saturated to 8 bits and mapped to its expected symbol s by the
  // piecewise-linear map, using only shifts by the slope class. We register s as sign
  // and magnitude, as one-hot radix-4 Booth digits for the nearest tap, and once more as
 -// the digits the far taps need in the coming cycle. The LLRs of z take one axis a
 -// cycle through two small multipliers, and the reliability sum adds |s|.
 +// the digits the far taps need in the coming cycle. A symbol that neither axis keeps
-+// against the pass's bound is mapped to zero ahead of the wrap multiplexer. The LLRs of
-+// z take one axis a cycle through two small multipliers, and the reliability sum adds |s|.
++// against the pass's bound selects the wrap word, which is zero outside the wrap
++// ticks. The LLRs of z take one axis a cycle through two small multipliers, and the
++// reliability sum adds |s|.
  module demap (
    input  logic        clk,
    input  logic        rst_n,
-@@ -11,6 +12,9 @@
+@@ -11,6 +13,11 @@
    input  logic [1:0]  slope,
    input  logic [7:0]  gq,
    input  logic [5:0]  gq5,
-+  input  logic [10:0] keep_high,
-+  input  logic [6:0]  keep_low,
++  input  logic        keep_all,
 +  input  logic        zero_all,
++  input  logic        keep_band,
++  input  logic [10:0] keep_high,
++  input  logic [5:0]  keep_low,
    input  logic [27:0] z,
    input  logic        b_cycle,
    input  logic        wrap,
-@@ -52,6 +56,10 @@
+@@ -52,6 +59,7 @@
    // soft map, per axis on sign and magnitude
    logic [15:0] map_sign_size;
    logic [31:0] map_digits;
 +  logic [1:0]  axis_keep;
-+  logic        zeroed;
-+
-+  assign zeroed = zero_all || (axis_keep == 2'b00);
  
    for (genvar axis = 0; axis < 2; axis++) begin : g_map
      logic [13:0]       value;
-@@ -65,6 +73,7 @@
-     logic              outer_low;
-     logic              outer_high;
-     logic [6:0]        magnitude;
-+    logic [6:0]        kept;
- 
-     // |v| = ones + 1 for negative v, so only a 7-bit increment is left
-     assign value    = z[14*axis +: 14];
-@@ -73,6 +82,10 @@
+@@ -73,6 +81,10 @@
      assign clipped  = (ones[13:7] != '0) || (negative ? (ones[6:1] == '1) : (ones[6:0] == '1));
      assign size     = clipped ? 7'd127 : ones[6:0] + 7'(negative);
  
-+    // {ones, negative} is 2|v| for v >= 0 and 2|v| - 1 below, on the full 14 bits
++    // {ones, negative} is 2|v| for v >= 0 and 2|v| - 1 below
 +    assign axis_keep[axis] = (ones[13:10] != '0) || ({ones[9:0], negative} >= keep_high)
-+                             || ((ones[13:6] == '0) && ({ones[5:0], negative} < keep_low));
++                             || (keep_band && (ones[13:6] == '0) && ({ones[5:0], negative} < {keep_low, 1'b1}));
 +
      assign linear = {3'b000, size} << slope;
      assign inner  = (linear[9:5] != '0) ? 7'd32 : {2'b00, linear[4:0]};
  
-@@ -93,9 +106,11 @@
-       end
-     end
- 
--    assign map_sign_size[8*axis +: 8] = {negative, magnitude};
--    assign map_digits[16*axis +: 16]  = negative ? negate_digits(booth_digits({1'b0, magnitude}))
--                                                 : booth_digits({1'b0, magnitude});
-+    assign kept = zeroed ? 7'd0 : magnitude;
-+
-+    assign map_sign_size[8*axis +: 8] = {negative, kept};
-+    assign map_digits[16*axis +: 16]  = negative ? negate_digits(booth_digits({1'b0, kept}))
-+                                                 : booth_digits({1'b0, kept});
+@@ -111,14 +123,21 @@
+     assign wrap_sign_size[8*axis +: 8] = {word[7], word[7] ? 7'(-word) : word[6:0]};
    end
  
-   // decision registers
++  // zeroed symbol
++  logic zeroed;
++  logic wrap_select;
++
++  assign zeroed      = !wrap && !keep_all && (zero_all || axis_keep == 2'b00);
++  assign wrap_select = wrap || zeroed;
++
+   // The wrap word stays put over A and B, and z(n-1) stays in place over B(n), so
+   // loading in every cycle repeats the value of the A cycle.
+-  assign next_digits = wrap ? {booth_digits(wrap_soft[15:8]), booth_digits(wrap_soft[7:0])} : map_digits;
++  assign next_digits = wrap_select ? {booth_digits(wrap_soft[15:8]), booth_digits(wrap_soft[7:0])} : map_digits;
+   assign next_re     = next_digits[15:0];
+   assign next_im     = next_digits[31:16];
+ 
+   always_ff @(posedge clk) begin
+-    sign_size <= wrap ? wrap_sign_size : map_sign_size;
++    sign_size <= wrap_select ? wrap_sign_size : map_sign_size;
+     digits    <= next_digits;
+   end
+ 
 --- a/rtl/dfe_loop.sv
 +++ b/rtl/dfe_loop.sv
 @@ -14,6 +14,7 @@
@@ -164,43 +170,34 @@
    output logic         done,
    output logic         active,
    output logic [7:0]   rho_out,
-@@ -34,6 +35,8 @@
-   // Schedule in ticks, counted from 1 in the cycle after start. Symbol n has its
-   // A cycle at SYMBOL0 + 2n and its B cycle one later. The multiplier takes rho rg and
-   // Kq rg from tick 17, then b(j) two ticks a tap, then 205 gq, and y(0) right after.
-+  // The zeroing bound divides by gq5 straight from the product, and its fifth digit is
-+  // taken beside the divider, so that the bound is in place when z(0) is mapped.
-   localparam int SYMBOL0    = 24 + 2 * FB_TAPS;
-   localparam int G0_CAPTURE = 3;
-   localparam int RG_LOAD    = 4;
-@@ -50,6 +53,8 @@
+@@ -50,6 +51,7 @@
    localparam int SOFT_WRITE = SYMBOL0 + 4;
    localparam int LLR_WRITE  = SYMBOL0 + 6;
    localparam int DONE_TICK  = SYMBOL0 + 517;
 +  localparam int BOUND_LOAD = TREE_GQ5 + 1;
-+  localparam int BOUND_TAKE = BOUND_LOAD + 5;
  
    localparam logic [2:0] KIND_NONE = 3'd0;
    localparam logic [2:0] KIND_RR   = 3'd1;
-@@ -289,22 +294,35 @@
+@@ -289,7 +291,8 @@
      end
    end
  
 -  // rg = 2^24 / g0c, then gq = 4 g0c / den
-+  // rg = 2^24 / g0c, then gq = 4 g0c / den, then the bound's 16 (2T - 1) / gain
++  // rg = 2^24 / g0c, then gq = 4 g0c / den, then the zeroing bound's
++  // 16 (2T - 1) / gain in five steps
    logic        divide_load;
    logic        divide_step;
    logic [15:0] divide_remainder;
-   logic [7:0]  divide_dividend;
+@@ -297,14 +300,27 @@
    logic [14:0] divide_divisor;
    logic [21:0] quotient;
-+  logic [1:0]  divide_digit;
-+  logic        divide_exact;
    logic [7:0]  gq;
++  logic [44:0] product;
++  logic        bound_inexact;
 +  logic [7:0]  bound_gain;
 +  logic [4:0]  threshold_less;
-+  logic [44:0] product;
 +
++  // gq5 is taken from the product adder, a tick before its own register
 +  assign bound_gain     = qam16_q ? {2'b00, product[15:10]} : gq;
 +  assign threshold_less = zero_below[4:0] - 5'd1;
  
@@ -209,7 +206,7 @@
 -    divide_step = busy && (in_range(tick, RG_LOAD + 1, RG_LOAD + 11) || in_range(tick, GQ_LOAD + 1, GQ_LOAD + 4));
 +    divide_load = busy && (tick == 10'(RG_LOAD) || tick == 10'(GQ_LOAD) || tick == 10'(BOUND_LOAD));
 +    divide_step = busy && (in_range(tick, RG_LOAD + 1, RG_LOAD + 11) || in_range(tick, GQ_LOAD + 1, GQ_LOAD + 4)
-+                           || in_range(tick, BOUND_LOAD + 1, BOUND_LOAD + 4));
++                           || in_range(tick, BOUND_LOAD + 1, BOUND_LOAD + 5));
      if (tick == 10'(RG_LOAD)) begin
        divide_remainder = 16'd4;
        divide_dividend  = 8'd0;
@@ -221,18 +218,17 @@
      end else begin
        divide_remainder = {7'd0, g0c[14:6]};
        divide_dividend  = {g0c[5:0], 2'b00};
-@@ -319,7 +337,9 @@
+@@ -319,7 +335,8 @@
      .remainder_in (divide_remainder),
      .dividend_in  (divide_dividend),
      .divisor_in   (divide_divisor),
 -    .quotient     (quotient)
 +    .quotient     (quotient),
-+    .digit        (divide_digit),
-+    .exact        (divide_exact)
++    .inexact      (bound_inexact)
    );
  
    always_ff @(posedge clk) begin
-@@ -339,7 +359,6 @@
+@@ -339,7 +356,6 @@
    logic [44:0] tree_carry;
    logic [44:0] tree_sum_q;
    logic [44:0] tree_carry_q;
@@ -240,60 +236,57 @@
    logic [31:0] operand_word;
    logic [17:0] inv;
    logic [5:0]  gq5;
-@@ -441,6 +460,43 @@
+@@ -468,8 +484,32 @@
      end
    end
  
-+  // Zeroing bound, taken from the fifth digit of 16 (2T - 1) / gain. An axis is kept
-+  // when its key (2|z| for z >= 0, 2|z| - 1 below) reaches keep_high, or in 16QAM lies
-+  // under keep_low. A zero gain divides to all ones, which no real quotient reaches
-+  // (16 x 61 / 1 = 976), and then every symbol is zeroed.
-+  logic [9:0]  bound_quotient;
-+  logic        bound_inexact;
-+  logic        bound_off;
+-  // pass 1 never looks at the store, whose contents may be unknown
+-  assign wrap_soft = second_pass_q ? wrap_word : 16'd0;
++  // Pass 1 never looks at the store, whose contents may be unknown. The word
++  // is also zero outside the wrap ticks, where a zeroed symbol selects it.
++  logic wrap_window;
++
++  assign wrap_window = in_range(tick, WRAP_READ + 2, SYMBOL0 + 1);
++  assign wrap_soft   = (second_pass_q && wrap_window) ? wrap_word : 16'd0;
++
++  // Zeroing bound from the divider's registers, which hold q and the remainder
++  // from tick SYMBOL0 + 2 to the end of the pass. A zero gain divides to 1,023
++  // and no real quotient passes 976, so bits 9 to 5 all set mark it. The 16QAM
++  // band needs no case for q = 64 with nothing left over, since 16 (2T - 1) is
++  // never 64 gains.
++  logic        keep_all;
++  logic        zero_all;
 +  logic        bound_wide;
 +  logic        bound_band;
 +  logic [10:0] keep_high;
-+  logic [6:0]  keep_low;
-+  logic        zero_all;
++  logic [5:0]  keep_low;
 +
-+  assign bound_quotient = {quotient[7:0], divide_digit};
-+  assign bound_inexact  = !divide_exact;
-+  assign bound_off      = zero_below == 6'd0;
-+  assign bound_wide     = qam16_q && (bound_quotient[9:6] != '0);
-+  assign bound_band     = qam16_q && (bound_quotient[9:6] == '0 || (bound_quotient == 10'd64 && divide_exact));
-+
-+  always_ff @(posedge clk) begin
-+    if (busy && tick == 10'(BOUND_TAKE)) begin
-+      zero_all <= zero_below[5] || (!bound_off && bound_quotient == '1);
-+      if (bound_off) begin
-+        keep_high <= '0;
-+      end else if (bound_wide) begin
-+        keep_high <= {1'b0, bound_quotient[9:1], bound_quotient[0] | bound_inexact} + 11'd64;
-+      end else begin
-+        keep_high <= {bound_quotient, bound_inexact};
-+      end
-+      if (!bound_off && bound_band) begin
-+        keep_low <= {6'(~bound_quotient[5:0] + {5'd0, divide_exact}), 1'b1};
-+      end else begin
-+        keep_low <= '0;
-+      end
-+    end
-+  end
-+
-   // wrap decisions of the previous pass, read from the soft store
-   logic        soft_read;
-   logic        soft_write;
-@@ -486,6 +542,9 @@
++  assign keep_all      = zero_below == 6'd0;
++  assign zero_all      = zero_below[5] || quotient[9:5] == '1;
++  assign bound_wide    = qam16_q && quotient[9:6] != '0;
++  assign bound_band    = qam16_q && quotient[9:6] == '0;
++  assign keep_high     = bound_wide ? {1'b0, quotient[9:1], quotient[0] | bound_inexact} + 11'd64
++                                    : {quotient[9:0], bound_inexact};
++  assign keep_low      = ~quotient[5:0] + {5'd0, !bound_inexact};
+ 
+   // demapper
+   logic [27:0] z;
+@@ -486,9 +526,14 @@
      .slope             (slope),
      .gq                (gq),
      .gq5               (gq5),
++    .keep_all          (keep_all),
++    .zero_all          (zero_all),
++    .keep_band         (bound_band),
 +    .keep_high         (keep_high),
 +    .keep_low          (keep_low),
-+    .zero_all          (zero_all),
      .z                 (z),
      .b_cycle           (tick[0]),
-     .wrap              (in_range(tick, WRAP_READ + 2, SYMBOL0 + 1)),
+-    .wrap              (in_range(tick, WRAP_READ + 2, SYMBOL0 + 1)),
++    .wrap              (wrap_window),
+     .wrap_soft         (wrap_soft),
+     .decision          (decision),
+     .digits            (digits),
 --- a/rtl/ifdfe.sv
 +++ b/rtl/ifdfe.sv
 @@ -66,6 +66,7 @@
@@ -336,15 +329,7 @@
      .core_blocks     (status_blocks),
      .core_rho        (status_rho),
      .core_short      (cnt_short),
-@@ -131,6 +136,7 @@
-   logic         desc_two_pass;
-   logic         desc_qam16;
-   logic [7:0]   desc_tag;
-+  logic [5:0]   desc_threshold;
-   logic [1:0]   desc_gen;
-   logic         desc_last;
-   logic         desc_close_last;
-@@ -162,6 +168,7 @@
+@@ -162,6 +167,7 @@
    logic         dfe_second_pass;
    logic         dfe_last_pass;
    logic [7:0]   dfe_rho_in;
@@ -352,28 +337,15 @@
    logic         dfe_done;
    logic         dfe_active;
    logic [7:0]   dfe_rho_out;
-@@ -249,10 +256,12 @@
-     .cfg_two_pass    (cfg_two_pass),
-     .cfg_qam16       (cfg_qam16),
-     .cfg_tag_base    (cfg_tag_base),
+@@ -324,6 +330,7 @@
+     .ahead_dec       (ahead_dec),
+     .burst_open      (burst_open),
+     .burst_gen       (burst_gen),
 +    .cfg_threshold   (cfg_threshold),
-     .desc_alloc      (desc_alloc),
-     .desc_two_pass   (desc_two_pass),
-     .desc_qam16      (desc_qam16),
-     .desc_tag        (desc_tag),
-+    .desc_threshold  (desc_threshold),
-     .desc_gen        (desc_gen),
-     .desc_last       (desc_last),
-     .desc_close_last (desc_close_last),
-@@ -317,6 +326,7 @@
-     .desc_two_pass   (desc_two_pass),
-     .desc_qam16      (desc_qam16),
-     .desc_tag        (desc_tag),
-+    .desc_threshold  (desc_threshold),
-     .desc_gen        (desc_gen),
-     .desc_last       (desc_last),
-     .desc_close_last (desc_close_last),
-@@ -341,6 +351,7 @@
+     .block_written   (block_written),
+     .region_free     (region_free),
+     .chan_full       (chan_full),
+@@ -341,6 +348,7 @@
      .dfe_second_pass (dfe_second_pass),
      .dfe_last_pass   (dfe_last_pass),
      .dfe_rho_in      (dfe_rho_in),
@@ -381,7 +353,7 @@
      .dfe_done        (dfe_done),
      .dfe_rho_out     (dfe_rho_out),
      .dfe_llr_count   (dfe_llr_count),
-@@ -490,6 +501,7 @@
+@@ -490,6 +498,7 @@
      .second_pass (dfe_second_pass),
      .last_pass   (dfe_last_pass),
      .rho_in      (dfe_rho_in),
@@ -391,14 +363,14 @@
      .rho_out     (dfe_rho_out),
 --- a/rtl/seq.sv
 +++ b/rtl/seq.sv
-@@ -12,6 +12,7 @@
-   input  logic         desc_two_pass,
-   input  logic         desc_qam16,
-   input  logic [7:0]   desc_tag,
-+  input  logic [5:0]   desc_threshold,
-   input  logic [1:0]   desc_gen,
-   input  logic         desc_last,
-   input  logic         desc_close_last,
+@@ -19,6 +19,7 @@
+   output logic         ahead_dec,
+   input  logic         burst_open,
+   input  logic [1:0]   burst_gen,
++  input  logic [5:0]   cfg_threshold,
+   input  logic         block_written,
+   output logic [1:0]   region_free,
+ 
 @@ -44,6 +45,7 @@
    output logic         dfe_second_pass,
    output logic         dfe_last_pass,
@@ -407,24 +379,44 @@
    input  logic         dfe_done,
    input  logic [7:0]   dfe_rho_out,
    input  logic [8:0]   dfe_llr_count,
-@@ -145,6 +147,7 @@
-   logic [3:0] qam16;
-   logic [3:0] last;
-   logic [7:0] tag [4];
-+  logic [5:0] threshold [4];
-   logic [1:0] gen [4];
-   logic [3:0] written;
-   logic [3:0] last_m_done;
-@@ -223,6 +226,16 @@
+@@ -223,6 +225,44 @@
      end
    end
  
-+  // The threshold has no reset, because it is read only in the decision phase of a
-+  // block that was allocated, and so written, after the reset.
++  // Threshold slots
++  // A slot is written one cycle after its allocation, into open_ptr, so that
++  // smp_start gets no new load. The first block of a burst takes the core copy
++  // and every later block the threshold kept from that first block. The first
++  // block is the one that finds burst_gen changed since the last slot write.
++  // The slots and the kept threshold are written before they are read, so only
++  // burst_seen has a reset: after a core reset it could equal burst_gen by chance.
++  logic [5:0] threshold [4];
++  logic [5:0] burst_threshold;
++  logic [1:0] burst_seen;
++  logic       alloc_late;
++  logic [5:0] slot_threshold;
++
++  assign slot_threshold = (burst_gen != burst_seen) ? cfg_threshold : burst_threshold;
++
++  always_ff @(posedge clk) begin
++    alloc_late <= desc_alloc;
++    if (alloc_late) begin
++      burst_threshold <= slot_threshold;
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      burst_seen <= 2'd0;
++    end else if (alloc_late) begin
++      burst_seen <= burst_gen;
++    end
++  end
++
 +  for (genvar s = 0; s < 4; s++) begin : g_threshold
 +    always_ff @(posedge clk) begin
-+      if (desc_alloc && alloc_ptr == s) begin
-+        threshold[s] <= desc_threshold;
++      if (alloc_late && open_ptr == s) begin
++        threshold[s] <= slot_threshold;
 +      end
 +    end
 +  end
@@ -432,7 +424,7 @@
    // queue occupancy
    logic [3:0] live_next;
  
-@@ -400,6 +413,7 @@
+@@ -400,6 +440,7 @@
    assign dfe_second_pass = pass2;
    assign dfe_last_pass = last_pass;
    assign dfe_rho_in = rho;
@@ -442,79 +434,23 @@
    // head of the LLR queue
 --- a/rtl/seq_div.sv
 +++ b/rtl/seq_div.sv
-@@ -6,7 +6,9 @@
+@@ -6,7 +6,8 @@
    input  logic [15:0] remainder_in,
    input  logic [7:0]  dividend_in,
    input  logic [14:0] divisor_in,
 -  output logic [21:0] quotient
 +  output logic [21:0] quotient,
-+  output logic [1:0]  digit,
-+  output logic        exact
++  output logic        inexact
  );
  
    logic [15:0] remainder;
-@@ -19,7 +21,6 @@
-   logic [17:0] minus_one;
-   logic [17:0] minus_two;
-   logic [17:0] minus_three;
--  logic [1:0]  digit;
-   logic [16:0] rest;
- 
-   // remainder * 4 + next two dividend bits, less 0, 1, 2 or 3 divisors
 @@ -43,6 +44,9 @@
      end
    end
  
-+  // the coming step's digit, and whether it leaves no remainder
-+  assign exact = rest == '0;
++  // The zeroing bound's remainder is below its gain, so 8 bits are enough.
++  assign inexact = remainder[7:0] != '0;
 +
    always_ff @(posedge clk) begin
      if (load) begin
        remainder <= remainder_in;
---- a/rtl/smp_in.sv
-+++ b/rtl/smp_in.sv
-@@ -17,11 +17,13 @@
-   input  logic         cfg_two_pass,
-   input  logic         cfg_qam16,
-   input  logic [7:0]   cfg_tag_base,
-+  input  logic [5:0]   cfg_threshold,
- 
-   output logic         desc_alloc,
-   output logic         desc_two_pass,
-   output logic         desc_qam16,
-   output logic [7:0]   desc_tag,
-+  output logic [5:0]   desc_threshold,
-   output logic [1:0]   desc_gen,
-   output logic         desc_last,
-   output logic         desc_close_last,
-@@ -49,6 +51,7 @@
-   logic [7:0] tag;
-   logic       two_pass;
-   logic       qam16;
-+  logic [5:0] threshold;
- 
-   // sample classification
-   logic       take;
-@@ -81,6 +84,7 @@
-   assign desc_two_pass = smp_start ? cfg_two_pass : two_pass;
-   assign desc_qam16 = smp_start ? cfg_qam16 : qam16;
-   assign desc_tag = smp_start ? next_tag : tag;
-+  assign desc_threshold = smp_start ? cfg_threshold : threshold;
-   assign desc_gen = smp_start ? burst_gen + 2'd1 : burst_gen;
- 
-   // FIFO storage
-@@ -166,6 +170,14 @@
-     end
-   end
- 
-+  // The burst's threshold needs no reset, because it is read only for later blocks of a
-+  // burst whose start wrote it.
-+  always_ff @(posedge clk) begin
-+    if (take && smp_start) begin
-+      threshold <= cfg_threshold;
-+    end
-+  end
-+
-   // error counters
-   logic [8:0] short_sum;
-   logic [8:0] unopened_sum;

@@ -1,3 +1,60 @@
+--- a/tb/ifdfe_checks.sv
++++ b/tb/ifdfe_checks.sv
+@@ -172,3 +172,54 @@
+   .dfe_last_pass (dfe_last_pass),
+   .ahead_dec     (ahead_dec)
+ );
++
++// Decision loop (ECO revision): the zeroing bound is logic on the divider's registers, so it
++// must stay put from the A cycle of z(0) to the end of the pass.
++module dfe_bound_checks (
++  input logic        clk,
++  input logic        rst_n,
++  input logic        symbols,
++  input logic [19:0] bound
++);
++
++  int passes = 0;
++  logic symbols_q = 1'b0;
++
++  always @(posedge clk) begin
++    symbols_q <= symbols;
++    if (rst_n && symbols && !symbols_q) passes++;
++  end
++
++  bound_stable: assert property (@(posedge clk) disable iff (!rst_n) symbols && symbols_q |-> $stable(bound))
++    else ifdfe_tb.fail($sformatf("zeroing bound changed during the symbols, now %h", bound));
++
++  always @(ifdfe_tb.run_end) begin
++    $display("ifdfe_checks: bound held over %0d passes", passes);
++    if (passes == 0) ifdfe_tb.fail("no decision pass reached its symbols");
++  end
++
++  // +check_fault=bound_load loads the divider once, 40 ticks into the symbols of every pass.
++  string fault = "";
++
++  initial begin
++    if (!$value$plusargs("check_fault=%s", fault)) fault = "";
++    if (fault == "bound_load") begin
++      forever begin
++        @(negedge clk);
++        if (dfe_loop.busy && dfe_loop.tick == 10'(dfe_loop.SYMBOL0 + 40)) begin
++          force dfe_loop.divide_load = 1'b1;
++        end else begin
++          release dfe_loop.divide_load;
++        end
++      end
++    end
++  end
++
++endmodule
++
++bind dfe_loop dfe_bound_checks u_bound_checks (
++  .clk     (clk),
++  .rst_n   (rst_n),
++  .symbols (busy && tick >= 10'(SYMBOL0 + 2)),
++  .bound   ({keep_all, zero_all, bound_band, keep_high, keep_low})
++);
 --- a/tb/ifdfe_tb.sv
 +++ b/tb/ifdfe_tb.sv
 @@ -170,6 +170,7 @@

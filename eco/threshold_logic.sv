@@ -41,7 +41,7 @@ module eco_apb_regs (
 
 endmodule
 
-// Threshold in the configuration snapshot, pclk to clk_core
+// Snapshot, core copy one cycle after the base's fields
 (* unit = "u_cfg_sync" *)
 module eco_cfg_sync (
   (* net = "pclk" *)                            input  logic       pclk,
@@ -54,9 +54,7 @@ module eco_cfg_sync (
 );
 
   logic [15:10] config_hold;
-  (* keep *) logic config_capture;
-
-  assign config_capture = config_request_sync != config_acknowledge;
+  logic         capture_late;
 
   always_ff @(posedge pclk) begin
     if (config_load) begin
@@ -65,82 +63,89 @@ module eco_cfg_sync (
   end
 
   always_ff @(posedge clk_core) begin
-    if (config_capture) begin
+    capture_late <= config_request_sync != config_acknowledge;
+    if (capture_late) begin
       cfg_threshold <= config_hold;
     end
   end
 
 endmodule
 
-// Burst register and the descriptor's threshold
-(* unit = "u_smp_in" *)
-module eco_smp_in (
-  (* net = "clk_core" *)                 input  logic       clk,
-  (* net = "smp_valid" *)                input  logic       smp_valid,
-  (* net = "smp_ready" *)                input  logic       smp_ready,
-  (* net = "smp_start" *)                input  logic       smp_start,
-  (* eco = "u_cfg_sync/cfg_threshold" *) input  logic [5:0] cfg_threshold,
-  output logic [5:0] desc_threshold
-);
-
-  logic [5:0] threshold;
-  (* keep *) logic burst_start;
-
-  assign burst_start = smp_valid && smp_ready && smp_start;
-
-  always_ff @(posedge clk) begin
-    if (burst_start) begin
-      threshold <= cfg_threshold;
-    end
-  end
-
-  assign desc_threshold = smp_start ? cfg_threshold : threshold;
-
-endmodule
-
-// Threshold of each descriptor slot, and the running block's
+// Descriptor slots, written one cycle after the allocation
 (* unit = "u_seq" *)
 module eco_seq (
   (* net = "clk_core" *)                input  logic       clk,
+  (* net = "rst_n" *)                   input  logic       rst_n,
   (* net = "desc_alloc" *)              input  logic       desc_alloc,
   (* net = "u_seq/alloc_ptr" *)         input  logic [1:0] alloc_ptr,
   (* net = "u_seq/block" *)             input  logic [1:0] block,
-  (* eco = "u_smp_in/desc_threshold" *) input  logic [5:0] desc_threshold,
+  (* net = "burst_gen" *)               input  logic [1:0] burst_gen,
+  (* eco = "u_cfg_sync/cfg_threshold" *) input logic [5:0] cfg_threshold,
   output logic [5:0] dfe_threshold
 );
 
   logic [5:0] threshold [4];
-  (* keep *) logic [3:0] alloc_here;
+  logic [5:0] burst_threshold;
+  logic [1:0] burst_seen;
+  logic       alloc_late;
+  logic       first;
+  logic [5:0] slot_value;
+  logic [1:0] open_slot;
+
+  assign open_slot  = alloc_ptr - 2'd1;
+  assign first      = burst_gen != burst_seen;
+  assign slot_value = first ? cfg_threshold : burst_threshold;
+
+  always_ff @(posedge clk) begin
+    alloc_late <= desc_alloc;
+    if (alloc_late) begin
+      burst_threshold <= slot_value;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_seen <= 2'd0;
+    end else if (alloc_late) begin
+      burst_seen <= burst_gen;
+    end
+  end
 
   for (genvar s = 0; s < 4; s++) begin : g_threshold
-    assign alloc_here[s] = desc_alloc && alloc_ptr == s;
-
     always_ff @(posedge clk) begin
-      if (alloc_here[s]) begin
-        threshold[s] <= desc_threshold;
+      if (alloc_late && open_slot == s) begin
+        threshold[s] <= slot_value;
       end
     end
   end
 
-  assign dfe_threshold = threshold[block];
+  // The mapper builds a 4:1 multiplexer from three 2:1 cells, so the cell is
+  // placed by hand.
+  for (genvar b = 0; b < 6; b++) begin : g_read
+    sky130_fd_sc_hd__mux4_1 u_read (
+      .A0 (threshold[0][b]),
+      .A1 (threshold[1][b]),
+      .A2 (threshold[2][b]),
+      .A3 (threshold[3][b]),
+      .S0 (block[0]),
+      .S1 (block[1]),
+      .X  (dfe_threshold[b])
+    );
+  end
 
 endmodule
 
-// Third divider job and the zeroing bound. The divider is loaded for the
-// bound in tick 28 and steps in ticks 29 to 32, and the bound registers take
-// the fifth digit in tick 33 (FB_TAPS = 4).
+// Divider loaded for the bound in tick 28 and stepped in ticks 29 to 33, and
+// the wrap word held at zero outside the wrap ticks (FB_TAPS = 4)
 (* unit = "u_dfe_loop" *)
 module eco_dfe_loop (
-  (* net = "dfe_clk" *)                       input  logic         clk,
   (* net = "dfe_active" *)                    input  logic         busy,
   (* net = "u_dfe_loop/tick" *)               input  logic [9:0]   tick,
   (* net = "u_dfe_loop/qam16_q" *)            input  logic         qam16_q,
   (* net = "u_dfe_loop/product" *)            input  logic [15:10] product,
   (* net = "u_dfe_loop/gq" *)                 input  logic [7:0]   gq,
-  (* net = "u_dfe_loop/quotient" *)           input  logic [7:0]   quotient,
+  (* net = "u_dfe_loop/second_pass_q" *)      input  logic         second_pass_q,
   (* eco = "u_seq/dfe_threshold" *)           input  logic [5:0]   zero_below,
-  (* eco = "u_dfe_loop/u_divider/digit" *)    input  logic [1:0]   divide_digit,
-  (* eco = "u_dfe_loop/u_divider/exact" *)    input  logic         divide_exact,
   (* net = "u_dfe_loop/divide_load" *)        input  logic         load_base,
   (* net = "u_dfe_loop/divide_step" *)        input  logic         step_base,
   (* net = "u_dfe_loop/divide_remainder" *)   input  logic [8:0]   remainder_base,
@@ -151,157 +156,111 @@ module eco_dfe_loop (
   (* net = "u_dfe_loop/divide_remainder" *)   output logic [8:0]   divide_remainder,
   (* net = "u_dfe_loop/divide_dividend" *)    output logic [7:2]   divide_dividend,
   (* net = "u_dfe_loop/divide_divisor" *)     output logic [14:0]  divide_divisor,
-  output logic [10:0] keep_high,
-  output logic [6:0]  keep_low,
-  output logic        zero_all
+  (* pin = "u_dfe_loop/_2484_:A" *) output logic wrap_pass_0,
+  (* pin = "u_dfe_loop/_2482_:A" *) output logic wrap_pass_1,
+  (* pin = "u_dfe_loop/_2480_:A" *) output logic wrap_pass_2,
+  (* pin = "u_dfe_loop/_2478_:A" *) output logic wrap_pass_3,
+  (* pin = "u_dfe_loop/_2476_:A" *) output logic wrap_pass_4,
+  (* pin = "u_dfe_loop/_2474_:A" *) output logic wrap_pass_5,
+  (* pin = "u_dfe_loop/_2472_:A" *) output logic wrap_pass_6,
+  (* pin = "u_dfe_loop/_2470_:A" *) output logic wrap_pass_7,
+  (* pin = "u_dfe_loop/_2468_:A" *) output logic wrap_pass_8,
+  (* pin = "u_dfe_loop/_2466_:A" *) output logic wrap_pass_9,
+  (* pin = "u_dfe_loop/_2464_:A" *) output logic wrap_pass_10,
+  (* pin = "u_dfe_loop/_2462_:A" *) output logic wrap_pass_11,
+  (* pin = "u_dfe_loop/_2460_:A" *) output logic wrap_pass_12,
+  (* pin = "u_dfe_loop/_2458_:A" *) output logic wrap_pass_13,
+  (* pin = "u_dfe_loop/_2455_:B" *) output logic wrap_pass_14,
+  (* pin = "u_dfe_loop/_4021_:A" *) output logic wrap_pass_15
 );
 
   localparam logic [9:0] BOUND_LOAD = 10'd28;
-  localparam logic [9:0] BOUND_TAKE = 10'd33;
 
   logic       bound_tick;
   logic [7:0] bound_gain;
   logic [4:0] threshold_less;
+  logic       wrap_pass;
 
   assign bound_tick     = tick == BOUND_LOAD;
   assign bound_gain     = qam16_q ? {2'b00, product[15:10]} : gq;
   assign threshold_less = zero_below[4:0] - 5'd1;
 
-  // divider inputs
   assign divide_load      = load_base || (busy && bound_tick);
-  assign divide_step      = step_base || (busy && tick >= BOUND_LOAD + 10'd1 && tick <= BOUND_LOAD + 10'd4);
+  assign divide_step      = step_base || (busy && tick >= BOUND_LOAD + 10'd1 && tick <= BOUND_LOAD + 10'd5);
   assign divide_remainder = bound_tick ? 9'd0 : remainder_base;
   assign divide_dividend  = bound_tick ? {threshold_less, 1'b1} : dividend_base;
   assign divide_divisor   = bound_tick ? {7'd0, bound_gain} : divisor_base;
 
-  // bound registers
-  logic [9:0] bound_quotient;
-  logic       bound_off;
-  logic       bound_wide;
-  logic       bound_band;
-
-  assign bound_quotient = {quotient, divide_digit};
-  assign bound_off      = zero_below == 6'd0;
-  assign bound_wide     = qam16_q && (bound_quotient[9:6] != '0);
-  assign bound_band     = qam16_q && (bound_quotient[9:6] == '0 || (bound_quotient == 10'd64 && divide_exact));
-
-  always_ff @(posedge clk) begin
-    if (busy && tick == BOUND_TAKE) begin
-      zero_all <= zero_below[5] || (!bound_off && bound_quotient == '1);
-      if (bound_off) begin
-        keep_high <= '0;
-      end else if (bound_wide) begin
-        keep_high <= {1'b0, bound_quotient[9:1], bound_quotient[0] | !divide_exact} + 11'd64;
-      end else begin
-        keep_high <= {bound_quotient, !divide_exact};
-      end
-      if (!bound_off && bound_band) begin
-        keep_low <= {6'(~bound_quotient[5:0] + {5'd0, divide_exact}), 1'b1};
-      end else begin
-        keep_low <= '0;
-      end
-    end
-  end
+  assign wrap_pass = second_pass_q && tick >= 10'd26 && tick <= 10'd33;
+  assign wrap_pass_0 = wrap_pass;
+  assign wrap_pass_1 = wrap_pass;
+  assign wrap_pass_2 = wrap_pass;
+  assign wrap_pass_3 = wrap_pass;
+  assign wrap_pass_4 = wrap_pass;
+  assign wrap_pass_5 = wrap_pass;
+  assign wrap_pass_6 = wrap_pass;
+  assign wrap_pass_7 = wrap_pass;
+  assign wrap_pass_8 = wrap_pass;
+  assign wrap_pass_9 = wrap_pass;
+  assign wrap_pass_10 = wrap_pass;
+  assign wrap_pass_11 = wrap_pass;
+  assign wrap_pass_12 = wrap_pass;
+  assign wrap_pass_13 = wrap_pass;
+  assign wrap_pass_14 = wrap_pass;
+  assign wrap_pass_15 = wrap_pass;
 
 endmodule
 
-// Fifth digit of the divider and its zero-remainder test, both from the
-// divider's registers. The step leaves no remainder exactly when the trial
-// equals the multiple of the divisor that the digit takes (the triple is a
-// register of its own, so the test follows the digit's choice rather than
-// assume that the triple is three divisors). (An earlier form took the step's rest from the
-// remainder registers' D pins. Those carry the divider's load multiplexer,
-// whose select decodes the tick counter, so the bound registers' path began at
-// the tick counter: 11.2 ns of logic, setup -0.711 ns at sign-off, run record
-// 015.)
-(* unit = "u_dfe_loop/u_divider" *)
-module eco_divider (
-  (* net = "u_dfe_loop/u_divider/remainder" *)    input  logic [14:0] remainder,
-  (* net = "u_dfe_loop/u_divider/dividend" *)     input  logic [7:6]  dividend,
-  (* net = "u_dfe_loop/u_divider/divisor" *)      input  logic [14:0] divisor,
-  (* net = "u_dfe_loop/u_divider/triple" *)       input  logic [16:1] triple_high,
-  output logic [1:0] digit,
-  output logic       exact
-);
-
-  // Synthesis merged the divisor copies, so triple[0] is divisor[0].
-  logic [16:0] trial;
-  logic [16:0] triple;
-  logic [17:0] minus_one;
-  logic [17:0] minus_two;
-  logic [17:0] minus_three;
-  (* keep *) logic [3:1] below;
-
-  assign trial       = {remainder, dividend};
-  assign triple      = {triple_high, divisor[0]};
-  assign minus_one   = {1'b0, trial} - {3'b000, divisor};
-  assign minus_two   = {1'b0, trial} - {2'b00, divisor, 1'b0};
-  assign minus_three = {1'b0, trial} - {1'b0, triple};
-  assign below       = {minus_three[17], minus_two[17], minus_one[17]};
-
-  always_comb begin
-    if (!below[3]) begin
-      digit = 2'd3;
-    end else if (!below[2]) begin
-      digit = 2'd2;
-    end else if (!below[1]) begin
-      digit = 2'd1;
-    end else begin
-      digit = 2'd0;
-    end
-  end
-
-  assign exact = (!below[3] && trial == triple) || (below[3] && !below[2] && trial == {1'b0, divisor, 1'b0})
-                 || (below[3] && below[2] && !below[1] && trial == {2'b00, divisor})
-                 || (below[3] && below[2] && below[1] && trial == 17'd0);
-
-endmodule
-
-// Keep compares on both axes and the gate on the decision registers. Outside
-// the wrap cycles (ticks 26 to 33) the gate forces to zero the magnitude bits
-// of the sign-magnitude register and the digits ahead of the nearest and far
-// tap registers, which equals a zero magnitude ahead of the wrap multiplexer.
-// Gating the soft map's own size or magnitude nets would take fewer cells,
-// but the base derives some digits beside them. Every base net that carries
-// a gated function takes one gate (replaces), an AND with the inverse of the
-// zeroing signal, or an OR with it where the net carries the inverse (zeroes).
+// Bound from the divider's registers, keep compares, and the gate. A zeroed
+// symbol clears the base's select of the map path, so the decision registers
+// take the wrap word, which is zero there.
 (* unit = "u_dfe_loop/u_demap" *)
 module eco_demap (
-  (* net = "u_dfe_loop/z_re" *)                            input  logic [13:0] z_re,
-  (* net = "u_dfe_loop/z_im" *)                            input  logic [13:0] z_im,
-  (* net = "u_dfe_loop/tick" *)                            input  logic [9:0]  tick,
-  (* eco = "u_dfe_loop/keep_high" *)                       input  logic [10:0] keep_high,
-  (* eco = "u_dfe_loop/keep_low" *)                        input  logic [6:0]  keep_low,
-  (* eco = "u_dfe_loop/zero_all" *)                        input  logic        zero_all,
-  (* pin = "u_dfe_loop/u_demap/sign_size[%d]$_DFF_P_:D" *) input  logic [6:0]  size_re,
-  (* pin = "u_dfe_loop/u_demap/sign_size[%d]$_DFF_P_:D" *) input  logic [14:8] size_im,
-  (* net = "u_dfe_loop/u_demap/next_digits" *)             input  logic [31:0] digits,
-  (* replaces = "size_re", zeroes = "zeroed" *)            output logic [6:0]  size_re_kept,
-  (* replaces = "size_im", zeroes = "zeroed" *)            output logic [14:8] size_im_kept,
-  (* replaces = "digits", zeroes = "zeroed" *)             output logic [31:0] digits_kept
+  (* net = "u_dfe_loop/z_re" *)               input  logic [13:0] z_re,
+  (* net = "u_dfe_loop/z_im" *)               input  logic [13:0] z_im,
+  (* net = "u_dfe_loop/tick" *)               input  logic [9:0]  tick,
+  (* net = "u_dfe_loop/qam16_q" *)            input  logic        qam16_q,
+  (* net = "u_dfe_loop/quotient" *)           input  logic [9:0]  quotient,
+  (* net = "u_dfe_loop/u_divider/remainder" *) input logic [7:0]  remainder,
+  (* eco = "u_seq/dfe_threshold" *)           input  logic [5:0]  zero_below,
+  (* replaces = "outside", zeroes = "zeroed" *) output logic      outside_kept
 );
 
-  function automatic logic axis_keep(input logic [13:0] value, input logic [10:0] high, input logic [6:0] low);
+  logic        inexact;
+  logic        keep_all;
+  logic        zero_all;
+  logic        wide;
+  logic        band;
+  logic [10:0] high;
+  logic [5:0]  low;
+  logic [1:0]  axis_keep;
+
+  assign inexact  = remainder != '0;
+  assign keep_all = zero_below == 6'd0;
+  assign zero_all = zero_below[5] || quotient[9:5] == '1;
+  assign wide     = qam16_q && quotient[9:6] != '0;
+  assign band     = qam16_q && quotient[9:6] == '0;
+  assign high     = wide ? {1'b0, quotient[9:1], quotient[0] | inexact} + 11'd64 : {quotient, inexact};
+  assign low      = ~quotient[5:0] + {5'd0, !inexact};
+
+  for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+    logic [13:0] value;
     logic        negative;
     logic [13:0] ones;
-    negative = value[13];
-    ones     = value ^ {14{negative}};
-    return (ones[13:10] != '0) || ({ones[9:0], negative} >= high)
-           || ((ones[13:6] == '0) && ({ones[5:0], negative} < low));
-  endfunction
+    logic [10:0] key;
+    assign value    = axis ? z_im : z_re;
+    assign negative = value[13];
+    assign ones     = value ^ {14{negative}};
+    assign key      = {ones[9:0], negative};
+    assign axis_keep[axis] = ones[13:10] != '0 || key >= high
+                             || (band && ones[13:6] == '0 && key[6:0] < {low, 1'b1});
+  end
 
-  (* keep *) logic [13:0] ones_re;
-  (* keep *) logic [13:0] ones_im;
-  (* keep *) logic        wrap;
-  (* keep *) logic        zeroed;
+  (* keep *) logic outside;
+  (* keep *) logic zeroed;
 
-  assign ones_re = z_re ^ {14{z_re[13]}};
-  assign ones_im = z_im ^ {14{z_im[13]}};
-  assign wrap    = tick >= 10'd26 && tick <= 10'd33;
-  assign zeroed  = !wrap && (zero_all || !(axis_keep(z_re, keep_high, keep_low) || axis_keep(z_im, keep_high, keep_low)));
-
-  assign size_re_kept = zeroed ? 7'd0 : size_re;
-  assign size_im_kept = zeroed ? 7'd0 : size_im;
-  assign digits_kept  = zeroed ? 32'd0 : digits;
+  assign outside = !(tick >= 10'd26 && tick <= 10'd33);
+  assign zeroed  = outside && !keep_all && (zero_all || axis_keep == 2'b00);
+  assign outside_kept = zeroed ? 1'b0 : outside;
 
 endmodule
