@@ -375,17 +375,35 @@ eco-layout-finish:
 	  $$(for kept in $$(seq 1 $$round); do echo $(ECO_LOGS)/5_4_repair_$$kept.log; done) $(ECO_LOGS)/5_eco_antennas.log \
 	  | grep "DRT-0199" | tail -1 \
 	  | awk '{ left = $$NF + 0 } END { if (left != "0") { print "eco-layout: router violations left"; exit 1 } }'
-	cd $(PROJECT_DIR) && python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_cells_routed.txt build/eco/ifdfe_eco_frozen.toml
-	cd $(PROJECT_DIR) && if ! cmp -s build/eco/ifdfe_eco_frozen.toml signoff/ifdfe_eco_frozen.toml; then \
-	  echo "eco-layout: the [frozen] table of this run differs from signoff/ifdfe_eco_frozen.toml (make eco-frozen writes it)"; fi
 	cd $(PROJECT_DIR) && grep "FLW-0973.*routed" $(ECO_LOGS)/5_eco_antennas.log \
 	  | awk '{ seen = 1; over = $$(NF - 2) > $$NF } END { if (!seen) { print "eco-layout: no cell count"; exit 1 } \
 	    if (over) print "eco-layout: over the cell limit, which sign-off judges as a goal" }'
 
-# The [frozen] table for sign-off, from the last ECO stage's cell report
-.PHONY: eco-frozen
+# The [frozen] table says before the layout stage runs what it may change:
+# the cells that the patch removes, its new registers and the base cells that
+# eco/frozen_plan.txt lists. It is generated from the patch and committed, and
+# the layout's own cell report never rewrites it (run 022's sign-off was
+# judged against a table made from the result that it judged).
+ECO_FROZEN_PLAN = eco/frozen_plan.txt
+ECO_FROZEN      = python3 scripts/eco_frozen.py $(ECO_PATCH) $(ECO_FROZEN_PLAN) $(ECO_PATCH_DIR)/base_synth.txt
+
+.PHONY: eco-frozen eco-frozen-check eco-frozen-bad
 eco-frozen:
-	cd $(PROJECT_DIR) && python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_cells_routed.txt signoff/ifdfe_eco_frozen.toml
+	cd $(PROJECT_DIR) && test -s $(ECO_PATCH) && $(ECO_FROZEN) signoff/ifdfe_eco_frozen.toml
+
+# The committed table must be what the patch and the plan give now.
+eco-frozen-check:
+	cd $(PROJECT_DIR) && test -s $(ECO_PATCH) && $(ECO_FROZEN) build/eco/ifdfe_eco_frozen.toml
+	cd $(PROJECT_DIR) && cmp build/eco/ifdfe_eco_frozen.toml signoff/ifdfe_eco_frozen.toml \
+	  || { echo "eco-frozen-check: signoff/ifdfe_eco_frozen.toml is not what make eco-frozen writes"; exit 1; }
+
+# A plan that names a clock buffer or a clock gate must be refused.
+eco-frozen-bad:
+	cd $(PROJECT_DIR) && for plan in tests/cases/eco_frozen_bad/*.txt; do \
+	  if python3 scripts/eco_frozen.py $(ECO_PATCH) $$plan $(ECO_PATCH_DIR)/base_synth.txt build/eco/frozen_bad.toml \
+	      > build/eco/frozen_bad.log 2>&1; then echo "eco-frozen-bad: $$plan was accepted"; exit 1; fi; \
+	  grep "refused" build/eco/frozen_bad.log || exit 1; done
+	@echo "eco-frozen-bad: every plan with a clock cell was refused"
 
 # Development check on the routed revision
 eco-layout-equiv:
@@ -411,18 +429,13 @@ eco-build:
 	$(MAKE) --no-print-directory eco-patch
 	$(MAKE) --no-print-directory eco-layout
 
-# The [frozen] table's exceptions are what this stage added, removed and
-# moved, so the table is written from its cell report first (make
-# eco-frozen); a table that differs from the committed one is printed as
-# such, to be committed with the run's record.
+# The committed [frozen] table is checked against the patch first, and
+# never written here.
 eco-signoff:
 	@failed=""; \
-	cp signoff/ifdfe_eco_frozen.toml build/eco/ifdfe_eco_frozen.committed.toml; \
-	$(MAKE) --no-print-directory eco-frozen || failed="eco-frozen"; \
-	if ! cmp -s signoff/ifdfe_eco_frozen.toml build/eco/ifdfe_eco_frozen.committed.toml; then \
-	  echo "eco-signoff: signoff/ifdfe_eco_frozen.toml written anew from this stage's cell report"; fi; \
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || failed="signoff"; \
-	for check in $(ECO_OWN_CHECKS); do \
+	$(MAKE) --no-print-directory eco-frozen-check || failed="eco-frozen-check"; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || failed="$$failed signoff"; \
+	for check in $(ECO_OWN_CHECKS) eco-frozen-bad; do \
 	  if $(MAKE) --no-print-directory $$check > build/eco/$$check.log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check, see build/eco/$$check.log"; failed="$$failed $$check"; fi; \
 	done; \
