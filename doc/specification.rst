@@ -755,7 +755,10 @@ and no wires (``make eco-estimate``, run 026). The worst path runs from
 to the wrap select. It was read twice: as patched, and after the patch's
 own cells were sized up as the layout stage does first, with every base
 cell held. The estimate subtracts the loss against the base (6.281 ns in
-the same analysis) from the base's routed 2.49 ns.
+the same analysis) from the base's routed 2.49 ns. The table also gives the
+form that run 024 proposed, which compared each axis three times against
+``Lk``, tested all ten quotient bits for a zero gain and read the slots
+through 2:1 cells.
 
 ==================================  =====  ==========  ========  ==========
 form and mapping                    added  eco_cells   unsized   sized
