@@ -687,18 +687,18 @@ block of the burst the threshold kept from it. The decision loop reads the
 slot of its running block, so a new burst never changes the threshold of a
 block in flight. The sample input is not changed.
 
-=====================  ==========  ====  ========  ============
-register               unit        bits  clock     reset
-=====================  ==========  ====  ========  ============
-``cfg_threshold``      u_apb_regs  6     pclk      presetn
-``config_hold[15:10]`` u_cfg_sync  6     pclk      none
-``capture_late``       u_cfg_sync  1     clk_core  none
-``cfg_threshold``      u_cfg_sync  6     clk_core  none
-``alloc_late``         u_seq       1     clk_core  none
-``burst_seen``         u_seq       2     clk_core  rst_core_n
-``burst_threshold``    u_seq       6     clk_core  none
-``threshold[0..3]``    u_seq       24    clk_core  none
-=====================  ==========  ====  ========  ============
+======================  ==========  ====  ========  ============
+register                unit        bits  clock     reset
+======================  ==========  ====  ========  ============
+``cfg_threshold``       u_apb_regs  6     pclk      presetn
+``config_hold[15:10]``  u_cfg_sync  6     pclk      none
+``capture_late``        u_cfg_sync  1     clk_core  none
+``cfg_threshold``       u_cfg_sync  6     clk_core  none
+``alloc_late``          u_seq       1     clk_core  none
+``burst_seen``          u_seq       2     clk_core  rst_core_n
+``burst_threshold``     u_seq       6     clk_core  none
+``threshold[0..3]``     u_seq       24    clk_core  none
+======================  ==========  ====  ========  ============
 
 The copies without a reset are written before they are read (``cfg_valid``,
 and the slot write that follows every allocation). ``burst_seen`` takes

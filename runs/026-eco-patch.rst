@@ -1,6 +1,6 @@
-=========================================
+=============================================
 026: the smaller ECO patch, counted and timed
-=========================================
+=============================================
 
 Run 026 rewrites the ECO's patches to the smaller form that run 024
 proposed and counts and times it with one mapping. A review of that proposal
