@@ -289,9 +289,11 @@ run 017).
      - high
      - One mapping of one netlist is counted and timed: the compare cone
        for delay, the rest for fewest cells, on a cheaper form of the same
-       rule (290 cells added). Its slack estimate is about -0.2 ns unsized
-       and about +1.3 ns with the patch's cells sized, and the
-       specification gives both as estimates.
+       rule with two registered range flags (308 cells added). Its slack
+       estimate is about +0.4 ns unsized and about +1.9 ns with the
+       patch's cells sized. Without the flags it is 290 cells at about
+       -0.2 and +1.3 ns. The specification gives all of them as estimates
+       and says that no form under 300 cells has both positive.
      - ``make eco-patch`` and ``make eco-estimate`` (run 026);
        ``test_hardware_form_equals_llr_form_everywhere``, seen failing
        with ``Lk`` built without ``e``; the routed slack is not measured
@@ -301,8 +303,8 @@ run 017).
        removed cells and the 2 cells of the burst copy's reset leave 65, and
        the delay mapping is at 430.
      - medium
-     - The budget is stated against the goal's own sum: 290 added and 7
-       removed count 297 before the layout stage, which leaves 103.
+     - The budget is stated against the goal's own sum: 308 added and 7
+       removed count 315 before the layout stage, which leaves 85.
      - specification, ECO design-in, Size and timing; ``make eco-patch``
        (run 026); the stage's own count is not measured
    * - E10

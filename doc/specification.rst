@@ -623,6 +623,7 @@ event                                tick                         FB_TAPS = 4
 ``205 gq`` at the product adder      SYMBOL0 - 4                  28
 divider loaded for the bound         SYMBOL0 - 4                  28
 five divider steps                   SYMBOL0 - 3 to SYMBOL0 + 1   29 to 33
+16QAM range flags registered         SYMBOL0 + 1                  33
 wrap decisions mapped                SYMBOL0 - 6 to SYMBOL0 + 1   26 to 33
 first soft map, of ``z(0)``          SYMBOL0 + 2                  34
 ===================================  ===========================  ===============
@@ -631,10 +632,13 @@ The bound is valid from tick ``SYMBOL0 + 2``, which is the A cycle in which
 ``z(0)`` is mapped, in both passes. Pass 2 computes the same bound again,
 because it keeps pass 1's ``gq``. A bound one tick late would judge ``z(0)``
 of pass 1 by the previous block's bound, which changes that block's
-reliability. Note that the bound has no register of its own. ``H`` and
-``Lk`` are logic on the divider's registers, the block's ``T`` and the
-modulation, so the path from the divider through the compares into the
-decision registers is a one-cycle path in tick ``SYMBOL0 + 2``.
+reliability. Note that ``H`` and ``Lk`` have no registers of their own.
+They are logic on the divider's registers, the block's ``T`` and two flags,
+so the path from the divider through the compares into the decision
+registers is a one-cycle path in tick ``SYMBOL0 + 2``. The flags say
+whether a 16QAM quotient is below 64 or not. They are registered with the
+fifth step, from the quotient bits that it moves up to bits 9 to 6, which
+keeps the modulation register and its many loads off the compare path.
 
 The RTL forms the table as follows. ``key ≥ H`` is one 11-bit compare
 against ``2q + e``, or against ``64 + (q OR e)`` once the 16QAM quotient
@@ -694,6 +698,8 @@ register                unit        bits  clock     reset
 ``config_hold[15:10]``  u_cfg_sync  6     pclk      none
 ``capture_late``        u_cfg_sync  1     clk_core  none
 ``cfg_threshold``       u_cfg_sync  6     clk_core  none
+``bound_wide``          u_demap     1     dfe_clk   none
+``bound_band``          u_demap     1     dfe_clk   none
 ``alloc_late``          u_seq       1     clk_core  none
 ``burst_seen``          u_seq       2     clk_core  rst_core_n
 ``burst_threshold``     u_seq       6     clk_core  none
@@ -701,7 +707,8 @@ register                unit        bits  clock     reset
 ======================  ==========  ====  ========  ============
 
 The copies without a reset are written before they are read (``cfg_valid``,
-and the slot write that follows every allocation). ``burst_seen`` takes
+and the slot write that follows every allocation), and so are the range
+flags (tick ``SYMBOL0 + 1`` of every pass). ``burst_seen`` takes
 ``rst_core_n``, because after a core reset it could equal ``burst_gen`` by
 chance and the first burst would keep a stale threshold.
 
@@ -725,10 +732,12 @@ because the layout stage then buffers, moves and resizes cells round it
 about 250 cells, which leaves about 150 for the repair. That share is a
 plan, not a measured need, and run 022's repair alone changed about 700.
 
-The patch adds 290 cells (52 of them flops) to the synthesized base and
-removes 7 (``make eco-patch``, run 026). So it counts 297 of the 400 before
-the layout stage runs, which leaves 103 for the repair, against the 150 of
-the aim. The form comes in under 300 cells, but not near 250.
+The patch adds 308 cells (54 of them flops) to the synthesized base and
+removes 7 (``make eco-patch``, run 026). So it counts 315 of the 400 before
+the layout stage runs, which leaves 85 for the repair, against the 150 of
+the aim. The form does not come under 300 cells with both slack estimates
+positive. Without the two range flags it counts 290 and 297, but its
+unsized estimate is negative (below).
 
 =========================  =====  =====  =======
 unit                       added  flops  removed
@@ -738,21 +747,21 @@ u_cfg_sync                 14     13     0
 u_seq                      60     33     0
 u_dfe_loop                 54     0      1
 u_dfe_loop/u_divider       0      0      3
-u_dfe_loop/u_demap         141    0      3
-total                      290    52     7
+u_dfe_loop/u_demap         159    2      3
+total                      308    54     7
 =========================  =====  =====  =======
 
 The compare cone (the bound terms, both axes' compares and ``zeroed``) is
 mapped for delay, because it lies on the soft map path, and every other
 unit for fewest cells. The slot read is six 4:1 multiplexer cells, which
-the mapper would build from three 2:1 cells each. The cone takes 141 cells,
-21 more than with fewest cells.
+the mapper would build from three 2:1 cells each.
 
 We read the soft map stage's 80 endpoints with OpenSTA at ss_100C_1v60 on
 the patch applied to the synthesized base, with the functional constraints
 and no wires (``make eco-estimate``, run 026). The worst path runs from
-``qam16_q`` through the wide-quotient term, ``H``, the compare and the gate
-to the wrap select. It was read twice: as patched, and after the patch's
+the divider's remainder register through the test for a nonzero remainder,
+``H``, the compare and the gate to the wrap select (without the range flags
+it ran from ``qam16_q``). It was read twice: as patched, and after the patch's
 own cells were sized up as the layout stage does first, with every base
 cell held. The estimate subtracts the loss against the base (6.281 ns in
 the same analysis) from the base's routed 2.49 ns. The table also gives the
@@ -766,16 +775,21 @@ form and mapping                    added  eco_cells   unsized   sized
 release's patch (run 022)           462    465         --        --
 proposed form, fewest cells         326    333         2.892 ns  4.046 ns
 proposed form, delay on demapper    402    409         2.656 ns  not read
-this form, fewest cells             269    276         2.362 ns  3.555 ns
-this form, delay on the cone        290    297         3.572 ns  5.086 ns
+no range flags, fewest cells        269    276         2.362 ns  3.555 ns
+no range flags, delay on the cone   290    297         3.572 ns  5.086 ns
+this form, delay on the cone        308    315         4.211 ns  5.655 ns
 ==================================  =====  ==========  ========  ==========
 
 The ``eco_cells`` column counts the patch alone (added and removed). The
-form in ``eco/`` is the last row. Its estimate is about -0.2 ns unsized and
-about +1.3 ns sized. The stage sizes the patch's cells before anything
-else, so we expect the second to be nearer, but both are estimates on a
-netlist without wires. Run 022 read 0.087 ns routed for a patch estimated
-at 2.1 ns, so neither figure predicts the routed slack.
+form in ``eco/`` is the last row. Its estimate is about +0.4 ns unsized and
+about +1.9 ns sized, where the same logic without the range flags gives
+about -0.2 ns and +1.3 ns. We took the 18 cells of the flags for that
+margin, because a path that misses setup costs the repair far more cells.
+Other mappers of the cone moved along the same line: ABC's ``&nf`` gave 284
+cells at -0.18 ns unsized, and ``&dch`` with ``&nf`` 270 cells at
+-0.35 ns. All these figures are estimates on a netlist without wires. Run
+022 read 0.087 ns routed for a patch estimated at 2.1 ns, so none of them
+predicts the routed slack.
 
 Some savings were looked for and not found. The compares cannot be shared
 between the axes, because both axes are judged in the same A cycle and

@@ -105,19 +105,48 @@
  module demap (
    input  logic        clk,
    input  logic        rst_n,
-@@ -11,6 +13,11 @@
+@@ -11,6 +13,10 @@
    input  logic [1:0]  slope,
    input  logic [7:0]  gq,
    input  logic [5:0]  gq5,
-+  input  logic        keep_all,
-+  input  logic        zero_all,
-+  input  logic        keep_band,
-+  input  logic [10:0] keep_high,
-+  input  logic [5:0]  keep_low,
++  input  logic [5:0]  zero_below,
++  input  logic        bound_take,
++  input  logic [9:0]  bound_quotient,
++  input  logic        bound_inexact,
    input  logic [27:0] z,
    input  logic        b_cycle,
    input  logic        wrap,
-@@ -52,6 +59,7 @@
+@@ -49,9 +55,37 @@
+     end
+   endfunction
+ 
++  // Zeroing bound from the divider's registers, which hold q and the remainder
++  // from the A cycle of z(0) to the end of the pass. Whether the 16QAM quotient
++  // reaches 64 is registered with the divider's fifth step, from the bits that
++  // the step moves up to 9 to 6, to keep the modulation off the compare path.
++  // A zero gain divides to 1,023 and no real quotient passes 976, so bits 9 to
++  // 5 all set mark it. The band needs no case for q = 64 with nothing left
++  // over, since 16 (2T - 1) is never 64 gains.
++  logic        keep_all;
++  logic        zero_all;
++  logic        bound_wide;
++  logic        bound_band;
++  logic [10:0] keep_high;
++  logic [5:0]  keep_low;
++
++  always_ff @(posedge clk) begin
++    if (bound_take) begin
++      bound_wide <= qam16 && bound_quotient[7:4] != '0;
++      bound_band <= qam16 && bound_quotient[7:4] == '0;
++    end
++  end
++
++  assign keep_all  = zero_below == 6'd0;
++  assign zero_all  = zero_below[5] || bound_quotient[9:5] == '1;
++  assign keep_high = bound_wide ? {1'b0, bound_quotient[9:1], bound_quotient[0] | bound_inexact} + 11'd64
++                                : {bound_quotient, bound_inexact};
++  assign keep_low  = ~bound_quotient[5:0] + {5'd0, !bound_inexact};
++
    // soft map, per axis on sign and magnitude
    logic [15:0] map_sign_size;
    logic [31:0] map_digits;
@@ -125,18 +154,18 @@
  
    for (genvar axis = 0; axis < 2; axis++) begin : g_map
      logic [13:0]       value;
-@@ -73,6 +81,10 @@
+@@ -73,6 +107,10 @@
      assign clipped  = (ones[13:7] != '0) || (negative ? (ones[6:1] == '1) : (ones[6:0] == '1));
      assign size     = clipped ? 7'd127 : ones[6:0] + 7'(negative);
  
 +    // {ones, negative} is 2|v| for v >= 0 and 2|v| - 1 below
 +    assign axis_keep[axis] = (ones[13:10] != '0) || ({ones[9:0], negative} >= keep_high)
-+                             || (keep_band && (ones[13:6] == '0) && ({ones[5:0], negative} < {keep_low, 1'b1}));
++                             || (bound_band && (ones[13:6] == '0) && ({ones[5:0], negative} < {keep_low, 1'b1}));
 +
      assign linear = {3'b000, size} << slope;
      assign inner  = (linear[9:5] != '0) ? 7'd32 : {2'b00, linear[4:0]};
  
-@@ -111,14 +123,21 @@
+@@ -111,14 +149,21 @@
      assign wrap_sign_size[8*axis +: 8] = {word[7], word[7] ? 7'(-word) : word[6:0]};
    end
  
@@ -170,15 +199,16 @@
    output logic         done,
    output logic         active,
    output logic [7:0]   rho_out,
-@@ -50,6 +51,7 @@
+@@ -50,6 +51,8 @@
    localparam int SOFT_WRITE = SYMBOL0 + 4;
    localparam int LLR_WRITE  = SYMBOL0 + 6;
    localparam int DONE_TICK  = SYMBOL0 + 517;
 +  localparam int BOUND_LOAD = TREE_GQ5 + 1;
++  localparam int BOUND_TAKE = BOUND_LOAD + 5;
  
    localparam logic [2:0] KIND_NONE = 3'd0;
    localparam logic [2:0] KIND_RR   = 3'd1;
-@@ -289,7 +291,8 @@
+@@ -289,7 +292,8 @@
      end
    end
  
@@ -188,7 +218,7 @@
    logic        divide_load;
    logic        divide_step;
    logic [15:0] divide_remainder;
-@@ -297,14 +300,27 @@
+@@ -297,14 +301,27 @@
    logic [14:0] divide_divisor;
    logic [21:0] quotient;
    logic [7:0]  gq;
@@ -218,7 +248,7 @@
      end else begin
        divide_remainder = {7'd0, g0c[14:6]};
        divide_dividend  = {g0c[5:0], 2'b00};
-@@ -319,7 +335,8 @@
+@@ -319,7 +336,8 @@
      .remainder_in (divide_remainder),
      .dividend_in  (divide_dividend),
      .divisor_in   (divide_divisor),
@@ -228,7 +258,7 @@
    );
  
    always_ff @(posedge clk) begin
-@@ -339,7 +356,6 @@
+@@ -339,7 +357,6 @@
    logic [44:0] tree_carry;
    logic [44:0] tree_sum_q;
    logic [44:0] tree_carry_q;
@@ -236,7 +266,7 @@
    logic [31:0] operand_word;
    logic [17:0] inv;
    logic [5:0]  gq5;
-@@ -468,8 +484,32 @@
+@@ -468,8 +485,13 @@
      end
    end
  
@@ -249,37 +279,17 @@
 +  assign wrap_window = in_range(tick, WRAP_READ + 2, SYMBOL0 + 1);
 +  assign wrap_soft   = (second_pass_q && wrap_window) ? wrap_word : 16'd0;
 +
-+  // Zeroing bound from the divider's registers, which hold q and the remainder
-+  // from tick SYMBOL0 + 2 to the end of the pass. A zero gain divides to 1,023
-+  // and no real quotient passes 976, so bits 9 to 5 all set mark it. The 16QAM
-+  // band needs no case for q = 64 with nothing left over, since 16 (2T - 1) is
-+  // never 64 gains.
-+  logic        keep_all;
-+  logic        zero_all;
-+  logic        bound_wide;
-+  logic        bound_band;
-+  logic [10:0] keep_high;
-+  logic [5:0]  keep_low;
-+
-+  assign keep_all      = zero_below == 6'd0;
-+  assign zero_all      = zero_below[5] || quotient[9:5] == '1;
-+  assign bound_wide    = qam16_q && quotient[9:6] != '0;
-+  assign bound_band    = qam16_q && quotient[9:6] == '0;
-+  assign keep_high     = bound_wide ? {1'b0, quotient[9:1], quotient[0] | bound_inexact} + 11'd64
-+                                    : {quotient[9:0], bound_inexact};
-+  assign keep_low      = ~quotient[5:0] + {5'd0, !bound_inexact};
  
    // demapper
    logic [27:0] z;
-@@ -486,9 +526,14 @@
+@@ -486,9 +508,13 @@
      .slope             (slope),
      .gq                (gq),
      .gq5               (gq5),
-+    .keep_all          (keep_all),
-+    .zero_all          (zero_all),
-+    .keep_band         (bound_band),
-+    .keep_high         (keep_high),
-+    .keep_low          (keep_low),
++    .zero_below        (zero_below),
++    .bound_take        (busy && tick == 10'(BOUND_TAKE)),
++    .bound_quotient    (quotient[9:0]),
++    .bound_inexact     (bound_inexact),
      .z                 (z),
      .b_cycle           (tick[0]),
 -    .wrap              (in_range(tick, WRAP_READ + 2, SYMBOL0 + 1)),

@@ -1,6 +1,6 @@
 --- a/tb/ifdfe_checks.sv
 +++ b/tb/ifdfe_checks.sv
-@@ -172,3 +172,54 @@
+@@ -172,3 +172,55 @@
    .dfe_last_pass (dfe_last_pass),
    .ahead_dec     (ahead_dec)
  );
@@ -11,7 +11,7 @@
 +  input logic        clk,
 +  input logic        rst_n,
 +  input logic        symbols,
-+  input logic [19:0] bound
++  input logic [20:0] bound
 +);
 +
 +  int passes = 0;
@@ -53,7 +53,8 @@
 +  .clk     (clk),
 +  .rst_n   (rst_n),
 +  .symbols (busy && tick >= 10'(SYMBOL0 + 2)),
-+  .bound   ({keep_all, zero_all, bound_band, keep_high, keep_low})
++  .bound   ({u_demap.keep_all, u_demap.zero_all, u_demap.bound_wide, u_demap.bound_band, u_demap.keep_high,
++             u_demap.keep_low})
 +);
 --- a/tb/ifdfe_tb.sv
 +++ b/tb/ifdfe_tb.sv

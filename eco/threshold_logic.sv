@@ -213,7 +213,8 @@ endmodule
 
 // Bound from the divider's registers, keep compares, and the gate. A zeroed
 // symbol clears the base's select of the map path, so the decision registers
-// take the wrap word, which is zero there.
+// take the wrap word, which is zero there. The 16QAM quotient's range is
+// registered, so that the modulation is off the compare path.
 (* unit = "u_dfe_loop/u_demap" *)
 module eco_demap (
   (* net = "u_dfe_loop/z_re" *)               input  logic [13:0] z_re,
@@ -223,24 +224,34 @@ module eco_demap (
   (* net = "u_dfe_loop/quotient" *)           input  logic [9:0]  quotient,
   (* net = "u_dfe_loop/u_divider/remainder" *) input logic [7:0]  remainder,
   (* eco = "u_seq/dfe_threshold" *)           input  logic [5:0]  zero_below,
+  (* net = "dfe_clk" *)                       input  logic        clk,
+  (* net = "dfe_active" *)                    input  logic        busy,
   (* replaces = "outside", zeroes = "zeroed" *) output logic      outside_kept
 );
+
+  localparam logic [9:0] BOUND_TAKE = 10'd33;
 
   logic        inexact;
   logic        keep_all;
   logic        zero_all;
-  logic        wide;
-  logic        band;
+  logic        bound_wide;
+  logic        bound_band;
   logic [10:0] high;
   logic [5:0]  low;
   logic [1:0]  axis_keep;
 
+  // taken with the fifth step, whose digits move q[7:4] up to q[9:6]
+  always_ff @(posedge clk) begin
+    if (busy && tick == BOUND_TAKE) begin
+      bound_wide <= qam16_q && quotient[7:4] != '0;
+      bound_band <= qam16_q && quotient[7:4] == '0;
+    end
+  end
+
   assign inexact  = remainder != '0;
   assign keep_all = zero_below == 6'd0;
   assign zero_all = zero_below[5] || quotient[9:5] == '1;
-  assign wide     = qam16_q && quotient[9:6] != '0;
-  assign band     = qam16_q && quotient[9:6] == '0;
-  assign high     = wide ? {1'b0, quotient[9:1], quotient[0] | inexact} + 11'd64 : {quotient, inexact};
+  assign high     = bound_wide ? {1'b0, quotient[9:1], quotient[0] | inexact} + 11'd64 : {quotient, inexact};
   assign low      = ~quotient[5:0] + {5'd0, !inexact};
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_axis
@@ -253,7 +264,7 @@ module eco_demap (
     assign ones     = value ^ {14{negative}};
     assign key      = {ones[9:0], negative};
     assign axis_keep[axis] = ones[13:10] != '0 || key >= high
-                             || (band && ones[13:6] == '0 && key[6:0] < {low, 1'b1});
+                             || (bound_band && ones[13:6] == '0 && key[6:0] < {low, 1'b1});
   end
 
   (* keep *) logic outside;

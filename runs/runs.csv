@@ -46,4 +46,4 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 022,final,83938 cells,0.303,0.00,0.085,0,0,0.634,46.6,"release 1.0: make signoff on a clean checkout of adfbd71 on a new build machine; base rebuilt to the figures of runs 012, 016 and 018; SIGNOFF OPEN with 27 passed (record N/A under --record, figures written equal to those committed); slew 132/5/0 pins; own checks pass but check-clocks (insertion 4.521 ns, listed); whole target 6 h 41 min"
 022,eco,84061 cells,-0.202,-0.428,0.068,,0,0.646,76.3,"ECO stage in the same make signoff at adfbd71 (462-cell patch mapped for delay on the soft map and bound units; rounds before -10.473, -0.156, -0.490, -0.903 ns and -1.481 after round 4; round 1 kept; 77 diodes): SIGNOFF FAIL with 26 passed; setup -0.202 ns on 4 endpoints, smp_start to u_smp_in/smp_ready; slew 294/77/28 pins; 1 capacitance pin; frozen passes with the table written from this stage; clock pin slew 128.7 ps; soft map +0.087 ns; eco_cells 1149 of 400"
 024,synth,83938 cells,,,,,,,,"ECO patch split by function (462 cells: bound 96, compares 106, divider leg 80, fifth digit 62, gate 46) and cheaper forms patched onto the same synthesized base: five-step bound with the remainder test last, gate through the wrap select and the descriptor from a registered start, 326 cells mapped for area (423 for delay), not proved; soft map slack estimated from the demapper alone, unrouted"
-026,synth,83938 cells,,,,,,,,"ECO patch of the smaller form on run 024's synthesized base: compare cone mapped for delay, the rest for fewest cells; 290 cells added (52 flops) and 7 removed, eco_cells 297 before layout; proved equal to the resynthesized patched RTL (eco-prove, round 1); soft map stage 3.572 ns unsized and 5.086 ns with the patch's cells sized against the base's 6.281 ns, no wires (estimate -0.2 and +1.3 ns routed); bench, coverage and mutants pass; layout stage not run"
+026,synth,83938 cells,,,,,,,,"ECO patch of the smaller form on run 024's synthesized base: compare cone mapped for delay, the rest for fewest cells, two registered 16QAM range flags; 308 cells added (54 flops) and 7 removed, eco_cells 315 before layout (290 and 297 without the flags); proved equal to the resynthesized patched RTL (eco-prove, round 1); soft map stage 4.211 ns unsized and 5.655 ns with the patch's cells sized against the base's 6.281 ns, no wires (estimate +0.4 and +1.9 ns routed; without the flags -0.2 and +1.3); bench, coverage and mutants pass; layout stage not run"

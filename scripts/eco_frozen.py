@@ -133,7 +133,7 @@ start = "$base_results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
 except = [{quoted(removed + [name for name, master in registers] + moved + resized)}]
-reason = "the patch removes base cells whose loads its logic takes over, its new registers (the THRESHOLD register, its snapshot copies, the descriptor slots and the burst copy) are clocked from existing leaves of the tree, and the listed base cells are those that the stage's plan moves or resizes"
+reason = "the patch removes base cells whose loads its logic takes over, its new registers (the THRESHOLD register, its snapshot copies, the descriptor slots, the burst copy and the bound's two range flags) are clocked from existing leaves of the tree, and the listed base cells are those that the stage's plan moves or resizes"
 """
     with open(output, "w") as stream:
         stream.write(text)
