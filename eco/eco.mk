@@ -123,8 +123,8 @@ eco-synth: eco-src
 # and mapped on its own with the base's cell list. The mapping weighs every
 # cell at 100 plus its area, so that ABC saves cells first, because the
 # patch is counted in cells. The compare cone on the soft map path is mapped
-# for delay all the same (eco/eco_map.tcl), which adds 21 cells to the patch
-# (290 for 269, run 026). Both synthesized databases are dumped with their
+# for delay all the same (eco/eco_map.tcl), which adds 27 cells to the patch
+# (308 for 281, run 026). Both synthesized databases are dumped with their
 # flat names: the base to find the nets that the logic names, the ECO to take
 # its register names.
 ECO_PATCH_DIR  ?= build/eco/patch

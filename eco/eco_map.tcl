@@ -24,7 +24,7 @@ setundef -zero
 # database sizes and buffers it. The compare cone (bound terms, both axes'
 # compares and the zeroing gate) lies on the soft map path and is mapped for
 # delay: area-mapped, run 019's keep compare took eight levels and missed
-# setup by 0.395 ns, and here it lost 1.5 ns more than the delay mapping on
+# setup by 0.395 ns, and here it lost 1.9 ns more than the delay mapping on
 # the patched synthesized base (run 026). Everything else is mapped for area.
 abc -liberty $::env(ECO_MAP_LIBERTY) {*}$dont_use -script "+strash;dch,-f;map;topo;dnsize" eco_demap
 abc -liberty $::env(ECO_MAP_LIBERTY) {*}$dont_use -script "+strash;dch,-f;map,-a;topo;dnsize"

@@ -62,6 +62,7 @@ proposed form, fewest cells        326    7        333         2.892 ns  4.046 n
 proposed form, delay on demapper   402    7        409         2.656 ns  not read
 no range flags, fewest cells       269    7        276         2.362 ns  3.555 ns
 no range flags, delay on the cone  290    7        297         3.572 ns  5.086 ns
+final form, fewest cells           281    7        288         2.577 ns  3.758 ns
 final form, cone by ``&nf``        284    7        291         3.609 ns  4.754 ns
 final form, cone by ``&dch; &nf``  270    7        277         3.439 ns  4.455 ns
 final form, delay on the cone      308    7        315         4.211 ns  5.655 ns
