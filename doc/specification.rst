@@ -596,7 +596,7 @@ and ``Lk`` 7. For example, QPSK at ``gq = 16`` and ``T = 4`` gives ``q = 7``,
 band, and ``(16, 0)`` is kept.
 
 The bound needs ``z`` beyond the soft map's 8 bits, since ``H`` reaches
-1,953. Above 12 bits every LLR of the axis is 31, so the compare gives the
+1,952 (QPSK, ``gq = 1``, ``T = 31``, so ``q = 976`` and ``e = 0``). Above 12 bits every LLR of the axis is 31, so the compare gives the
 same result on ``z`` before or after its 12-bit saturation, and the RTL
 compares the loop's 14-bit sum. The reference model holds both forms, and
 its test proves them equal for every ``T`` from 0 to 63, every gain (``gq``
@@ -611,9 +611,10 @@ The sequential divider of the pass constants computes ``q`` and ``e`` after
 ``gq5`` (``gq`` for QPSK), with no wait for the ``gq5`` register, a remainder
 of zero and the dividend ``4 (2T - 1)``. Its 8-bit dividend register is
 enough because ``16 (2T - 1)`` has four zero bits at the bottom, which the
-last two steps shift in. Four steps follow, and in tick ``SYMBOL0 + 1`` the
-fifth digit and the test for a zero remainder are taken from the step logic
-without a fifth step, and ``H``, ``Lk`` and the all-zero flag are registered.
+last two steps shift in. After five steps the quotient register holds ``q``,
+and ``e`` is the test for a nonzero remainder. The remainder is below the
+gain, so only its low 8 bits are tested. The divider then idles until the
+next pass loads it, so ``q`` and ``e`` stay put while the symbols run.
 
 ===================================  ===========================  ===============
 event                                tick                         FB_TAPS = 4
@@ -621,8 +622,8 @@ event                                tick                         FB_TAPS = 4
 ``gq`` registered (pass 1 only)      21                           21
 ``205 gq`` at the product adder      SYMBOL0 - 4                  28
 divider loaded for the bound         SYMBOL0 - 4                  28
-four divider steps                   SYMBOL0 - 3 to SYMBOL0       29 to 32
-bound registered at the end of       SYMBOL0 + 1                  33
+five divider steps                   SYMBOL0 - 3 to SYMBOL0 + 1   29 to 33
+16QAM range flags registered         SYMBOL0 + 1                  33
 wrap decisions mapped                SYMBOL0 - 6 to SYMBOL0 + 1   26 to 33
 first soft map, of ``z(0)``          SYMBOL0 + 2                  34
 ===================================  ===========================  ===============
@@ -631,63 +632,177 @@ The bound is valid from tick ``SYMBOL0 + 2``, which is the A cycle in which
 ``z(0)`` is mapped, in both passes. Pass 2 computes the same bound again,
 because it keeps pass 1's ``gq``. A bound one tick late would judge ``z(0)``
 of pass 1 by the previous block's bound, which changes that block's
-reliability.
+reliability. Note that ``H`` and ``Lk`` have no registers of their own.
+They are logic on the divider's registers, the block's ``T`` and two flags,
+so the path from the divider through the compares into the decision
+registers is a one-cycle path in tick ``SYMBOL0 + 2``. The flags say
+whether a 16QAM quotient is below 64 or not. They are registered with the
+fifth step, from the quotient bits that it moves up to bits 9 to 6, which
+keeps the modulation register and its many loads off the compare path.
+
+The RTL forms the table as follows. ``key ≥ H`` is one 11-bit compare
+against ``2q + e``, or against ``64 + (q OR e)`` once the 16QAM quotient
+reaches 64. ``key < Lk`` is one 7-bit compare against ``2m + 1``, with
+``m = (NOT q) + 1 - e`` on 6 bits, and applies only in 16QAM below 64. Two
+cases of the table reduce to cheaper tests:
+
+* A zero gain divides to 1,023, and no real quotient passes 976, so the
+  all-zero flag tests bits 9 to 5 of ``q``.
+* The 16QAM case ``q = 64`` with ``e = 0`` cannot occur, because
+  ``16 (2T - 1)`` has exactly four factors of two and so is never 64 times
+  a gain. The band has no term for it.
+
+``T = 0`` and the all-zero case act on the gate, not on ``H``. The model's
+test builds this form bit for bit, from the five-step division to the two
+compares, and proves it equal to the LLR form over the same sweep as above.
 
 Gate
 ----
 
 The demapper compares both axes' keys against ``H`` and ``Lk`` in parallel
-with the soft map, and forces the mapped magnitude of both axes to zero when
-neither is kept. The gate sits ahead of the wrap multiplexer, so a zeroed
-symbol gives zero in ``s``, in the nearest tap's digits, in the far taps'
-digits, in the stored decision and in the reliability sum, while the wrap
-decisions of the previous pass, gated when they were stored, pass unchanged.
-The LLR path does not see the gate.
+with the soft map. Outside the wrap ticks, a symbol that neither axis keeps
+(``zeroed``) forces the select of the wrap multiplexer ahead of the decision
+registers, and the wrap word is zero outside the wrap ticks
+(``second_pass_q`` and the wrap window both enable it). The registers then
+load a zero word, so a zeroed symbol gives zero in ``s``, in the nearest
+tap's digits, in the far taps' digits, in the stored decision and in the
+reliability sum. The wrap decisions of the previous pass, gated when they
+were stored, pass unchanged. In the netlist this takes one gate on the
+select and one on the wrap word's enable. The LLR path does not see the gate.
 
 Configuration
 -------------
 
 THRESHOLD joins CTRL and TAG_BASE in the configuration snapshot, so a burst
-takes it with the rest of its configuration at its ``smp_start``. The sample
-input keeps the burst's threshold in its burst register beside passes,
-modulation and tag, so the later blocks of a burst keep the threshold of its
-start, and each block descriptor carries its block's copy to the decision
-loop, so that a new burst never changes the threshold of a block in flight.
-The core's copy, the burst register and the descriptor copies have no reset,
-because each is written before it is read (``cfg_valid``, ``smp_start`` and
-the descriptor's allocation).
+takes it with the rest of its configuration at its ``smp_start``. The core
+copy of the threshold is captured one cycle after the base's own fields. The
+pclk hold register still holds the same snapshot then, because it changes
+only after the acknowledge has come back through its synchronizer, about
+40 ns later. So one cycle after a start the core copy still holds the value
+that passes, modulation and tag took at that start.
+
+Each of the sequencer's four descriptor slots keeps a 6-bit threshold. A
+slot is written one cycle after its allocation, into the slot that the
+sequencer calls ``open_ptr`` (``alloc_ptr - 1``), so no new load is placed
+on ``smp_start``. The first block of a burst is the one that finds
+``burst_gen`` changed since the previous slot write, which a 2-bit copy
+(``burst_seen``) records. That block takes the core copy, and every later
+block of the burst the threshold kept from it. The decision loop reads the
+slot of its running block, so a new burst never changes the threshold of a
+block in flight. The sample input is not changed.
+
+======================  ==========  ====  ========  ============
+register                unit        bits  clock     reset
+======================  ==========  ====  ========  ============
+``cfg_threshold``       u_apb_regs  6     pclk      presetn
+``config_hold[15:10]``  u_cfg_sync  6     pclk      none
+``capture_late``        u_cfg_sync  1     clk_core  none
+``cfg_threshold``       u_cfg_sync  6     clk_core  none
+``bound_wide``          u_demap     1     dfe_clk   none
+``bound_band``          u_demap     1     dfe_clk   none
+``alloc_late``          u_seq       1     clk_core  none
+``burst_seen``          u_seq       2     clk_core  rst_core_n
+``burst_threshold``     u_seq       6     clk_core  none
+``threshold[0..3]``     u_seq       24    clk_core  none
+======================  ==========  ====  ========  ============
+
+The copies without a reset are written before they are read (``cfg_valid``,
+and the slot write that follows every allocation), and so are the range
+flags (tick ``SYMBOL0 + 1`` of every pass). ``burst_seen`` takes
+``rst_core_n``, because after a core reset it could equal ``burst_gen`` by
+chance and the first burst would keep a stale threshold.
+
+For example, a three-block burst starts at ``T = 0`` in cycle 100, and a
+snapshot carrying a THRESHOLD write of 20 reaches the base's fields in cycle
+101. The late core copy changes only in cycle 102, so the first slot, written
+in cycle 101, holds 0 as passes, modulation and tag hold the old snapshot.
+The kept threshold in ``u_seq`` takes 0 with it, and blocks 1 and 2 take 0
+from it, which is review case E3. When a one-sample block is followed by a
+start in the next cycle, the two slot writes fall in consecutive cycles in
+allocation order, and the second one sees the new ``burst_gen``.
 
 Size and timing
 ---------------
 
-=============  =====  =====  ========  ==========================================================
-module         flops  alone  in ifdfe  added logic
-=============  =====  =====  ========  ==========================================================
-apb_regs       6      15     18        THRESHOLD, its read-back
-cfg_sync       12     12     12        6 bits of the pclk hold, the core's copy
-smp_in         6      22     23        burst register, descriptor multiplexer
-seq            24     18     40        threshold of four descriptors, the block's multiplexer
-dfe_loop       19     126    141       divider inputs, ``H``, ``Lk`` and the all-zero flag
-seq_div        0      48     55        fifth digit and zero-remainder test brought out
-demap          0      95     112       two key compares per axis, gate on 14 magnitude bits
-total          67     336    401
-=============  =====  =====  ========  ==========================================================
+The ECO's limit is 400 cells, and sign-off's ``eco_cells`` goal counts
+every base cell that the stage touches: cells added, base cells removed,
+moved and resized. The patch itself is only the first part of that count,
+because the layout stage then buffers, moves and resizes cells round it
+(run 022 counted 1,149 for a patch of 462). We therefore aim at a patch of
+about 250 cells, which leaves about 150 for the repair. That share is a
+plan, not a measured need, and run 022's repair alone changed about 700.
 
-The counts are the differences of a Yosys mapping to sky130hd before and
-after the patch, without repair, once for each changed module alone and once
-within the whole design. In the whole design the unchanged units moved by
--17 to +32 cells between the two mappings, so the estimate is about 340 to
-400 cells against the ECO's limit of 400, with little room for repair
-buffers. The reset-free threshold copies already save about 110 cells of
-reset and enable logic against copies with a reset. In a mapping of the
-decision loop alone with the flow's ABC area script, timed without wires at
-the slow corner, the soft map path from ``z`` to its registers grew from
-5.10 to 5.13 ns, and the bound registers reach the same
-endpoints in 4.50 ns, so the gate is not on the critical path. The routed
-figure is the soft map stage slack on the ECO's database. The flops join the
-existing clock leaves of the registers, the crossings, the sample input, the
-sequencer and the decision loop. The decision loop's region is placed at
-most 65% dense, so that the gate and its cells fit beside their clock leaves.
+The patch adds 308 cells (54 of them flops) to the synthesized base and
+removes 7 (``make eco-patch``, run 026). So it counts 315 of the 400 before
+the layout stage runs, which leaves 85 for the repair, against the 150 of
+the aim. The form does not come under 300 cells with both slack estimates
+positive. Without the two range flags it counts 290 and 297, but its
+unsized estimate is negative (below).
+
+=========================  =====  =====  =======
+unit                       added  flops  removed
+=========================  =====  =====  =======
+u_apb_regs                 21     6      0
+u_cfg_sync                 14     13     0
+u_seq                      60     33     0
+u_dfe_loop                 54     0      1
+u_dfe_loop/u_divider       0      0      3
+u_dfe_loop/u_demap         159    2      3
+total                      308    54     7
+=========================  =====  =====  =======
+
+The compare cone (the bound terms, both axes' compares and ``zeroed``) is
+mapped for delay, because it lies on the soft map path, and every other
+unit for fewest cells. The slot read is six 4:1 multiplexer cells, which
+the mapper would build from three 2:1 cells each.
+
+We read the soft map stage's 80 endpoints with OpenSTA at ss_100C_1v60 on
+the patch applied to the synthesized base, with the functional constraints
+and no wires (``make eco-estimate``, run 026). The worst path runs from
+the divider's remainder register through the test for a nonzero remainder,
+``H``, the compare and the gate to the wrap select (without the range flags
+it ran from ``qam16_q``). It was read twice: as patched, and after the patch's
+own cells were sized up as the layout stage does first, with every base
+cell held. The estimate subtracts the loss against the base (6.281 ns in
+the same analysis) from the base's routed 2.49 ns. The table also gives the
+form that run 024 proposed, which compared each axis three times against
+``Lk``, tested all ten quotient bits for a zero gain and read the slots
+through 2:1 cells.
+
+==================================  =====  ==========  ========  ==========
+form and mapping                    added  eco_cells   unsized   sized
+==================================  =====  ==========  ========  ==========
+release's patch (run 022)           462    465         --        --
+proposed form, fewest cells         326    333         2.892 ns  4.046 ns
+proposed form, delay on demapper    402    409         2.656 ns  not read
+no range flags, fewest cells        269    276         2.362 ns  3.555 ns
+no range flags, delay on the cone   290    297         3.572 ns  5.086 ns
+this form, delay on the cone        308    315         4.211 ns  5.655 ns
+==================================  =====  ==========  ========  ==========
+
+The ``eco_cells`` column counts the patch alone (added and removed). The
+form in ``eco/`` is the last row. Its estimate is about +0.4 ns unsized and
+about +1.9 ns sized, where the same logic without the range flags gives
+about -0.2 ns and +1.3 ns. We took the 18 cells of the flags for that
+margin, because a path that misses setup costs the repair far more cells.
+Other mappers of the cone moved along the same line: ABC's ``&nf`` gave 284
+cells at -0.18 ns unsized, and ``&dch`` with ``&nf`` 270 cells at
+-0.35 ns. All these figures are estimates on a netlist without wires. Run
+022 read 0.087 ns routed for a patch estimated at 2.1 ns, so none of them
+predicts the routed slack.
+
+Some savings were looked for and not found. The compares cannot be shared
+between the axes, because both axes are judged in the same A cycle and
+their larger key would itself need a compare. Signs already share one
+compare through the key, and the passes use one compare each by nature.
+The slots cannot carry fewer than 6 bits, because ``T`` has 33 distinct
+behaviours (0, 1 to 31, and 32 or more). No existing field is free: passes,
+modulation, tag and generation are all in use, and the spare SRAM bits lie
+in ``u_chan``, which the next burst may overwrite before the block's D, and
+in ``u_llr0`` and ``u_llr1``, which D itself writes. Two slots chosen by
+parity are not enough either, because a block's next-but-one successor can
+be allocated while the block is still in its last D. The read-back of
+THRESHOLD takes one cell a bit, whatever decode it uses.
 
 Verification
 ------------
@@ -719,3 +834,8 @@ apb_reset       ``presetn`` at 16 offsets after a THRESHOLD write, the burst tha
                 starts under it runs with the old or the new value whole, and the
                 default reaches the next burst
 ==============  ==================================================================
+
+Because the bound is logic on the divider's registers, ``make
+eco-bound-checks`` runs every bench run with a check bound into the decision
+loop that the bound terms stay put from the A cycle of ``z(0)`` to the end
+of the pass. A divider load forced into the symbols must fail it.

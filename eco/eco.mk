@@ -65,6 +65,32 @@ eco-function: eco-src
 	cd $(PROJECT_DIR) && signoff run $(ECO_CONFIG) -D eco_src=$(ECO_SRC) $(ECO_SIGNOFF_ARGS) \
 	  --only lock,design,bench,coverage,mutants --out $(ECO_FUNCTION_OUT)
 
+# The bench with the base's bound assertions and the ECO's bound check in the
+# decision loop, on the patched RTL. Every run must pass, and the forced
+# divider load must fail the bound check.
+ECO_BOUND_DIR = build/eco/bound_checks
+ECO_BENCH_JSON = python3 -c "import json; d = json.load(open('$(ECO_SRC)/design.json')); print($(1))"
+
+.PHONY: eco-bound-checks
+eco-bound-checks: eco-src
+	cd $(PROJECT_DIR) && rm -rf $(ECO_BOUND_DIR) && mkdir -p $(ECO_BOUND_DIR)
+	cd $(PROJECT_DIR) && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique --top-module ifdfe_tb -Mdir $(ECO_BOUND_DIR)/obj -o bench \
+	  $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	  $$($(call ECO_BENCH_JSON,' '.join(d['files'] + d['bench']['files']))) $(ECO_SRC)/tb/ifdfe_checks.sv \
+	  > $(ECO_BOUND_DIR)/build.log 2>&1
+	cd $(PROJECT_DIR) && $(call ECO_BENCH_JSON,'\n'.join(d['bench']['plusargs'])) | while read args; do \
+	  log=$(ECO_BOUND_DIR)/$$(echo $$args | tr -d '+' | tr ' ' ','); \
+	  timeout 600 $(ECO_BOUND_DIR)/obj/bench $$args +period_ns=12.5 < /dev/null > $$log.log 2>&1; \
+	  result=$$(grep -v '^- ' $$log.log | tail -1); \
+	  echo "$$args: $$(grep '^ifdfe_checks: bound' $$log.log); $$result"; \
+	  test "$$result" = "BENCH PASS" || exit 1; \
+	done
+	cd $(PROJECT_DIR) && timeout 600 $(ECO_BOUND_DIR)/obj/bench +test=workload +check_fault=bound_load +period_ns=12.5 \
+	  < /dev/null > $(ECO_BOUND_DIR)/fault_bound_load.log 2>&1; \
+	  grep -q '^BENCH FAIL: cycle .*: zeroing bound changed during the symbols' $(ECO_BOUND_DIR)/fault_bound_load.log
+	@echo "eco-bound-checks: the bound holds in every run and the forced divider load fails, as it must"
+
 # Layout side
 
 ECO_WORK     ?= build/eco/flow
@@ -96,9 +122,9 @@ eco-synth: eco-src
 # The ECO's logic is written against the base's nets in threshold_logic.sv
 # and mapped on its own with the base's cell list. The mapping weighs every
 # cell at 100 plus its area, so that ABC saves cells first, because the
-# patch is counted in cells. The units on the soft map and bound paths are
-# mapped for delay all the same (eco/eco_map.tcl), which added 59 cells to
-# the patch (462 for 403). Both synthesized databases are dumped with their
+# patch is counted in cells. The compare cone on the soft map path is mapped
+# for delay all the same (eco/eco_map.tcl), which adds 27 cells to the patch
+# (308 for 281, run 026). Both synthesized databases are dumped with their
 # flat names: the base to find the nets that the logic names, the ECO to take
 # its register names.
 ECO_PATCH_DIR  ?= build/eco/patch
@@ -173,6 +199,21 @@ eco-equiv-bad:
 	    --liberty $(ECO_LIBERTY) --work $(ECO_PATCH_DIR)/equiv_bad > $(ECO_PATCH_DIR)/equiv_bad/run.log 2>&1; then \
 	  echo "eco-equiv-bad: the unpatched base passed"; exit 1; fi
 	cd $(PROJECT_DIR) && grep "NOT EQUIVALENT\|only in" $(ECO_PATCH_DIR)/equiv_bad/run.log | head -3
+
+# Estimate of the soft map stage's slack: the synthesized base and the patch
+# applied to it (make eco-apply ECO_STAGE=1_synth), timed at the slow corner
+# without wires, the patch also with its own cells sized up. The estimate is
+# the base's routed slack less the loss against the base (run 026).
+ECO_ESTIMATE = SLOW_LIB_FILES="$(ECO_LIBERTY) $(BASE_WORK)/views/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
+               $(ECO_OPENROAD) eco/eco_estimate.tcl
+
+.PHONY: eco-estimate
+eco-estimate:
+	cd $(PROJECT_DIR) && test -s $(ECO_PATCH_DIR)/1_synth.odb
+	cd $(PROJECT_DIR) && ESTIMATE_DB=$(BASE_RESULTS)/1_synth.odb $(ECO_ESTIMATE) > $(ECO_PATCH_DIR)/estimate_base.log 2>&1
+	cd $(PROJECT_DIR) && ESTIMATE_DB=$(ECO_PATCH_DIR)/1_synth.odb ESTIMATE_PATCH=$(ECO_PATCH) $(ECO_ESTIMATE) \
+	  > $(ECO_PATCH_DIR)/estimate_patched.log 2>&1
+	cd $(PROJECT_DIR) && grep -h "^ESTIMATE" $(ECO_PATCH_DIR)/estimate_base.log $(ECO_PATCH_DIR)/estimate_patched.log
 
 # Patch, apply and check on the synthesized base until the check passes. The
 # simulation that matches the logic to base nets can miss a rare difference,
@@ -334,17 +375,35 @@ eco-layout-finish:
 	  $$(for kept in $$(seq 1 $$round); do echo $(ECO_LOGS)/5_4_repair_$$kept.log; done) $(ECO_LOGS)/5_eco_antennas.log \
 	  | grep "DRT-0199" | tail -1 \
 	  | awk '{ left = $$NF + 0 } END { if (left != "0") { print "eco-layout: router violations left"; exit 1 } }'
-	cd $(PROJECT_DIR) && python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_cells_routed.txt build/eco/ifdfe_eco_frozen.toml
-	cd $(PROJECT_DIR) && if ! cmp -s build/eco/ifdfe_eco_frozen.toml signoff/ifdfe_eco_frozen.toml; then \
-	  echo "eco-layout: the [frozen] table of this run differs from signoff/ifdfe_eco_frozen.toml (make eco-frozen writes it)"; fi
 	cd $(PROJECT_DIR) && grep "FLW-0973.*routed" $(ECO_LOGS)/5_eco_antennas.log \
 	  | awk '{ seen = 1; over = $$(NF - 2) > $$NF } END { if (!seen) { print "eco-layout: no cell count"; exit 1 } \
 	    if (over) print "eco-layout: over the cell limit, which sign-off judges as a goal" }'
 
-# The [frozen] table for sign-off, from the last ECO stage's cell report
-.PHONY: eco-frozen
+# The [frozen] table says before the layout stage runs what it may change:
+# the cells that the patch removes, its new registers and the base cells that
+# eco/frozen_plan.txt lists. It is generated from the patch and committed, and
+# the layout's own cell report never rewrites it (run 022's sign-off was
+# judged against a table made from the result that it judged).
+ECO_FROZEN_PLAN = eco/frozen_plan.txt
+ECO_FROZEN      = python3 scripts/eco_frozen.py $(ECO_PATCH) $(ECO_FROZEN_PLAN) $(ECO_PATCH_DIR)/base_synth.txt
+
+.PHONY: eco-frozen eco-frozen-check eco-frozen-bad
 eco-frozen:
-	cd $(PROJECT_DIR) && python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_cells_routed.txt signoff/ifdfe_eco_frozen.toml
+	cd $(PROJECT_DIR) && test -s $(ECO_PATCH) && $(ECO_FROZEN) signoff/ifdfe_eco_frozen.toml
+
+# The committed table must be what the patch and the plan give now.
+eco-frozen-check:
+	cd $(PROJECT_DIR) && test -s $(ECO_PATCH) && $(ECO_FROZEN) build/eco/ifdfe_eco_frozen.toml
+	cd $(PROJECT_DIR) && cmp build/eco/ifdfe_eco_frozen.toml signoff/ifdfe_eco_frozen.toml \
+	  || { echo "eco-frozen-check: signoff/ifdfe_eco_frozen.toml is not what make eco-frozen writes"; exit 1; }
+
+# A plan that names a clock buffer or a clock gate must be refused.
+eco-frozen-bad:
+	cd $(PROJECT_DIR) && for plan in tests/cases/eco_frozen_bad/*.txt; do \
+	  if python3 scripts/eco_frozen.py $(ECO_PATCH) $$plan $(ECO_PATCH_DIR)/base_synth.txt build/eco/frozen_bad.toml \
+	      > build/eco/frozen_bad.log 2>&1; then echo "eco-frozen-bad: $$plan was accepted"; exit 1; fi; \
+	  grep "refused" build/eco/frozen_bad.log || exit 1; done
+	@echo "eco-frozen-bad: every plan with a clock cell was refused"
 
 # Development check on the routed revision
 eco-layout-equiv:
@@ -370,18 +429,13 @@ eco-build:
 	$(MAKE) --no-print-directory eco-patch
 	$(MAKE) --no-print-directory eco-layout
 
-# The [frozen] table's exceptions are what this stage added, removed and
-# moved, so the table is written from its cell report first (make
-# eco-frozen); a table that differs from the committed one is printed as
-# such, to be committed with the run's record.
+# The committed [frozen] table is checked against the patch first, and
+# never written here.
 eco-signoff:
 	@failed=""; \
-	cp signoff/ifdfe_eco_frozen.toml build/eco/ifdfe_eco_frozen.committed.toml; \
-	$(MAKE) --no-print-directory eco-frozen || failed="eco-frozen"; \
-	if ! cmp -s signoff/ifdfe_eco_frozen.toml build/eco/ifdfe_eco_frozen.committed.toml; then \
-	  echo "eco-signoff: signoff/ifdfe_eco_frozen.toml written anew from this stage's cell report"; fi; \
-	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || failed="signoff"; \
-	for check in $(ECO_OWN_CHECKS); do \
+	$(MAKE) --no-print-directory eco-frozen-check || failed="eco-frozen-check"; \
+	signoff run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) || failed="$$failed signoff"; \
+	for check in $(ECO_OWN_CHECKS) eco-frozen-bad; do \
 	  if $(MAKE) --no-print-directory $$check > build/eco/$$check.log 2>&1; then echo "PASS $$check"; \
 	  else echo "FAIL $$check, see build/eco/$$check.log"; failed="$$failed $$check"; fi; \
 	done; \
