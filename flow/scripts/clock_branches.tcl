@@ -16,11 +16,12 @@ foreach port {clk_core pclk} {
     -buffer_name ${port}_port_buf -net_name ${port}_port
 }
 
+unset_dont_touch [get_cells clk_trunk*]
+
 # Taps balanced to the latest
 # The taps' trees differ in depth and their trunk paths in length. Each tap
 # whose registers' mean arrival (an SRAM pin's own arrival) is early by more
-# than half a buffer stage gets clkbuf_16 stages at its input. One stage is
-# measured first at every early tap, then the rest go in at once.
+# than 0.15 ns gets clkbuf_16 stages at its input, in up to four rounds.
 proc tap_registers {net} {
   set pins {}
   if {$net eq "NULL"} {

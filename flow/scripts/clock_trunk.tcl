@@ -15,7 +15,8 @@
 # figures.
 set tap_max_sinks 80
 set cap_budget 0.30
-set wire_cap 0.0002
+set wire_cap 0.000215
+set branch_hop 450.0
 set edge_length 1000.0
 
 set block [ord::get_db_block]
@@ -30,8 +31,29 @@ set pin_cap(sky130_fd_sc_hd__clkbuf_16) 0.0075
 set pin_cap(sky130_fd_sc_hd__sdlclkp_4) 0.0040
 set pin_cap($::env(SRAM_NAME)) 0.0069
 
+# A point over an SRAM or its halo moves to the nearest point 3 um outside
+# it, so that the net is sized where the cell will stand.
+proc off_macros {x y} {
+  global block
+  set clear [ord::microns_to_dbu 5.0]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    set lx [expr {[$box xMin] - $clear}]
+    set ly [expr {[$box yMin] - $clear}]
+    set ux [expr {[$box xMax] + $clear}]
+    set uy [expr {[$box yMax] + $clear}]
+    if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} { continue }
+    set moves [list [list [expr {$x - $lx}] $lx $y] [list [expr {$ux - $x}] $ux $y] \
+      [list [expr {$y - $ly}] $x $ly] [list [expr {$uy - $y}] $x $uy]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
 proc new_stage {name x y master} {
   global block
+  lassign [off_macros $x $y] x y
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
@@ -104,20 +126,28 @@ foreach sram_pin $::ifdfe_sram_clock_pins {
   lappend taps [list $pin $x $y $pin_cap($::env(SRAM_NAME))]
 }
 
-# Repeaters along one edge, every edge_length on the path that runs
-# horizontally first. The edge returns the number of inverters on it.
+# Repeaters along one edge, on the path that runs horizontally first. The
+# first one stands at most first_hop from the driver, whose net may carry a
+# sibling edge too, and the rest at most edge_length apart, each driving one
+# inverter. The edge returns the number of inverters on it.
 set repeaters 0
-proc connect_edge {input from_x from_y pin to_x to_y path {count -1}} {
+proc connect_edge {input from_x from_y pin to_x to_y path first_hop} {
   global edge_length repeaters inverter_master
-  set length [distance $from_x $from_y $to_x $to_y]
-  if {$count < 0} {
-    set count [expr {int(ceil($length / $edge_length)) - 1}]
+  set total [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set first [ord::microns_to_dbu $first_hop]
+  set step [ord::microns_to_dbu $edge_length]
+  set points {}
+  if {$total > $first} {
+    set count [expr {int(ceil(($total - $first) / double($step)))}]
+    set spacing [expr {($total - $first) / double($count)}]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend points [expr {$first + $index * $spacing}]
+    }
   }
   set dx [expr {$to_x - $from_x}]
   set dy [expr {$to_y - $from_y}]
-  set total [expr {abs($dx) + abs($dy)}]
-  for {set step 1} {$step <= $count} {incr step} {
-    set along [expr {$total * $step / ($count + 1)}]
+  set index 0
+  foreach along $points {
     if {$along <= abs($dx)} {
       set x [expr {$from_x + ($dx < 0 ? -$along : $along)}]
       set y $from_y
@@ -125,20 +155,21 @@ proc connect_edge {input from_x from_y pin to_x to_y path {count -1}} {
       set x $to_x
       set y [expr {$from_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
     }
-    set repeater [new_stage clk_trunk_repeater_${path}_$step $x $y $inverter_master]
+    incr index
+    set repeater [new_stage clk_trunk_repeater${path}_$index $x $y $inverter_master]
     [$repeater findITerm A] connect $input
     set input [output_net $repeater]
     incr repeaters
   }
   $pin connect $input
-  return $count
+  return [llength $points]
 }
 
 # A node drives its taps on one net when they number eight at most and the
 # net's load stays within cap_budget, its wire estimated as the box of the
 # node and its loads times 1 + n/20 for n loads (a Steiner tree of a few
 # pins is a little longer than its box). Otherwise it splits them into as
-# many groups as one such net can drive, eight, four or two, and puts an
+# many groups as one such net can drive, four or two, and puts an
 # inverter at the centre of each group. parity counts the inverters from the
 # port to the node's output.
 set trunk_inverters 0
@@ -157,7 +188,7 @@ proc net_load {x y points caps} {
 }
 
 proc build_node {input x y taps path parity} {
-  global cap_budget trunk_inverters parity_inverters inverter_master pin_cap
+  global cap_budget trunk_inverters parity_inverters inverter_master pin_cap branch_hop
   set points [lmap tap $taps {lrange $tap 1 2}]
   set caps [lmap tap $taps {lindex $tap 3}]
   if {[llength $taps] <= 8 && [net_load $x $y $points $caps] <= $cap_budget} {
@@ -171,18 +202,16 @@ proc build_node {input x y taps path parity} {
     set index 0
     foreach tap $taps {
       lassign $tap pin tap_x tap_y
-      if {[connect_edge $input $x $y $pin $tap_x $tap_y ${path}_t$index] % 2} {
-        error "clock_trunk: tap edge ${path}_t$index needs repeaters"
-      }
+      connect_edge $input $x $y $pin $tap_x $tap_y ${path}_t$index 100000
       incr index
     }
     return
   }
   set inverter_cap $pin_cap([$inverter_master getName])
-  foreach count {8 4 2} {
+  foreach count {4 2} {
     if {$count > [llength $taps]} { continue }
     set groups [halve $taps $count]
-    set centres [lmap group $groups {centre_of $group}]
+    set centres [lmap group $groups {off_macros {*}[centre_of $group]}]
     if {$count == 2 || [net_load $x $y $centres [lrepeat $count $inverter_cap]] <= $cap_budget} { break }
   }
   set side 0
@@ -190,7 +219,7 @@ proc build_node {input x y taps path parity} {
     lassign $centre child_x child_y
     set inverter [new_stage clk_trunk${path}_$side $child_x $child_y $inverter_master]
     incr trunk_inverters
-    set edge [connect_edge $input $x $y [$inverter findITerm A] $child_x $child_y ${path}_$side]
+    set edge [connect_edge $input $x $y [$inverter findITerm A] $child_x $child_y ${path}_$side $branch_hop]
     build_node [output_net $inverter] $child_x $child_y $group ${path}_$side [expr {($parity + $edge + 1) % 2}]
     incr side
   }
@@ -204,16 +233,25 @@ foreach iterm [$root_net getITerms] {
 set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[$port_box yMin] - 8 * $dbu}]
-lassign [centre_of $taps] root_x root_y
+lassign [off_macros {*}[centre_of $taps]] root_x root_y
 set root [new_stage clk_trunk_root $root_x $root_y $inverter_master]
-set feed [expr {int(ceil([distance $port_x $port_y $root_x $root_y] / $edge_length)) - 1}]
+set feed_length [distance $port_x $port_y $root_x $root_y]
+set feed [expr {$feed_length > $edge_length ? int(ceil($feed_length / $edge_length)) - 1 : 0}]
 if {$feed % 2 == 0} {
   incr feed
 }
-connect_edge $root_net $port_x $port_y [$root findITerm A] $root_x $root_y feed $feed
-build_node [output_net $root] $root_x $root_y $taps "" 0
+set feed_hop [expr {$feed_length / ($feed + 1) + 1.0}]
+set edge_length $feed_hop
+set feed [connect_edge $root_net $port_x $port_y [$root findITerm A] $root_x $root_y _feed $feed_hop]
+set edge_length 1000.0
+build_node [output_net $root] $root_x $root_y $taps "" [expr {($feed + 1) % 2}]
 utl::info FLW 952 [format "clk_core trunk: %d taps, %d of them for ungated registers, %d node, %d repeater and %d parity inverters" \
   [llength $taps] $index $trunk_inverters $repeaters $parity_inverters]
+
+# The flow's repair_clock_inverters, which runs next, would clone every
+# inverter of the trunk once for each of its loads. clock_branches.tcl
+# releases them after the tree.
+set_dont_touch [get_cells clk_trunk*]
 
 # The tree builder works below the taps only, and on pclk
 lappend tap_nets pclk

@@ -1,6 +1,5 @@
 # Before the clock tree
 source $::env(FLOW_DIR)/scripts/tie_padding.tcl
-source $::env(FLOW_DIR)/scripts/long_wires.tcl
 
 # The tree builder puts SRAM clock pins on a macro tree of their own and
 # balances it against the registers only coarsely (run 004: SRAMs clocked
@@ -24,5 +23,8 @@ if {[llength $::ifdfe_sram_clock_pins] != 18} {
   error "pre_cts: expected 18 SRAM clock pins"
 }
 
-source $::env(FLOW_DIR)/scripts/clock_gates.tcl
-source $::env(FLOW_DIR)/scripts/clock_trunk.tcl
+# The flow sources this file inside a procedure. The clock scripts share
+# their names with the procedures they define, so they run at global level.
+uplevel #0 [list source $::env(FLOW_DIR)/scripts/clock_gates.tcl]
+source $::env(FLOW_DIR)/scripts/long_wires.tcl
+uplevel #0 [list source $::env(FLOW_DIR)/scripts/clock_trunk.tcl]

@@ -8,8 +8,9 @@ export IFDFE_SDC              = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 0.1
 
 # Tree builder, below the trunk's taps only
-# clock_trunk.tcl adds -clk_nets with the tap nets. A leaf buffer takes 20
-# registers within 60 um, about 0.1 pF, and buffers stand 300 um apart on
-# longer wires, the trunk's edge length. floorplan.rst derives both.
-export IFDFE_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 80 -distance_between_buffers 300
+# clock_trunk.tcl adds -clk_nets with the tap nets. A leaf buffer takes at
+# most 20 registers within 50 um, about 80 fF, which keeps the clock pins'
+# rising edge near 0.1 ns at typical. Buffers stand 300 um apart on longer
+# wires within a tap's tree. floorplan.rst derives both.
+export IFDFE_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 50 -distance_between_buffers 300
