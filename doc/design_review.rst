@@ -12,7 +12,12 @@ the smaller patch that the design-in proposes added E8 to E11. Its reviewer
 read the requirements, the ECO design-in and what it leans on, and the base
 RTL, patch and model where a case was open, and ran nothing but an
 exhaustive check of the bound table and its compare logic and a timing
-analysis of the form's sketches. Each row gives
+analysis of the form's sketches. A review of the clock tree designed from
+the floorplan and of the ECO room added C1 to C9. Its reviewer read the
+requirements, the floorplan document's clock tree and ECO room sections,
+the scripts that build them and the library tables, and ran only small
+scripts (a stand-alone test of ``repair_clock_inverters`` and a
+reconstruction of the trunk from the tree stage's log). Each row gives
 the failing case, its severity, the fix or the reason for none, and the test
 or run that covers it. Bench runs are named by their plusargs
 (``test=workload``), and flow runs by their record in ``runs/``. ECO rows
@@ -321,3 +326,71 @@ run 017).
      - Corrected in the specification.
      - ``test_bound_form_equals_llr_form_everywhere``, whose sweep includes
        that case
+   * - C1
+     - The tree stage stops before the trunk exists: the flow sources its
+       hooks inside a procedure, so the names that the trunk's procedures
+       share are locals there (``can't read "block"``).
+     - high
+     - ``pre_cts.tcl`` runs the clock scripts at global level.
+     - the tree stage of run 025
+   * - C2
+     - The flow's ``repair_clock_inverters`` clones every clock inverter
+       once per load, which would rebuild the clkinv_16 trunk into nets of
+       up to 0.49 pF with one inverter at each tap.
+     - high
+     - The trunk's inverters are ``set_dont_touch`` until the tree is
+       built.
+     - the tree stage of run 025, and the clock nets' slew at its sign-off
+   * - C3
+     - The leaf rule of 20 registers within 60 µm (then 30 within 80 µm in
+       the settings) was derived from falling edges. The clkbuf_16's rising
+       edge at tt_025C_1v80 is 0.11 ns at 0.09 pF and 0.16 ns at 0.14 pF,
+       so a detour breaks sign-off's 150 ps for clock pins.
+     - medium
+     - Leaves of at most 20 registers within 50 µm, about 80 fF, derived
+       from the rising edge, with about 50 fF in hand.
+     - sign-off ``clocks`` of run 025
+   * - C4
+     - The ECO room takes the loop part only, while the configuration part
+       of the patch lands in ``apb_regs``, ``cfg_sync`` and ``u_seq``.
+     - medium
+     - The floorplan document states where that part goes (free sites
+       beside its units at 40 to 55% density, registers on nearby leaves
+       with load in hand).
+     - not yet covered: the ECO stage has not been built on run 025
+   * - C5
+     - Gate clones and trunk nodes placed at cluster centres can fall on an
+       SRAM, where the net is sized, and detailed placement then moves them
+       70 to 240 µm.
+     - low
+     - Each point on an SRAM or its halo moves 5 µm outside it before its
+       net is sized.
+     - the tree stage of run 025 (the trunk's cells are moved; the gate
+       clones are not)
+   * - C6
+     - The 0.30 pF budget is loose: eight inverter inputs alone take
+       0.31 pF, the two-way split was not checked, and the wire was taken
+       at 0.2 fF/µm where the estimate uses 0.215.
+     - low
+     - No eight-way split; 0.215 fF/µm; a branch's first inverter at most
+       450 µm from its node, later ones at most 1,000 µm apart.
+     - the tree stage of run 025
+   * - C7
+     - The long-wire step ran before the gates were split, so the spread
+       enable nets of the clones were not held to 400 µm.
+     - low
+     - It runs after the split.
+     - the tree stage of run 025
+   * - C8
+     - The unused ``clk1`` pins of five SRAMs are balanced like the used
+       ones, about 30 cells that serve no function.
+     - low
+     - None: the clock check holds every SRAM clock pin to its window, and
+       the pins need a clock either way.
+     - ``make check-clocks`` of run 025
+   * - C9
+     - The floorplan document gave cluster sizes, the leaf rule and an edge
+       length that the scripts did not use.
+     - low
+     - The document now gives the scripts' figures.
+     - floorplan document, Clock tree

@@ -142,6 +142,48 @@ Three kinds of keep-out shape the placement:
   that overflows the columns, and global routing then overflows at the same
   place.
 
+ECO room
+========
+
+The ECO revision adds its threshold compares, the bound and the gate on the
+decision loop's soft map, whose cells stand in C23 of column C beside
+``u_llr1`` and ``u_soft`` and in L2 beside it. Its new cells must land in
+free sites there without moving base cells, on clock leaves with load to
+spare, with routing room that the base's own nets leave free. The base
+therefore keeps a room in L2 at the mouth of C23:
+
+=====================  ==============================================
+item                   value
+=====================  ==============================================
+box                    (1,404.60, 901.30) to (1,595.90, 1,100.60) µm,
+                       from 20 µm inside L2's west edge to the pin band
+                       of ``u_llr1`` and ``u_soft``, and from 100 µm below
+                       C23 to the foot of row 3
+area                   191.3 × 199.3 µm, 38,126 µm²
+base cells             at most 40% during global placement
+=====================  ==============================================
+
+The ECO's plan is a patch of a few hundred cells (the specification's ECO
+design-in section gives its budget), about 10 µm² a cell with its flops, so
+4,000 µm² or so with repair. At 40% the room leaves about 22,000 µm² of
+free sites, five times that, and the room's routing carries only the
+base's nets of 40% of the logic. A partial blockage (``create_blockage
+-max_density 40``, in ``floorplan.tcl``) holds the base's cells to that
+density while the global placer spreads them; the detailed placer reads any
+blockage as a hard one, so ``post_global_place.tcl`` removes it once the
+cells are spread, and repair and the tree then add their buffers there as
+anywhere else. The room held 25.0% of its area in cells after placement in
+run 025 (9,537 µm², against 60.1% at the same place in run 022), and L2 as a
+whole 42.6%.
+
+The room takes the loop part of the ECO, the compares, the bound and the
+gate, which is most of its cells. The rest lands in the units that hold the
+configuration path (``apb_regs`` and ``cfg_sync`` at the north end of L2,
+``u_seq``'s descriptor slots), at 40 to 55% density, where a few tens of
+cells find free sites beside their units without a room of their own. Their
+registers join the nearest leaves there, which have the 50 fF of each leaf
+in hand.
+
 Pins
 ====
 
@@ -229,28 +271,42 @@ The tree is therefore built in three parts before the tree builder runs.
 
 * Clock gates split by cluster (``clock_gates.tcl``). Each unit's gate is
   cloned once for every cluster of its registers, found by k-means on their
-  locations with about 120 registers a cluster (a cluster larger than 1.25
+  locations with about 80 registers a cluster (a cluster larger than 1.25
   times the mean is halved again). Every clone stands at the centre of its
   cluster with the unit's enable and ``scan_en``. The clones compute the
   same function, so equivalence and the scan shift test see the same
-  design. The three gates become 43.
+  design. The three gates become 57 in run 025.
 * A tap for each cluster of ungated registers, a clkbuf_16 at its centre,
-  found the same way with at most 100 registers.
+  found the same way with at most 80 registers (12 in run 025).
 * A trunk of clkinv_16 from the port to every tap and SRAM clock pin
   (``clock_trunk.tcl``). The root stands at the centre of the taps. Each
   node drives its taps on one net when they fit the load below, and
-  otherwise splits them by their median into eight, four or two groups,
-  whichever one net can still reach, with an inverter at the centre of each
-  group. A node reached through an odd number of inverters gets one more
-  beside it, so every tap sees the port's phase.
+  otherwise splits them by their median into four or two groups, whichever
+  one net can still reach, with an inverter at the centre of each group.
+  A point that falls on an SRAM moves just outside it before its net is
+  sized. A leaf node reached through an odd number of inverters gets one
+  more beside it, so every tap sees the port's phase. The trunk's inverters
+  are held (``set_dont_touch``) while the flow's ``repair_clock_inverters``
+  runs, which would otherwise clone each of them once for every load.
 
 The tree builder then builds only the trees below the register taps
-(``-clk_nets``), with a leaf buffer for at most 20 registers within 60 µm.
+(``-clk_nets``), with a leaf buffer for at most 20 registers within 50 µm.
 Afterwards ``clock_branches.tcl`` puts a clkbuf_16 at each clock port and
 balances the taps: each tap whose registers' mean arrival (an SRAM pin's
 own arrival) is more than 0.15 ns before the latest tap gets clkbuf_16
-stages at its input. ``pclk`` has about 100 sinks in L2 and gets its tree
-from the tree builder.
+stages at its input, in up to four rounds. The unused ``clk1`` pins of the
+five SRAMs whose port 1 is tied off are balanced as well, because the clock
+check holds every SRAM clock pin to its window; that costs about 30 cells.
+``pclk`` has about 100 sinks in L2 and gets its tree from the tree builder.
+
+Signal wires over 400 µm are buffered just before the tree, after the gates
+are split (``long_wires.tcl``), because run 022 left six such nets between
+0.51 and 0.62 ns of slew once routing had added length and antenna diodes.
+Four hundred micrometres of met1 and met2 is about 0.06 pF at the
+platform's figures, and those six nets ran 560 to 720 µm before their
+diodes. The resizer warns (RSZ-0065) that this is shorter than the length at which a
+buffer gains delay, so a long critical path may lose a little; the tree
+stage's timing repair follows.
 
 Stage load
 ----------
@@ -272,23 +328,28 @@ load and drives half as much again at the same edge, so the trunk is made
 of inverters. We hold each trunk net to 0.30 pF, which gives an edge of
 0.33 ns at the placement estimate and leaves 0.17 ns of the SDC's 0.5 ns
 limit to the router's detours and the sign-off extraction. The wire is
-taken at 0.2 fF/µm (met3 0.215, met4 0.148 in the platform's figures), and
-the loads at their input capacitance (clkinv_16 38.4 fF, clkbuf_16 7.5 fF,
-sdlclkp_4 4.0 fF, SRAM clock pin 6.9 fF). A net's wire is estimated as the
-box of its driver and loads times 1 + n/20 for n loads. Two inverters at
-the ends of 1,000 µm take 0.08 + 0.20 = 0.28 pF, so a single edge is held
-to 1,000 µm, with inverters along it beyond that.
+taken at 0.215 fF/µm (met3 in the platform's figures, which the placement
+estimate uses for clock nets), and the loads at their input capacitance
+(clkinv_16 38.4 fF, clkbuf_16 7.5 fF, sdlclkp_4 4.0 fF, SRAM clock pin
+6.9 fF). A net's wire is estimated as the box of its driver and loads times
+1 + n/20 for n loads. A node that drives two inverters therefore reaches
+0.30 − 0.077 = 0.22 pF of wire, about 930 µm, so each branch's first inverter
+stands at most 450 µm from the node. Further inverters along a long branch
+drive one load each and stand at most 1,000 µm apart (0.038 + 0.215 × 1.0 =
+0.25 pF). Eight groups never fit, since eight inverter inputs alone take
+0.31 pF.
 
 The leaf buffers below the taps drive at most 20 register clock pins (about
-1.8 fF each) and the wire of a 60 µm cluster, about 90 fF in all, which is a
-0.16 ns edge at ss and about 75 ps at typical. A detour to twice the box
-adds about 50 fF and keeps the typical edge under the sign-off's 150 ps for
-clock pins. The tree builder puts buffers 300 µm apart on longer wires
-within a tap's tree. The leaf nets drive registers, so the global router
-routes them on met1 and met2 like signal nets (``MIN_CLK_ROUTING_LAYER``
-applies to clock nets without register pins only); in L1 and the channels
-they are short enough that a detour there does not reach the limit. The
-trunk's nets, which drive no register, stay on met3 and met4.
+1.8 fF each) and the wire of a 50 µm cluster, about 80 fF in all. The
+library's clkbuf_16 at tt_025C_1v80 gives a rising edge of 0.11 ns at 0.09
+pF and 0.16 ns at 0.14 pF, so a leaf keeps about 50 fF in hand for detours
+and for the ECO's registers before it reaches the sign-off's 150 ps for
+clock pins at typical. The tree builder puts buffers 300 µm apart on
+longer wires within a tap's tree. The leaf nets drive registers, so the
+global router routes them on met1 and met2 like signal nets
+(``MIN_CLK_ROUTING_LAYER`` applies to clock nets without register pins
+only); they are short enough that a detour in L1 or a channel does not reach
+the limit. The trunk's nets, which drive no register, stay on met3 and met4.
 
 Targets
 -------

@@ -28,7 +28,8 @@ to = ["u_cfg_sync.cfg_threshold"]
 reason = "the threshold rides in the configuration snapshot (bits 10 to 15 of config_hold on pclk); clk_core captures it into cfg_threshold only after the request toggle has passed u_config_request_sync"
 
 # What the ECO may not change is the [frozen] table of the generated file
-# included above (scripts/eco_frozen.py, from the ECO stage's cell report).
+# included above, which scripts/eco_frozen.py writes before the layout stage
+# from the netlist patch and eco/frozen_plan.txt.
 
 # The ECO's size: cells added plus base cells moved, at most 400. Removed
 # and resized base cells count too, as in the ECO stage's own count.

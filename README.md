@@ -23,7 +23,11 @@ both sign-offs in run 022. Neither of its revisions is signed off.
   slew and one capacitance pin, its size is 1,149 cells against 400, and its
   clock check fails on insertion as the base's does. These misses are now
   listed in `signoff/pending`, and a second sign-off of run 022's database
-  at 45fdb6a ends `SIGNOFF OPEN`.
+  at 45fdb6a ends `SIGNOFF OPEN`. The patch has since been redesigned to 308
+  cells added and 7 removed (run 026, proved equivalent to the patched RTL,
+  with bench, coverage and mutants passing), and its `[frozen]` table is now
+  written from the patch and a committed plan before the layout stage; the
+  ECO's layout has not been built with it.
 
 ## Targets
 
