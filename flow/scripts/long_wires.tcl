@@ -5,5 +5,9 @@
 # length and antenna diodes that the placement estimate did not have. Every
 # signal wire over 400 um gets buffers here, so that the tree and the router
 # see them. floorplan.rst derives the length.
+# The tree stage sets the platform's unusable cells only after this hook,
+# and without them the resizer picks probe_p_8, whose output the router
+# cannot reach below met5 (GRT-0029).
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design -max_wire_length 400 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
