@@ -365,8 +365,9 @@ run 017).
      - low
      - Each point on an SRAM or its halo moves 5 µm outside it before its
        net is sized.
-     - the tree stage of run 025 (the trunk's cells are moved; the gate
-       clones are not)
+     - the tree stage of run 025 (its first tree left one clone over
+       ``u_bank2``, whose tree then set the insertion delay; the clones
+       are moved too since)
    * - C6
      - The 0.30 pF budget is loose: eight inverter inputs alone take
        0.31 pF, the two-way split was not checked, and the wire was taken

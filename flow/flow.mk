@@ -141,6 +141,8 @@ $(STAMPS)/groute.done: $(STAMPS)/groute.key
 	$(call stage_reports,$(RESULTS)/5_1_grt.odb,groute,1)
 	@if grep -q "finished with congestion" $(LOGS)/5_1_grt.log; then \
 	  echo "Global route left overflow: see $(REPORTS)/congestion.rpt"; exit 1; fi
+	@if grep -q "^\[ERROR" $(LOGS)/5_1_grt.log; then \
+	  grep "^\[ERROR" $(LOGS)/5_1_grt.log; echo "Global route stopped on an error"; exit 1; fi
 	cp $< $@
 
 # Detailed route with the flow's antenna repair, and fill cells

@@ -81,6 +81,25 @@ proc cluster_sinks {sinks count} {
   return $result
 }
 
+# A point over an SRAM or its halo moves to the nearest point 5 um outside
+# it, so that a clone or a trunk cell is sized where it will stand.
+proc off_macros {x y} {
+  set clear [ord::microns_to_dbu 5.0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    set lx [expr {[$box xMin] - $clear}]
+    set ly [expr {[$box yMin] - $clear}]
+    set ux [expr {[$box xMax] + $clear}]
+    set uy [expr {[$box yMax] + $clear}]
+    if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} { continue }
+    set moves [list [list [expr {$x - $lx}] $lx $y] [list [expr {$ux - $x}] $ux $y] \
+      [list [expr {$y - $ly}] $x $ly] [list [expr {$uy - $y}] $x $uy]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
@@ -108,7 +127,7 @@ foreach gate $gates {
 
   set index 0
   foreach cluster $clusters {
-    lassign [centre_of $cluster] x y
+    lassign [off_macros {*}[centre_of $cluster]] x y
     set x [expr {int($x) - [$master getWidth] / 2}]
     set y [expr {int($y) - [$master getHeight] / 2}]
 

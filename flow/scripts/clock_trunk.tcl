@@ -31,26 +31,6 @@ set pin_cap(sky130_fd_sc_hd__clkbuf_16) 0.0075
 set pin_cap(sky130_fd_sc_hd__sdlclkp_4) 0.0040
 set pin_cap($::env(SRAM_NAME)) 0.0069
 
-# A point over an SRAM or its halo moves to the nearest point 3 um outside
-# it, so that the net is sized where the cell will stand.
-proc off_macros {x y} {
-  global block
-  set clear [ord::microns_to_dbu 5.0]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} { continue }
-    set box [$inst getBBox]
-    set lx [expr {[$box xMin] - $clear}]
-    set ly [expr {[$box yMin] - $clear}]
-    set ux [expr {[$box xMax] + $clear}]
-    set uy [expr {[$box yMax] + $clear}]
-    if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} { continue }
-    set moves [list [list [expr {$x - $lx}] $lx $y] [list [expr {$ux - $x}] $ux $y] \
-      [list [expr {$y - $ly}] $x $ly] [list [expr {$uy - $y}] $x $uy]]
-    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-  }
-  return [list $x $y]
-}
-
 proc new_stage {name x y master} {
   global block
   lassign [off_macros $x $y] x y
