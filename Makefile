@@ -148,6 +148,13 @@ soft-map-slack-bad:
 	@grep "^SOFT MAP FAIL" build/soft_map_slack_bad.log
 	@echo "soft_map_slack fails the 10 ns clock, as it must"
 
+# The ECO room on the final database: cells, free sites and the clock leaves
+# beside it, with sign-off's slow-corner parasitics. A report, not a check.
+.PHONY: eco-room
+eco-room: final
+	set -o pipefail; ROOM_DB=$(RESULTS)/6_final.odb ROOM_SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef \
+	  $(FLOW) run-openroad SCRIPT=flow/scripts/eco_room.tcl | grep -v '^\[' | tee build/eco_room.log
+
 # Clock arrival at the port registers and SRAM clock pins, after the tree and
 # on the final database with its parasitics
 RESULTS = build/flow/results/sky130hd/ifdfe/base

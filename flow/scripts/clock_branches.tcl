@@ -65,9 +65,21 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The stages stand halfway between the tap and the trunk cell that drives
+# it, and at least 20 um from an SRAM, outside the pin bands: stacked at an
+# SRAM's clock pin they crowded its read data (run 025, global route).
 proc delay_tap {tap} {
   lassign $tap name pin
-  lassign [[[[ord::get_db_block] findInst $name] findITerm $pin] getAvgXY] found x y
+  set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
+  lassign [$iterm getAvgXY] found x y
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      lassign [[$other getInst] getLocation] driver_x driver_y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+  }
+  lassign [off_macros $x $y 20.0] x y
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $name/$pin] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name clk_tap_delay -net_name clk_tap_delayed

@@ -67,24 +67,38 @@ proc cluster_sinks {sinks count} {
     set clusters $next
   }
 
-  # k-means can leave one cluster much larger than the rest, and its tree
+  # k-means can leave a cluster much larger or wider than the rest (run 025:
+  # 54 registers over 402 x 569 um, on both sides of u_bank2), and its tree
   # then sets the insertion delay, so such a cluster is halved again.
   set limit [expr {int(ceil(1.25 * [llength $sinks] / double($count)))}]
   set result {}
   foreach cluster $clusters {
-    if {[llength $cluster] > $limit} {
-      set result [concat $result [halve $cluster [expr {int(ceil([llength $cluster] / double($limit)))}]]]
-    } else {
-      lappend result $cluster
-    }
+    set result [concat $result [trim_cluster $cluster $limit]]
+  }
+  return $result
+}
+
+proc trim_cluster {cluster limit} {
+  set span [ord::microns_to_dbu 250.0]
+  set xs [lmap sink $cluster {lindex $sink 1}]
+  set ys [lmap sink $cluster {lindex $sink 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $span
+    || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span}]
+  if {[llength $cluster] < 16 || ([llength $cluster] <= $limit && !$wide)} {
+    return [list $cluster]
+  }
+  set result {}
+  foreach half [halve $cluster 2] {
+    set result [concat $result [trim_cluster $half $limit]]
   }
   return $result
 }
 
 # A point over an SRAM or its halo moves to the nearest point 5 um outside
-# it, so that a clone or a trunk cell is sized where it will stand.
-proc off_macros {x y} {
-  set clear [ord::microns_to_dbu 5.0]
+# it (or clear um), so that a clone or a trunk cell is sized where it will
+# stand.
+proc off_macros {x y {clear 5.0}} {
+  set clear [ord::microns_to_dbu $clear]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} { continue }
     set box [$inst getBBox]
