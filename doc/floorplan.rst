@@ -271,13 +271,17 @@ The tree is therefore built in three parts before the tree builder runs.
 
 * Clock gates split by cluster (``clock_gates.tcl``). Each unit's gate is
   cloned once for every cluster of its registers, found by k-means on their
-  locations with about 80 registers a cluster (a cluster larger than 1.25
-  times the mean is halved again). Every clone stands at the centre of its
-  cluster with the unit's enable and ``scan_en``. The clones compute the
-  same function, so equivalence and the scan shift test see the same
-  design. The three gates become 57 in run 025.
+  locations with about 80 registers a cluster. A cluster larger than 1.25
+  times the mean, or wider than 250 µm either way, is halved again, because
+  its tree would set the insertion delay (one of 54 registers on both sides
+  of ``u_bank2`` took 1.55 ns below its gate in run 025, against 0.76 to
+  1.09 ns for the others). Every clone stands at the centre of its cluster,
+  moved 5 µm clear of an SRAM where the centre falls on one, with the
+  unit's enable and ``scan_en``. The clones compute the same function, so
+  equivalence and the scan shift test see the same design. The three gates
+  become 74 in run 025.
 * A tap for each cluster of ungated registers, a clkbuf_16 at its centre,
-  found the same way with at most 80 registers (12 in run 025).
+  found the same way with at most 80 registers (19 in run 025).
 * A trunk of clkinv_16 from the port to every tap and SRAM clock pin
   (``clock_trunk.tcl``). The root stands at the centre of the taps. Each
   node drives its taps on one net when they fit the load below, and
@@ -294,7 +298,10 @@ The tree builder then builds only the trees below the register taps
 Afterwards ``clock_branches.tcl`` puts a clkbuf_16 at each clock port and
 balances the taps: each tap whose registers' mean arrival (an SRAM pin's
 own arrival) is more than 0.15 ns before the latest tap gets clkbuf_16
-stages at its input, in up to four rounds. The unused ``clk1`` pins of the
+stages at its input, in up to four rounds. Each stage stands halfway
+between the tap and the cell that drives it and at least 20 µm from an
+SRAM: stacked at the SRAMs' clock pins, among their read data pins, they
+left global route with 994 overflows after 20 extra iterations in run 025. The unused ``clk1`` pins of the
 five SRAMs whose port 1 is tied off are balanced as well, because the clock
 check holds every SRAM clock pin to its window; that costs about 30 cells.
 ``pclk`` has about 100 sinks in L2 and gets its tree from the tree builder.
