@@ -26,5 +26,4 @@ if {[llength $::ifdfe_sram_clock_pins] != 18} {
 # The flow sources this file inside a procedure. The clock scripts share
 # their names with the procedures they define, so they run at global level.
 uplevel #0 [list source $::env(FLOW_DIR)/scripts/clock_gates.tcl]
-source $::env(FLOW_DIR)/scripts/long_wires.tcl
 uplevel #0 [list source $::env(FLOW_DIR)/scripts/clock_trunk.tcl]
