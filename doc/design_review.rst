@@ -380,8 +380,11 @@ run 017).
      - The long-wire step ran before the gates were split, so the spread
        enable nets of the clones were not held to 400 µm.
      - low
-     - It runs after the split.
-     - the tree stage of run 025
+     - The step is out of the flow: buffering every wire over 400 µm, and
+       then only the nets into SRAM input buffers, both crowded the mouth
+       of C12, and global route did not clear. The clones' enable nets get
+       the tree stage's repair like any signal net.
+     - global route of run 025
    * - C8
      - The unused ``clk1`` pins of five SRAMs are balanced like the used
        ones, about 30 cells that serve no function.

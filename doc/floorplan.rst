@@ -306,14 +306,17 @@ five SRAMs whose port 1 is tied off are balanced as well, because the clock
 check holds every SRAM clock pin to its window; that costs about 30 cells.
 ``pclk`` has about 100 sinks in L2 and gets its tree from the tree builder.
 
-Signal wires over 400 µm are buffered just before the tree, after the gates
-are split (``long_wires.tcl``), because run 022 left six such nets between
-0.51 and 0.62 ns of slew once routing had added length and antenna diodes.
-Four hundred micrometres of met1 and met2 is about 0.06 pF at the
-platform's figures, and those six nets ran 560 to 720 µm before their
-diodes. The resizer warns (RSZ-0065) that this is shorter than the length at which a
-buffer gains delay, so a long critical path may lose a little; the tree
-stage's timing repair follows.
+Run 022 left four signal nets of 560 to 720 µm into SRAM input buffers
+between 0.51 and 0.62 ns of slew, once routing had added length and 8 to
+13 antenna diodes each. Two ways of buffering such wires before the tree
+were tried in run 025 and both are out of the flow again: every signal wire
+over 400 µm (``repair_design -max_wire_length``, 626 buffers) and only the
+nets into SRAM input buffers (95 buf_4 stages along their paths). Both
+crowded the mouth of C12 beside column A, where the transform engine's
+multipliers meet the banks' read data. After 30 extra iterations global
+route kept a total overflow of 64 and 152 with them, and 43 without either
+(the same tree database). Those nets are left to the routed repair, as in
+run 022.
 
 Stage load
 ----------

@@ -106,6 +106,16 @@ set room_ly [expr {$row_top(2) - 100.0}]
 set room_uy $row_y(3)
 create_blockage -region [list $room_lx $room_ly $room_ux $room_uy] -max_density $room_density
 
+# Sample FIFO
+# The sample unit packs its FIFO into S under column A, between the stream
+# pins and u_bank0's write port, and a met4 strap pair crosses it. In run 025
+# that stretch held 38% of cells after placement (run 022: 36%), and global
+# route kept a column of overflowed GCells there through 50 extra
+# iterations. A partial blockage holds it to 32% while the cells spread.
+set fifo_density 32
+create_blockage -region [list $column_x(A) $core_ly [expr {$column_x(A) + $column_width(A)}] $row_y(1)] \
+  -max_density $fifo_density
+
 utl::info FLW 912 [format "Columns A %.2f, L1 %.2f, B %.2f, L2 %.2f (%.2f wide), C %.2f" \
   $column_x(A) $column_x(L1) $column_x(B) $column_x(L2) $column_width(L2) $column_x(C)]
 utl::info FLW 913 [format "Rows at %.2f, %.2f, %.2f; channels S %.2f, C12 %.2f, C23 %.2f" \

@@ -2,10 +2,10 @@
 
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 
-# ECO room
-# The partial blockage has done its work once the cells are spread. The
+# ECO room and sample FIFO
+# The partial blockages have done their work once the cells are spread. The
 # detailed placer reads any blockage as a hard one and fails the taps inside
-# it (DPL-0004), so it is removed here.
+# it (DPL-0004), so they are removed here.
 set block [ord::get_db_block]
 set removed 0
 foreach blockage [$block getBlockages] {
@@ -14,6 +14,6 @@ foreach blockage [$block getBlockages] {
     incr removed
   }
 }
-if {$removed != 1} {
-  error "post_global_place: found $removed partial blockages, expected the ECO room only"
+if {$removed != 2} {
+  error "post_global_place: found $removed partial blockages, expected the ECO room and the sample FIFO"
 }

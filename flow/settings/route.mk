@@ -10,9 +10,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR     = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/pre_global_route.tcl
 # Extra iterations to clear overflow. Run 022 needed 19 of the stock 30.
-# Run 025's tree left about a dozen overflows after 30, in one column of
-# GCells through the south channel under u_bank0, where a met4 strap pair
-# crosses the sample unit's FIFO, so the router gets 50.
+# Run 025's tree left a total overflow of 43 after 30, most of it in one
+# column of GCells through the south channel under u_bank0, where a met4
+# strap pair crosses the sample unit's FIFO, so the router gets 50.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/post_global_route.tcl
 
