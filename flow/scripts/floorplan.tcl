@@ -111,8 +111,11 @@ create_blockage -region [list $room_lx $room_ly $room_ux $room_uy] -max_density 
 # pins and u_bank0's write port, and a met4 strap pair crosses it. In run 025
 # that stretch held 38% of cells after placement (run 022: 36%), and global
 # route kept a column of overflowed GCells there through 50 extra
-# iterations. A partial blockage holds it to 32% while the cells spread.
-set fifo_density 32
+# iterations. A partial blockage lowers it while the cells spread. The global
+# placer scales its target density (60%) by the blockage's figure, and the
+# pin bands and channel mouths take about 28% of the stretch, so 70 gives
+# about 0.6 x 0.7 x 0.72 = 30% of the whole; 32 gave 9.6%.
+set fifo_density 70
 create_blockage -region [list $column_x(A) $core_ly [expr {$column_x(A) + $column_width(A)}] $row_y(1)] \
   -max_density $fifo_density
 
