@@ -142,14 +142,16 @@ Three kinds of keep-out shape the placement:
   that overflows the columns, and global routing then overflows at the same
   place.
 * partial blockages that lower two areas' density during global placement
-  only: the ECO room (below) at 40%, and S under column A at 70%,
+  only: the ECO room (below) at 40%, and S under column A at 80%,
   where the sample unit packs its FIFO between the stream pins and
   ``u_bank0``'s write port and a met4 strap pair crosses it (38% of cells
   there after placement in run 025, and a column of overflowed GCells that
   50 extra iterations of global route did not clear). The global placer
   scales its 60% target by the blockage's figure, so the room ends near
-  24% and S near 30% (the pin bands and channel mouths take about 28% of
-  S).
+  24%. In S, where the pin bands and channel mouths take about 28% of the
+  area, 70 gave 28.0% and left one overflowed GCell at its east end, where
+  the FIFO's writer then ran its nets to ``u_bank0`` from L1, so it is set
+  between, at 80.
 
 ECO room
 ========

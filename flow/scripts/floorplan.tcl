@@ -113,9 +113,11 @@ create_blockage -region [list $room_lx $room_ly $room_ux $room_uy] -max_density 
 # route kept a column of overflowed GCells there through 50 extra
 # iterations. A partial blockage lowers it while the cells spread. The global
 # placer scales its target density (60%) by the blockage's figure, and the
-# pin bands and channel mouths take about 28% of the stretch, so 70 gives
-# about 0.6 x 0.7 x 0.72 = 30% of the whole; 32 gave 9.6%.
-set fifo_density 70
+# pin bands and channel mouths take about 28% of the stretch. At 70 it held
+# 28.0% (32 gave 9.6%), and global route then kept one overflowed GCell at
+# the east end of the stretch, where the writer's nets to u_bank0 now ran
+# along its south edge from L1, so 80 aims between the two, near 33%.
+set fifo_density 80
 create_blockage -region [list $column_x(A) $core_ly [expr {$column_x(A) + $column_width(A)}] $row_y(1)] \
   -max_density $fifo_density
 
