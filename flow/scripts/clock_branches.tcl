@@ -18,6 +18,23 @@ foreach port {clk_core pclk} {
 
 unset_dont_touch [get_cells clk_trunk*]
 
+# Gates beside their trees
+# A clone stands at its cluster's centre, moved clear of an SRAM, while the
+# tree builder roots the cluster's tree at the registers' centre. Where the
+# two are far apart (run 025: 411 um, a 0.45 ns edge at the clone's output)
+# the weak sdlclkp_4 drives the wire, so each clone moves beside the root
+# of its tree, and the trunk's clkinv_16 drives the longer wire instead.
+foreach inst [$block getInsts] {
+  if {![string match *sdlclkp* [[$inst getMaster] getName]]} { continue }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} { continue }
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  $inst setLocation $x [expr {$y + 2720}]
+}
+
 # Taps balanced to the latest
 # The taps' trees differ in depth and their trunk paths in length. Each tap
 # whose registers' mean arrival (an SRAM pin's own arrival) is early by more
