@@ -5,44 +5,47 @@
 # extra iterations, so the incremental one may leave some to the detailed
 # router rather than stop.
 source $::env(FLOW_DIR)/scripts/slew_repair.tcl
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design_helper
-repair_timing_helper
-repair_slew_leftovers {estimate_parasitics -global_routing}
-source $::env(FLOW_DIR)/scripts/tie_padding.tcl
 
 # Repair buffers on an SRAM
 # The resizer puts buffers along a long net's route, which may cross an SRAM,
-# and the detailed placer can leave such a buffer unplaced (run 025: three,
-# DPL-0036). Each cell whose origin lies on an SRAM moves 5 um beyond the
-# nearest edge first.
-set block [ord::get_db_block]
-set clear [ord::microns_to_dbu 5.0]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macro_boxes [$inst getBBox]
+# and the legalizer can leave such a buffer unplaced (run 025: three,
+# DPL-0036, inside repair_timing). Each cell whose origin lies on an SRAM
+# moves 5 um beyond the nearest edge after each repair.
+proc cells_off_srams {} {
+  set block [ord::get_db_block]
+  set clear [ord::microns_to_dbu 5.0]
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
   }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed]} { continue }
-  lassign [$inst getLocation] x y
-  foreach box $macro_boxes {
-    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} { continue }
-    set lx [expr {[$box xMin] - $clear}]
-    set ly [expr {[$box yMin] - $clear}]
-    set ux [expr {[$box xMax] + $clear}]
-    set uy [expr {[$box yMax] + $clear}]
-    set moves [list [list [expr {$x - $lx}] $lx $y] [list [expr {$ux - $x}] $ux $y] \
-      [list [expr {$y - $ly}] $x $ly] [list [expr {$uy - $y}] $x $uy]]
-    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-    $inst setLocation $x $y
-    incr moved
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} { continue }
+    lassign [$inst getLocation] x y
+    foreach box $macro_boxes {
+      if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} { continue }
+      set moves [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clear}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clear}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $clear}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $clear}]]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+      $inst setLocation $x $y
+      incr moved
+    }
   }
+  utl::info FLW 954 "$moved cells moved off the SRAMs"
 }
-utl::info FLW 954 "$moved cells moved off the SRAMs before detailed placement"
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+cells_off_srams
+repair_timing_helper
+repair_slew_leftovers {estimate_parasitics -global_routing}
+cells_off_srams
+source $::env(FLOW_DIR)/scripts/tie_padding.tcl
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
