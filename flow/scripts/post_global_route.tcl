@@ -6,14 +6,16 @@
 # router rather than stop.
 source $::env(FLOW_DIR)/scripts/slew_repair.tcl
 
-# Repair buffers on an SRAM
-# The resizer puts buffers along a long net's route, which may cross an SRAM,
-# and the legalizer can leave such a buffer unplaced (run 025: three,
-# DPL-0036, inside repair_timing). Each cell whose origin lies on an SRAM
-# moves 5 um beyond the nearest edge after each repair.
+# Repair buffers off the rows
+# The resizer puts buffers along a long net's route, which may cross an SRAM
+# or run in the die margin outside the core, and the legalizer can leave such
+# a buffer unplaced (run 025: three, DPL-0036, inside repair_timing). After
+# each repair, every cell is pulled into the core, and a cell whose origin
+# lies on an SRAM moves 5 um beyond its nearest edge.
 proc cells_off_srams {} {
   set block [ord::get_db_block]
   set clear [ord::microns_to_dbu 5.0]
+  set core [$block getCoreArea]
   set macro_boxes {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -24,6 +26,15 @@ proc cells_off_srams {} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst isFixed]} { continue }
     lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    if {$inside_x != $x || $inside_y != $y} {
+      set x $inside_x
+      set y $inside_y
+      $inst setLocation $x $y
+      incr moved
+    }
     foreach box $macro_boxes {
       if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} { continue }
       set moves [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clear}] $y] \
@@ -35,7 +46,7 @@ proc cells_off_srams {} {
       incr moved
     }
   }
-  utl::info FLW 954 "$moved cells moved off the SRAMs"
+  utl::info FLW 954 "$moved cells moved into the core or off the SRAMs"
 }
 
 estimate_parasitics -global_routing
