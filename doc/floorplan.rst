@@ -185,7 +185,12 @@ blockage as a hard one, so ``post_global_place.tcl`` removes it once the
 cells are spread, and repair and the tree then add their buffers there as
 anywhere else. The room held 25.0% of its area in cells after placement in
 run 025 (9,537 µm², against 60.1% at the same place in run 022), and L2 as a
-whole 42.6%.
+whole 42.6%. After the tree stage (``make eco-room`` reports it) it held
+26.1%, with 28,171 µm² of free sites, and 28 clock leaves stood within
+100 µm of it with 3 to 16 registers and 35 to 89 fF each, at the placement
+estimate. A leaf reaches the typical 150 ps edge at about 140 fF (see Stage
+load), so each keeps 50 fF or more for the ECO's registers. Run 025 has not
+been routed yet, so the room is not yet measured on a final database.
 
 The room takes the loop part of the ECO, the compares, the bound and the
 gate, which is most of its cells. The rest lands in the units that hold the

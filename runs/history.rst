@@ -134,10 +134,23 @@ run                             commit    time                        beside it
 ``.ci/run`` on a clean clone    5aca1f1   24 min (1,419 s)            nothing, the machine otherwise idle
 ``.ci/run`` on a clean clone    516d535   22 min (1,327 s)            one detailed route of the ECO
 ``.ci/run`` on a clean clone    adfbd71   25 min (1,517 s)            the base flow of run 022
+``.ci/run`` on a clean clone    14b87d1   13.7 min (824 s)            other work, pinned to 8 CPUs
+``.ci/run`` on a clean clone    9dd3f95   14.7 min (882 s)            run 025's tree stage
+``.ci/run`` on a clean clone    8acbdd6   11.2 min (673 s)            run 025's global route
 ==============================  ========  ==========================  ====================================
 
 Of run 022's time, the base's detailed route took 1 hour 19 minutes and the
 ECO stage 3 hours 21 minutes, 67 minutes of it in the three repair rounds
-that the stage then set aside. Every CI run so far misses the aim of 20
-minutes. The two earlier CI runs have no run record, and their times come
+that the stage then set aside. The CI runs before 14b87d1 missed the aim of
+20 minutes; from 14b87d1 on, CI stops its flow at global placement (run
+023). The two earlier CI runs have no run record, and their times come
 from the commits that recorded them (1bcba47 and 2ee17cc).
+
+Clock tree and ECO room
+=======================
+
+Run 025 rebuilds the base with a clock tree designed from the floorplan and
+an ECO room, and had reached global route when this page was written. Its
+record gives the seven attempts at the tree stage and global route. Run 026
+redesigned the ECO patch to 308 cells added and 7 removed; the ECO stage
+has not been built with it.

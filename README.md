@@ -18,7 +18,9 @@ both sign-offs in run 022. Neither of its revisions is signed off.
 * Base: not signed off. Its sign-off ends `SIGNOFF OPEN` on slew (132 pins
   over 0.5 ns at ss, 5 at tt), and the project's clock check fails on
   insertion delay (4.521 ns against 4.50). Both are listed in
-  `signoff/pending`.
+  `signoff/pending`. The clock tree has since been designed from the
+  floorplan, with an ECO room kept in L2 (run 025); that run has passed the
+  clock check at the tree stage (insertion 4.005 ns) but is not yet routed.
 * ECO: not signed off. Its sign-off in run 022 failed on setup (-0.202 ns),
   slew and one capacitance pin, its size is 1,149 cells against 400, and its
   clock check fails on insertion as the base's does. These misses are now
