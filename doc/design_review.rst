@@ -340,7 +340,8 @@ run 017).
      - high
      - The trunk's inverters are ``set_dont_touch`` until the tree is
        built.
-     - the tree stage of run 025, and the clock nets' slew at its sign-off
+     - the tree stage of run 025 (no clock net over 0.30 ns at the
+       placement estimate); the routed slew is not measured yet
    * - C3
      - The leaf rule of 20 registers within 60 µm (then 30 within 80 µm in
        the settings) was derived from falling edges. The clkbuf_16's rising
@@ -349,7 +350,7 @@ run 017).
      - medium
      - Leaves of at most 20 registers within 50 µm, about 80 fF, derived
        from the rising edge, with about 50 fF in hand.
-     - sign-off ``clocks`` of run 025
+     - the tree stage of run 025; sign-off ``clocks`` has not run on it
    * - C4
      - The ECO room takes the loop part only, while the configuration part
        of the patch lands in ``apb_regs``, ``cfg_sync`` and ``u_seq``.
@@ -391,7 +392,8 @@ run 017).
      - low
      - None: the clock check holds every SRAM clock pin to its window, and
        the pins need a clock either way.
-     - ``make check-clocks`` of run 025
+     - the clock check at the tree stage of run 025 (SRAM pins within
+       -0.21 and +0.20 ns)
    * - C9
      - The floorplan document gave cluster sizes, the leaf rule and an edge
        length that the scripts did not use.

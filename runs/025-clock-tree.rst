@@ -9,8 +9,8 @@ step that buffered long signal wires before the tree was tried and taken
 out again (attempt 5 below), and the sample FIFO's stretch of S is now held
 during global placement too (attempts 6 and 7). The floorplan document's
 Clock tree, Keep-outs and ECO room sections describe the design and derive
-its figures. The run had reached global route when this record was
-written.
+its figures. The run passed global route; it was stopped in the detailed
+route.
 
 Diagnosis
 =========
@@ -127,7 +127,22 @@ unless it says otherwise.
    (DPL-0036), inside repair_timing. The failed step writes no database, so
    where they stood was not read; the resizer puts such buffers along a
    net's route, which can cross an SRAM, so cells whose origin lies on an
-   SRAM now move off it after each repair there.
+   SRAM now move off it after each repair there. That moved one cell and
+   the same three failed again, so cells are also pulled into the core: 13
+   stood in the die margin after repair_design. With both, the global route
+   stage completed (commit after 8acbdd6):
+
+   ::
+
+       [INFO FLW-0954] 13 cells moved into the core or off the SRAMs
+       [INFO FLW-0951] Slew repair: 18 drivers resized, 7 buffers added, 2 nets still over
+       Total          1120033        418841           37.40%             0 /  0 /  0
+
+   Setup +0.96 ns and hold +0.36 ns at the global route's estimate, the
+   soft map stage over 1.5 ns (not among the endpoints under 1.5 ns), and
+   4 antenna violations left after five rounds of repair, which the
+   detailed route's own repair takes. The detailed route started and was
+   stopped at the end of the working session, before its first figures.
 
 The tree stages of attempts 6 and 7 against run 022's tree stage, all at
 the placement estimate and ss_100C_1v60:

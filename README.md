@@ -19,8 +19,10 @@ both sign-offs in run 022. Neither of its revisions is signed off.
   over 0.5 ns at ss, 5 at tt), and the project's clock check fails on
   insertion delay (4.521 ns against 4.50). Both are listed in
   `signoff/pending`. The clock tree has since been designed from the
-  floorplan, with an ECO room kept in L2 (run 025); that run has passed the
-  clock check at the tree stage (insertion 4.005 ns) but is not yet routed.
+  floorplan, with an ECO room kept in L2 (run 025); that run passed the
+  clock check at the tree stage (insertion 3.843 ns at the placement
+  estimate) and global route without overflow, but is not yet routed in
+  detail or signed off.
 * ECO: not signed off. Its sign-off in run 022 failed on setup (-0.202 ns),
   slew and one capacitance pin, its size is 1,149 cells against 400, and its
   clock check fails on insertion as the base's does. These misses are now
