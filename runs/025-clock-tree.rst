@@ -142,7 +142,17 @@ unless it says otherwise.
    soft map stage over 1.5 ns (not among the endpoints under 1.5 ns), and
    4 antenna violations left after five rounds of repair, which the
    detailed route's own repair takes. The detailed route started and was
-   stopped at the end of the working session, before its first figures.
+   stopped at the end of the working session, in its fourth iteration. Its
+   first three iterations tracked run 022's:
+
+   ::
+
+       run 025  [INFO DRT-0199]   Number of violations = 69605.   (0th)
+       run 025  [INFO DRT-0199]   Number of violations = 50889.   (1st)
+       run 025  [INFO DRT-0199]   Number of violations = 48457.   (2nd)
+       run 022  [INFO DRT-0199]   Number of violations = 70889.   (0th)
+       run 022  [INFO DRT-0199]   Number of violations = 53032.   (1st)
+       run 022  [INFO DRT-0199]   Number of violations = 49057.   (2nd)
 
 The tree stages of attempts 6 and 7 against run 022's tree stage, all at
 the placement estimate and ss_100C_1v60:
