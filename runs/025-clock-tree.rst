@@ -142,7 +142,7 @@ unless it says otherwise.
    soft map stage over 1.5 ns (not among the endpoints under 1.5 ns), and
    4 antenna violations left after five rounds of repair, which the
    detailed route's own repair takes. The detailed route started and was
-   stopped at the end of the working session, in its fourth iteration. Its
+   stopped in its fourth iteration, unfinished. Its
    first three iterations tracked run 022's:
 
    ::
