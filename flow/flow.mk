@@ -34,8 +34,8 @@ FLOORPLAN_FILES = $(FLOW_DIR)/pin_order.txt $(addprefix $(SCRIPTS)/,geometry.tcl
   floorplan.tcl post_floorplan.tcl scan_replace.tcl tapcell.tcl pdn.tcl)
 PLACE_FILES  = $(addprefix $(SCRIPTS)/,post_global_place.tcl scan_stitch.tcl sram_buffers.tcl tie_padding.tcl supplies.tcl)
 REPORT_FILES = $(addprefix $(SCRIPTS)/,stage_report.tcl stage_images.tcl cell_count.tcl)
-CTS_FILES    = $(addprefix $(SCRIPTS)/,pre_cts.tcl clock_gates.tcl clock_trunk.tcl post_cts.tcl clock_branches.tcl tie_padding.tcl supplies.tcl) $(REPORT_FILES)
-GROUTE_FILES = $(addprefix $(SCRIPTS)/,pre_global_route.tcl post_global_route.tcl slew_repair.tcl tie_padding.tcl supplies.tcl) $(REPORT_FILES)
+CTS_FILES    = $(addprefix $(SCRIPTS)/,pre_cts.tcl macro_clearance.tcl clock_gates.tcl clock_trunk.tcl post_cts.tcl clock_branches.tcl tie_padding.tcl supplies.tcl) $(REPORT_FILES)
+GROUTE_FILES = $(addprefix $(SCRIPTS)/,pre_global_route.tcl post_global_route.tcl macro_clearance.tcl slew_repair.tcl tie_padding.tcl supplies.tcl) $(REPORT_FILES)
 REPAIR_FILES = $(addprefix $(SCRIPTS)/,routed_common.tcl routed_guides.tcl routed_extract.tcl routed_repair.tcl routed_antennas.tcl slew_repair.tcl \
   pre_global_route.tcl tie_padding.tcl supplies.tcl)
 

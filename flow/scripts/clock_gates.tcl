@@ -94,25 +94,7 @@ proc trim_cluster {cluster limit} {
   return $result
 }
 
-# A point over an SRAM or its halo moves to the nearest point 5 um outside
-# it (or clear um), so that a clone or a trunk cell is sized where it will
-# stand.
-proc off_macros {x y {clear 5.0}} {
-  set clear [ord::microns_to_dbu $clear]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} { continue }
-    set box [$inst getBBox]
-    set lx [expr {[$box xMin] - $clear}]
-    set ly [expr {[$box yMin] - $clear}]
-    set ux [expr {[$box xMax] + $clear}]
-    set uy [expr {[$box yMax] + $clear}]
-    if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} { continue }
-    set moves [list [list [expr {$x - $lx}] $lx $y] [list [expr {$ux - $x}] $ux $y] \
-      [list [expr {$y - $ly}] $x $ly] [list [expr {$uy - $y}] $x $uy]]
-    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-  }
-  return [list $x $y]
-}
+source $::env(FLOW_DIR)/scripts/macro_clearance.tcl
 
 set gates {}
 foreach inst [$block getInsts] {

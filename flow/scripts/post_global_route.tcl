@@ -12,36 +12,20 @@ source $::env(FLOW_DIR)/scripts/slew_repair.tcl
 # a buffer unplaced (run 025: three, DPL-0036, inside repair_timing). After
 # each repair, every cell is pulled into the core, and a cell whose origin
 # lies on an SRAM moves 5 um beyond its nearest edge.
+source $::env(FLOW_DIR)/scripts/macro_clearance.tcl
+
 proc cells_off_srams {} {
   set block [ord::get_db_block]
-  set clear [ord::microns_to_dbu 5.0]
   set core [$block getCoreArea]
-  set macro_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macro_boxes [$inst getBBox]
-    }
-  }
   set moved 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed]} { continue }
-    lassign [$inst getLocation] x y
     set master [$inst getMaster]
-    set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    if {$inside_x != $x || $inside_y != $y} {
-      set x $inside_x
-      set y $inside_y
-      $inst setLocation $x $y
-      incr moved
-    }
-    foreach box $macro_boxes {
-      if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} { continue }
-      set moves [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clear}] $y] \
-        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clear}] $y] \
-        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $clear}]] \
-        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $clear}]]]
-      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    if {[$master isBlock] || [$inst isFixed]} { continue }
+    lassign [$inst getLocation] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    lassign [off_macros $x $y 5.0 0.0] x y
+    if {[list $x $y] ne [$inst getLocation]} {
       $inst setLocation $x $y
       incr moved
     }
