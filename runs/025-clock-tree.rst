@@ -10,7 +10,11 @@ out again (attempt 5 below), and the sample FIFO's stretch of S is now held
 during global placement too (attempts 6 and 7). The floorplan document's
 Clock tree, Keep-outs and ECO room sections describe the design and derive
 its figures. The run passed global route; it was stopped in the detailed
-route.
+route. Its last placement and tree stage ran at f4de54c, its global route
+and detailed route at ca17e7c. Commit 811e40e merges the two copies of the
+move off the SRAMs into one procedure without changing a location (checked
+on this run's tree database); it changes the inputs of the tree and global
+route stages, so the next build redoes both.
 
 Diagnosis
 =========
