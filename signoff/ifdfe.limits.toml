@@ -1,7 +1,7 @@
 kind = "block"
 kit = "sky130hd"
-# planned size, from the first synthesis at FB_TAPS = 4
-cells = 84000
+# planned size: the requirements' size estimate of about 39,000 cells
+cells = 39000
 
 [limits]
 ir_drop_pct = 3
