@@ -40,7 +40,7 @@ vectors-check:
 crossing:
 	rm -rf build/crossing
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --top-module cfg_sync_tb \
-	  -Mdir build/crossing -o bench tb/cfg_sync_tb.sv rtl/cfg_sync.sv rtl/sync_2ff.sv rtl/rst_sync.sv > build/crossing.log 2>&1
+	  -Mdir build/crossing -o bench tb/cfg_sync_tb.sv rtl/cfg_sync.sv rtl/sample_register.sv rtl/sync_2ff.sv rtl/rst_sync.sv > build/crossing.log 2>&1
 	for seed in 1 2 3; do \
 	  build/crossing/bench +verilator+seed+$$seed +verilator+rand+reset+2 +iterations=1500 > build/crossing/run$$seed.log || exit 1; \
 	  grep -q "^PASS" build/crossing/run$$seed.log || { grep -E "ERROR|FAIL" build/crossing/run$$seed.log | head; exit 1; }; \

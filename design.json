@@ -17,6 +17,7 @@
     "rtl/prefix_add.sv",
     "rtl/recip.sv",
     "rtl/rst_sync.sv",
+    "rtl/sample_register.sv",
     "rtl/seq.sv",
     "rtl/seq_div.sv",
     "rtl/smp_in.sv",

@@ -258,12 +258,15 @@ module seq (
     end
   end
 
-  // A channel loaded ahead of its burst has burst_gen one behind chan_gen,
-  // which the 2-bit counters cannot tell from a port three bursts ahead of the
-  // channel. A live block of the channel's generation settles it. The burst
-  // four before cannot still have a live block while this channel is loaded,
-  // because its LLR buffer would have held the engine two blocks later.
-  assign chan_started = burst_gen == chan_gen || |chan_match;
+  // The channel's burst has started once burst_gen is level with chan_gen or
+  // one or two ahead. One behind is a channel loaded ahead of its burst, which
+  // the 2-bit counters cannot tell from a port three bursts ahead, so a live
+  // block of the channel's generation settles that case. A channel three bursts
+  // behind with no such block cannot occur, because at one or two ahead it is
+  // released as soon as its live blocks have finished M. The burst four before
+  // cannot still have a live block while this channel is loaded, because its
+  // LLR buffer would have held the engine two blocks later.
+  assign chan_started = 2'(burst_gen - chan_gen) != 2'd3 || |chan_match;
   assign chan_closed = !(burst_open && burst_gen == chan_gen);
   assign chan_pending = |(chan_match & ~last_m_done);
 

@@ -1,0 +1,14 @@
+// Register without reset, for flops whose inputs a reset can change between edges
+module sample_register #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  always_ff @(posedge clk) begin
+    q <= d;
+  end
+
+endmodule
