@@ -49,6 +49,10 @@ scan are on the north edge. The order is in ``flow/pin_order.txt``, which the
 flow's pin script reads, and the floorplan check holds the placed pins to the
 interface specification.
 
+The front end must drive the sample and channel streams independently of
+each other (interface specification, Channel), because each may wait on the
+other.
+
 Clocks and resets
 =================
 

@@ -119,13 +119,15 @@ order. ``chn_noise`` is taken with the tone-0 beat and ignored on the others.
 Channel loads pair with bursts in order: the first load after a core reset
 belongs to the first burst after it, and so on.
 
-``chn_ready`` is low while ``rst_core_n`` is asserted, until the first
+``chn_ready`` is low only while ``rst_core_n`` is asserted, until the first
 configuration snapshot has reached the core, and while the channel memory
 holds a channel that is still needed. A channel is needed until its burst has
 closed and the burst's last block has finished its last use of it. A burst's
 blocks wait for its channel, while its samples are still accepted up to the
 free incoming region and the FIFO. A load that arrives while the previous
-burst is still in process therefore waits with ``chn_ready`` low.
+burst is still in process therefore waits with ``chn_ready`` low. The front
+end must drive the two streams independently: a burst's samples may wait for
+its channel, and a channel for the start that closes the previous burst.
 
 The channel stream has no tone marker, so after a core reset the next beat is
 taken as tone 0. The front end must restart its streams with
@@ -166,6 +168,8 @@ offset   name        access  reset       fields
 0x014    ERRORS      RO      0x0         [7:0] SHORT, [15:8] UNOPENED, [23:16] NOLAST
 =======  ==========  ======  ==========  ===============================================================
 
+Bits that the table does not name read zero, and writes to them are ignored.
+
 ``BLOCKS`` counts blocks whose last LLR has left, and wraps. ``RHO`` is the
 mean reliability rho of the decision loop in the specification, in 1/256 and
 at most 255, from the most recent decision phase to end, so between the two
@@ -177,7 +181,9 @@ completes 32 to 1,600 cycles after the block's last LLR therefore returns the
 block's last-pass RHO, with the block counted in BLOCKS. Once the streams are
 idle, RHO keeps the last block's figure. The counters of ``ERRORS`` count
 the cases of the sample table and saturate at 255. A core reset clears
-``STATUS`` and ``ERRORS``. A write to ID, STATUS or ERRORS, and any access to
+``STATUS`` and ``ERRORS``. Reads that complete 32 or more ``clk_core`` cycles
+after the release of ``rst_core_n`` show the cleared counts, and earlier reads
+may show the counts from before the reset. A write to ID, STATUS or ERRORS, and any access to
 an offset above 0x014, completes with ``apb_pslverr`` high and changes
 nothing. Such reads return zero.
 
@@ -192,7 +198,7 @@ the new configuration, whole. Blocks already in flight keep the configuration
 of their own burst.
 
 STATUS and ERRORS are copied from the core the same way, so a read shows the
-core's state of some 20 ``clk_core`` cycles before.
+core's state of at most 32 ``clk_core`` cycles before the read completes.
 
 Resets
 ======
@@ -214,7 +220,9 @@ with the data presented before the reset, and the defaults reach the core
 with the next transfer, so bursts whose ``smp_start`` is accepted 32 or more
 ``clk_core`` cycles after the release use them. While
 ``presetn`` is held asserted the core keeps its last snapshot, but after a
-core reset it accepts no stream beats until ``presetn`` is released.
+core reset it accepts no stream beats until ``presetn`` is released. Its
+ready outputs then rise within 16 ``clk_core`` cycles after the seventh
+``pclk`` edge that follows the release of ``presetn``.
 
 With the core out of reset, STATUS and ERRORS read zero in every access that
 completes at or before the sixth rising ``pclk`` edge after the release of
@@ -223,12 +231,16 @@ seventh edge or later. The register file leaves reset at the second edge, the
 status request that the core has pending passes the two synchronizer stages
 at the third and fourth, and the registers take the core's snapshot at the
 fifth. A read returns what the registers held at the end of its setup phase,
-one edge before it completes. The core raises that request within five
-``clk_core`` cycles of the assertion, well inside the minimum reset length,
-so the bound holds for any phase between the clocks. The counts are those of
-a snapshot that the core took while ``presetn`` was asserted, or in the status
-transfer that was open when it was asserted. After a reset of both domains
-the counts are cleared, so both registers read zero until blocks run again.
+one edge before it completes. The core raises that request within seven
+``clk_core`` cycles of the assertion, before the first synchronizer stage can
+sample it at the third edge after the release, so the bound holds for any
+phase between the clocks. The counts are those of a snapshot that the core
+took while ``presetn`` was asserted, or in the status transfer that was open
+when it was asserted.
+
+After a reset of both domains no burst takes a configuration from before the
+reset, and the counts are cleared, so both registers read zero until blocks
+run again.
 
 Requests that meet
 ==================
@@ -246,7 +258,9 @@ channel load while a burst is in process            waits with ``chn_ready`` low
                                                     then the input stops, no beat is lost
 core reset during any transfer                      the transfer is abandoned at the port, see
                                                     Resets
-APB reset during a configuration transfer           the core gets the old snapshot, whole
+APB reset during a configuration transfer           the core keeps the snapshot presented before
+                                                    the reset, whole, with or without a write of
+                                                    the last 32 cycles
 ==================================================  ==============================================
 
 ECO revision
