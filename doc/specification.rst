@@ -210,8 +210,10 @@ The reliability weight is ``a(rho) = rho² / 2``. The full-cancellation weight
 the post-cursor taps g(1) to g(4) and the larger feedforward gain lets the
 pre-cursor taps grow. With half that weight, the model's SINR of pass 2 is
 never below pass 1's over the test channels of the design review and any
-reliability from 0 to 1 (``model/test_model.py``). The weight also floors
-``1 - a`` at 1/2.
+reliability from 0 to 1 (``model/test_model.py``). On other channels pass 2 is
+not guaranteed to gain: for 16QAM from 14 to 23 dB it gave about the same bit
+error rate as pass 1, while QPSK gains. The weight also floors ``1 - a`` at
+1/2.
 
 Multiply (M)
 ------------
@@ -408,13 +410,18 @@ and the decision loop each have their own ``clk_gate`` (an ``sdlclkp`` whose
 scan enable is ``scan_en``), enabled while the unit has work. The macros are
 clocked ungated and idled by their chip selects.
 
-Configuration crosses to the core as a snapshot under a toggle handshake. The
-pclk side loads the snapshot from the registers only while no transfer is
-open, and ``presetn`` does not clear it, so a pclk reset during a transfer
-cannot mix old and default bits. The core side captures the snapshot two
-``clk_core`` edges after it sees the request toggle, and answers with its own
-toggle. Status crosses back the same way, with the core's snapshot held
-against ``rst_core_n``. Only ``sync_2ff`` cells receive a signal from the
+Configuration crosses to the core as a snapshot under a toggle handshake.
+While no transfer is open, the pclk side loads a sample of the registers,
+copies it into the hold register two edges later and toggles its request.
+``presetn`` clears neither, so a pclk reset during a transfer cannot mix old
+and default bits in what the core captures. The reset's assertion can still
+fall in the setup window of a load edge and leave the sample a mixture, so
+the copy is made only if a flop that samples the reset saw none at the edge
+between, which gives that flop a full cycle to settle. The core therefore
+only sees whole snapshots, on the toggle that the reset forces too. The core
+side captures the hold register two ``clk_core`` edges after it sees the
+request toggle, and answers with its own toggle. Status crosses back the same
+way against ``rst_core_n``. Only ``sync_2ff`` cells receive a signal from the
 other clock.
 
 Each reset asserts asynchronously and releases through its own ``rst_sync``.
@@ -440,30 +447,31 @@ Data registers without a reset are qualified by a reset valid bit.
 Size
 ====
 
-The requirements estimate the block at about 39,000 cells. Synthesis of the
-frozen RTL with the flow's delay-oriented mapping gives 83,938 cells (run 008,
-before scan, buffering and the clock tree), 2.2 times the estimate:
+The requirements estimate the block at about 39,000 cells, and the size check
+holds synthesis to 1.5 times that, 58,500 cells. The design misses it.
+Synthesis of the RTL with the flow's delay-oriented mapping gives 83,840
+cells (run 027, before scan, buffering and the clock tree), 2.15 times the
+estimate, and the ECO revision's RTL 83,792:
 
 =============  ======  =====  ==========
 unit           cells   flops  area (µm²)
 =============  ======  =====  ==========
-u_xform        38,468  1,627  205,795
-u_dfe_loop     22,982  949    122,161
-u_coef         18,189  1,035  98,255
-u_seq          1,314   124    9,637
+u_xform        38,107  1,627  205,427
+u_dfe_loop     22,990  949    122,280
+u_coef         18,160  1,035  98,384
+u_seq          1,346   124    9,615
 u_smp_in       1,227   314    13,913
-others         1,758   350    16,014
-total          83,938  4,399  466,815
+others         2,010   414    18,945
+total          83,840  4,463  468,564
 =============  ======  =====  ==========
 
 Most of the count is the arithmetic that the schedule needs at 80 MHz: the
 butterfly's four complex multipliers, the coefficient unit's reciprocal and
-the loop's tap products, each as carry-save trees. The planned size was
-therefore corrected to the count of the first synthesis at FB_TAPS = 4
-(84,005 cells, run 001), and the size check holds synthesis to 1.5 times
-that. The design was neither cut nor padded to meet a count. Placement,
-repair buffers, antenna diodes and the clock tree bring the final database to
-about 97,600 cells (run 008).
+the loop's tap products, each as carry-save trees. The design is neither cut
+nor padded to meet a count, and the miss is listed with sign-off's open
+items. Placement, repair buffers,
+antenna diodes and the clock tree bring the final database to about 98,000
+cells (run 022).
 
 Floorplan
 =========

@@ -49,7 +49,7 @@ database run 022 rebuilt.
 | pclk setup, scan shift in both clocks, hold at ss and ff in both modes | 20 ns, 40 ns, 50 ps uncertainty | met, hold +0.085 ns | met, hold +0.068 ns | sign-off `slack` |
 | RTL line and branch coverage | 90% | 99.9% and 98.7% | 99.9% and 98.7% | sign-off `coverage` |
 | mutants caught | 85% and 70% | 86.7% and 95% | 90% and 95% | sign-off `mutants` |
-| cells (planned size) | 84,000, synthesis at most 1.5 times | 83,938 after synthesis, 97,981 in the final database | 84,061 after synthesis of the patched RTL | sign-off `size` |
+| cells | about 39,000 (the requirements' estimate), synthesis at most 1.5 times (58,500) | missed: 83,938 after synthesis, 2.15 times the estimate (97,981 in the final database) | missed: 84,061 after synthesis of the patched RTL | sign-off `size`, signoff/pending |
 | ECO size: cells added, removed, moved and resized | 400 | – | 1,149, over: 856 added, 14 removed, 114 moved, 165 resized (the stage's own count, with 77 antenna diodes, is 1,112) | sign-off `goals` (`eco_cells`) |
 | frozen against the base: ports, pins, pin order, outline, clock tree, placement, met5 and via4 | unchanged but the listed cells | – | pass, with 14 removed and 114 moved base cells and 67 new registers listed (table written from this run's stage) | sign-off `frozen` |
 | outline | die area 3,202,800 to 3,202,900 µm² at 46% ± 2 | 3,202,852 µm², 46.6% routed | as the base | floorplan check (freeze band), sign-off `frozen` |
