@@ -37,7 +37,7 @@
  
 --- a/rtl/cfg_sync.sv
 +++ b/rtl/cfg_sync.sv
-@@ -9,6 +9,7 @@
+@@ -10,6 +10,7 @@
    input  logic        reg_two_pass,
    input  logic        reg_qam16,
    input  logic [7:0]  reg_tag_base,
@@ -45,7 +45,7 @@
    output logic [15:0] status_blocks,
    output logic [7:0]  status_rho,
    output logic [7:0]  status_short,
-@@ -21,6 +22,7 @@
+@@ -22,6 +23,7 @@
    output logic        cfg_two_pass,
    output logic        cfg_qam16,
    output logic [7:0]  cfg_tag_base,
@@ -53,26 +53,31 @@
    input  logic [15:0] core_blocks,
    input  logic [7:0]  core_rho,
    input  logic [7:0]  core_short,
-@@ -39,7 +41,8 @@
+@@ -48,8 +50,9 @@
    logic        config_acknowledge_sync;
    logic        config_load;
    logic        config_capture;
+-  logic [9:0]  config_sample;
 -  logic [9:0]  config_hold;
++  logic [15:0] config_sample;
 +  logic [15:0] config_hold;
 +  logic        capture_late;
-   logic [1:0]  pclk_wait;
+   logic [1:0]  config_stage;
+   logic        config_live;
+   logic        config_commit;
+@@ -106,9 +109,9 @@
+     .q   (config_stage)
+   );
  
-   logic        status_request;
-@@ -78,7 +81,7 @@
+-  sample_register #(.WIDTH(10)) u_config_sample (
++  sample_register #(.WIDTH(16)) u_config_sample (
+     .clk (pclk),
+-    .d   (config_load ? {reg_tag_base, reg_qam16, reg_two_pass} : config_sample),
++    .d   (config_load ? {reg_threshold, reg_tag_base, reg_qam16, reg_two_pass} : config_sample),
+     .q   (config_sample)
+   );
  
-   always_ff @(posedge pclk) begin
-     if (config_load) begin
--      config_hold <= {reg_tag_base, reg_qam16, reg_two_pass};
-+      config_hold <= {reg_threshold, reg_tag_base, reg_qam16, reg_two_pass};
-     end
-   end
- 
-@@ -109,6 +112,17 @@
+@@ -145,6 +148,17 @@
      end
    end
  
@@ -434,7 +439,7 @@
    // queue occupancy
    logic [3:0] live_next;
  
-@@ -400,6 +440,7 @@
+@@ -403,6 +443,7 @@
    assign dfe_second_pass = pass2;
    assign dfe_last_pass = last_pass;
    assign dfe_rho_in = rho;

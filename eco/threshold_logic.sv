@@ -47,18 +47,24 @@ module eco_cfg_sync (
   (* net = "pclk" *)                            input  logic       pclk,
   (* net = "clk_core" *)                        input  logic       clk_core,
   (* net = "u_cfg_sync/config_load" *)          input  logic       config_load,
+  (* net = "u_cfg_sync/config_commit" *)        input  logic       config_commit,
   (* net = "u_cfg_sync/config_request_sync" *)  input  logic       config_request_sync,
   (* net = "u_cfg_sync/config_acknowledge" *)   input  logic       config_acknowledge,
   (* eco = "u_apb_regs/cfg_threshold" *)        input  logic [5:0] reg_threshold,
   output logic [5:0] cfg_threshold
 );
 
+  // The sample flops sit in the base's sample register instance, so they take its name
+  logic [15:10] \u_config_sample/q ;
   logic [15:10] config_hold;
   logic         capture_late;
 
   always_ff @(posedge pclk) begin
     if (config_load) begin
-      config_hold <= reg_threshold;
+      \u_config_sample/q  <= reg_threshold;
+    end
+    if (config_commit) begin
+      config_hold <= \u_config_sample/q ;
     end
   end
 
@@ -156,22 +162,25 @@ module eco_dfe_loop (
   (* net = "u_dfe_loop/divide_remainder" *)   output logic [8:0]   divide_remainder,
   (* net = "u_dfe_loop/divide_dividend" *)    output logic [7:2]   divide_dividend,
   (* net = "u_dfe_loop/divide_divisor" *)     output logic [14:0]  divide_divisor,
-  (* pin = "u_dfe_loop/_2484_:A" *) output logic wrap_pass_0,
-  (* pin = "u_dfe_loop/_2482_:A" *) output logic wrap_pass_1,
-  (* pin = "u_dfe_loop/_2480_:A" *) output logic wrap_pass_2,
-  (* pin = "u_dfe_loop/_2478_:A" *) output logic wrap_pass_3,
-  (* pin = "u_dfe_loop/_2476_:A" *) output logic wrap_pass_4,
-  (* pin = "u_dfe_loop/_2474_:A" *) output logic wrap_pass_5,
-  (* pin = "u_dfe_loop/_2472_:A" *) output logic wrap_pass_6,
-  (* pin = "u_dfe_loop/_2470_:A" *) output logic wrap_pass_7,
-  (* pin = "u_dfe_loop/_2468_:A" *) output logic wrap_pass_8,
-  (* pin = "u_dfe_loop/_2466_:A" *) output logic wrap_pass_9,
-  (* pin = "u_dfe_loop/_2464_:A" *) output logic wrap_pass_10,
-  (* pin = "u_dfe_loop/_2462_:A" *) output logic wrap_pass_11,
-  (* pin = "u_dfe_loop/_2460_:A" *) output logic wrap_pass_12,
-  (* pin = "u_dfe_loop/_2458_:A" *) output logic wrap_pass_13,
-  (* pin = "u_dfe_loop/_2455_:B" *) output logic wrap_pass_14,
-  (* pin = "u_dfe_loop/_4021_:A" *) output logic wrap_pass_15
+  // Second-pass inputs of the base's wrap word gates (a nand2 on each
+  // wrap_word bit). Synthesis names these cells, so the names follow the
+  // base netlist and must be found again whenever the base RTL changes.
+  (* pin = "u_dfe_loop/_2505_:A" *) output logic wrap_pass_0,
+  (* pin = "u_dfe_loop/_2503_:A" *) output logic wrap_pass_1,
+  (* pin = "u_dfe_loop/_2501_:A" *) output logic wrap_pass_2,
+  (* pin = "u_dfe_loop/_2499_:A" *) output logic wrap_pass_3,
+  (* pin = "u_dfe_loop/_2497_:A" *) output logic wrap_pass_4,
+  (* pin = "u_dfe_loop/_2495_:A" *) output logic wrap_pass_5,
+  (* pin = "u_dfe_loop/_2493_:A" *) output logic wrap_pass_6,
+  (* pin = "u_dfe_loop/_2491_:A" *) output logic wrap_pass_7,
+  (* pin = "u_dfe_loop/_2489_:A" *) output logic wrap_pass_8,
+  (* pin = "u_dfe_loop/_2487_:A" *) output logic wrap_pass_9,
+  (* pin = "u_dfe_loop/_2485_:A" *) output logic wrap_pass_10,
+  (* pin = "u_dfe_loop/_2483_:A" *) output logic wrap_pass_11,
+  (* pin = "u_dfe_loop/_2481_:A" *) output logic wrap_pass_12,
+  (* pin = "u_dfe_loop/_2479_:A" *) output logic wrap_pass_13,
+  (* pin = "u_dfe_loop/_2476_:B" *) output logic wrap_pass_14,
+  (* pin = "u_dfe_loop/_4008_:A" *) output logic wrap_pass_15
 );
 
   localparam logic [9:0] BOUND_LOAD = 10'd28;
