@@ -128,7 +128,18 @@ def short():
     return case
 
 
-CASES = [workload, qpsk, mixed, channels, errors, short]
+# Pairs of one-block bursts in two-pass QPSK, two-pass 16QAM and one-pass
+# 16QAM. The first burst of a pair has no smp_last, so the second one's start
+# closes it.
+def late_start():
+    case = Case("late_start", 107, 0x20)
+    for qam16, two_pass, snr_db in ((False, True, 7.0), (True, True, 15.0), (True, False, 15.0)):
+        case.burst(stimulus.mild_channel(case.rng), snr_db, qam16, two_pass, 1, close=False)
+        case.burst(stimulus.mild_channel(case.rng), snr_db, qam16, two_pass, 1)
+    return case
+
+
+CASES = [workload, qpsk, mixed, channels, errors, short, late_start]
 
 
 def write_hex(path, words, digits):

@@ -1309,6 +1309,197 @@ module ifdfe_tb;
     expect_idle_status();
   endtask
 
+  // Late start
+  // A burst of one block is left open, and the next burst's smp_start closes it a fixed number
+  // of cycles after the open block's last LLR beat. The next channel is offered behind the
+  // first with chn_valid high, so it must wait while the burst is open and be taken soon after
+  // that start. Each pair of the case runs after its own core reset, once for each delay. The
+  // errors run ends with this one, because the bench already has the twelve that sign-off allows.
+  localparam int LATE_START_DELAYS[2] = '{12, 2000};
+
+  // The interface gives no figure for how soon a freed channel memory takes the next load. The
+  // bench allows this many cycles from the closing smp_start to the load's first beat.
+  localparam int CHANNEL_TAKE_LIMIT = 8;
+
+  function automatic int first_beat_of_burst(vector_case c, int b);
+    int beat;
+    beat = 0;
+    for (int k = 0; k < b; k++) beat += beats_per_block(c.burst_ctrl[k]);
+    return beat;
+  endfunction
+
+  // Burst b of a case of one-block bursts: its channel and its beats with the vectors' tags.
+  // The samples are queued separately, so that the caller can place the burst's start.
+  function automatic void plan_single_block(vector_case c, int b, output int burst, output int block);
+    int first;
+    int count;
+    burst = add_burst(c.burst_ctrl[b]);
+    block = planned_blocks;
+    for (int i = 0; i < CHANNEL_BEATS; i++) channel_queue.push_back(c.channel[CHANNEL_BEATS * b + i]);
+    first = first_beat_of_burst(c, b);
+    count = beats_per_block(c.burst_ctrl[b]);
+    for (int j = 0; j < count; j++) begin
+      beat_item item;
+      item.data = c.beats[first + j][23:0];
+      item.tag = c.beats[first + j][31:24];
+      item.last = c.beats[first + j][32];
+      item.index = first + j;
+      item.block = block;
+      item.beat = j;
+      item.begins_block = j == 0;
+      item.ends_block = j == count - 1;
+      item.qam16 = c.burst_ctrl[b][1];
+      item.symbol_span = (count - 1) * (c.burst_ctrl[b][1] ? 1 : 2);
+      item.rho = c.block_rho[b];
+      item.stall_before = 0;
+      item.resume_burst = 0;
+      expect_queue.push_back(item);
+    end
+    planned_blocks++;
+    planned_tag++;
+  endfunction
+
+  function automatic void queue_single_block(vector_case c, int b, int burst, int block);
+    for (int i = 0; i < BLOCK_SAMPLES; i++) begin
+      sample_item item;
+      item.data = c.samples[c.burst_first[b] + i][23:0];
+      item.start = c.samples[c.burst_first[b] + i][24];
+      item.last = c.samples[c.burst_first[b] + i][25];
+      item.burst = burst;
+      item.first_of_burst = i == 0;
+      item.closes_block = i == BLOCK_SAMPLES - 1;
+      item.block = item.closes_block ? block : -1;
+      sample_queue.push_back(item);
+    end
+  endfunction
+
+  // Bursts open and open + 1 of the case, after a core reset (or the start-up reset when first
+  // is set). Returns early after a failure, and the next call's core reset clears the traffic.
+  task automatic late_start_pair(vector_case c, int open, int delay, bit first);
+    vector_case pair;
+    logic [7:0] tag;
+    int open_burst;
+    int open_block;
+    int next_burst;
+    int next_block;
+    int ends_before;
+    int short_count;
+    int unopened_count;
+    int nolast_count;
+    int closed_blocks;
+    int predicted_beats;
+    longint last_beat;
+    longint start;
+    longint deadline;
+    longint channel_cycle;
+    string label;
+
+    // The pair alone through the sample table
+    label = $sformatf("bursts %0d and %0d, start %0d cycles late", open, open + 1, delay);
+    pair = new;
+    for (int i = 0; i < 2 * BLOCK_SAMPLES; i++) pair.samples.push_back(c.samples[c.burst_first[open] + i]);
+    pair.burst_ctrl.push_back(c.burst_ctrl[open]);
+    pair.burst_ctrl.push_back(c.burst_ctrl[open + 1]);
+    predict_counters(pair, short_count, unopened_count, nolast_count, closed_blocks, predicted_beats);
+    if (nolast_count != 1 || short_count != 0 || closed_blocks != 2) begin
+      stop_on_broken_case($sformatf("case %s: bursts %0d and %0d are not a full block without smp_last and a closed one",
+                                    c.name, open, open + 1));
+    end
+
+    // Reset, with TAG_BASE set to the tag of the pair's first burst
+    tag = c.beats[first_beat_of_burst(c, open)][31:24];
+    if (first) begin
+      start_up(tag);
+    end else begin
+      stop_writer();
+      core_reset_assert();
+      apb_write(ADDR_TAG_BASE, {24'h0, tag});
+      planned_tag = tag_base_value;
+    end
+    ends_before = block_end_cycles.size();
+    plan_single_block(c, open, open_burst, open_block);
+    plan_single_block(c, open + 1, next_burst, next_block);
+    queue_single_block(c, open, open_burst, open_block);
+    writer_pause = 0;
+    core_reset_release();
+
+    // The open block leaves while the next channel waits.
+    deadline = cycle + 2 * BLOCK_PERIOD;
+    while (block_end_cycles.size() == ends_before && cycle < deadline) @(posedge clk_core);
+    if (block_end_cycles.size() == ends_before) begin
+      fail($sformatf("%s: the open block's last LLR beat did not leave within %0d cycles", label,
+                     2 * BLOCK_PERIOD));
+      return;
+    end
+    last_beat = block_end_cycles[ends_before];
+    if (channel_taken != CHANNEL_BEATS) begin
+      fail($sformatf("%s: %0d channel beats taken by the open block's last LLR, expected %0d", label,
+                     channel_taken, CHANNEL_BEATS));
+    end
+
+    // The closing start, taken exactly delay cycles after that beat. It is queued half a cycle
+    // before the driver's edge, clear of both edges.
+    start = last_beat + delay;
+    while (cycle < start - 1) @(negedge clk_core);
+    queue_single_block(c, open + 1, next_burst, next_block);
+    while (!burst_started[next_burst] && cycle < start + BLOCK_SAMPLES) @(posedge clk_core);
+    if (!burst_started[next_burst]) begin
+      fail($sformatf("%s: the closing smp_start was not taken", label));
+      return;
+    end
+    if (burst_start_cycle[next_burst] != start) begin
+      fail($sformatf("%s: the closing smp_start was taken %0d cycles after the last LLR beat, not %0d",
+                     label, burst_start_cycle[next_burst] - last_beat, delay));
+    end
+    start = burst_start_cycle[next_burst];
+    if (channel_taken != CHANNEL_BEATS) begin
+      fail($sformatf("%s: %0d channel beats taken before the open burst closed, expected %0d", label,
+                     channel_taken, CHANNEL_BEATS));
+    end
+
+    // The next load's first beat moves at the first edge with chn_ready high, which shows at the
+    // falling edge after it. The next burst must then be through within the latency limit.
+    channel_cycle = -1;
+    deadline = start + BLOCK_SAMPLES + CHANNEL_BEATS + LATENCY_LIMIT;
+    while ((sample_queue.size() > 0 || channel_queue.size() > 0 || expect_queue.size() > 0) && cycle < deadline) begin
+      @(negedge clk_core);
+      if (channel_cycle < 0 && channel_taken > CHANNEL_BEATS) channel_cycle = cycle - 1;
+      if (channel_cycle < 0 && cycle == start + CHANNEL_TAKE_LIMIT + 1) begin
+        fail($sformatf("%s: chn_ready still low %0d cycles after the smp_start that closed the open burst", label,
+                       CHANNEL_TAKE_LIMIT));
+      end
+    end
+    if (sample_queue.size() > 0 || channel_queue.size() > 0 || expect_queue.size() > 0) begin
+      fail($sformatf("%s: %0d cycles after the closing start, %0d samples, %0d channel beats and %0d LLR beats outstanding (smp_ready %b chn_ready %b)",
+                     label, deadline - start, sample_queue.size(), channel_queue.size(), expect_queue.size(), smp_ready,
+                     chn_ready));
+      return;
+    end
+    note($sformatf("%s, CTRL %0d: smp_start %0d cycles after the open block's last LLR beat, next channel taken %0d cycles after it",
+                   label, c.burst_ctrl[open + 1], start - last_beat, channel_cycle - start));
+    wait_cycles(STATUS_SETTLE);
+    expect_counters(closed_blocks, c.block_rho[open + 1], {8'h0, nolast_count[7:0], unopened_count[7:0], short_count[7:0]});
+  endtask
+
+  task automatic run_late_start(bit after_run = 0);
+    vector_case c;
+    load_case(pick_case("late_start"), c);
+    if (c.burst_ctrl.size() % 2 != 0 || c.block_rho.size() != c.burst_ctrl.size() ||
+        c.samples.size() != BLOCK_SAMPLES * c.burst_ctrl.size() ||
+        c.beats.size() != first_beat_of_burst(c, c.burst_ctrl.size()) ||
+        c.channel.size() != CHANNEL_BEATS * c.burst_ctrl.size()) begin
+      stop_on_broken_case($sformatf("case %s: this run needs pairs of one-block bursts", c.name));
+    end
+    cycle_limit = cycle + 20000;
+    foreach (LATE_START_DELAYS[d]) cycle_limit += c.burst_ctrl.size() / 2 * (4 * BLOCK_PERIOD + LATE_START_DELAYS[d]);
+    llr_ready_high = 1;
+    input_pressure = 0;
+    status_per_block = 1;
+    for (int open = 0; open < c.burst_ctrl.size(); open += 2) begin
+      foreach (LATE_START_DELAYS[d]) late_start_pair(c, open, LATE_START_DELAYS[d], !after_run && open == 0 && d == 0);
+    end
+  endtask
+
   // The sample table, replayed to predict the ERRORS counters and the block count
   task automatic predict_counters(vector_case c, output int short_count, output int unopened_count,
                                   output int nolast_count, output int closed_blocks, output int predicted_beats);
@@ -1816,7 +2007,11 @@ module ifdfe_tb;
       "stalls": run_stalls();
       "long_stall": run_long_stall();
       "channels": run_plain("channels");
-      "errors": run_errors();
+      "errors": begin
+        run_errors();
+        run_late_start(1);
+      end
+      "late_start": run_late_start();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "both_resets": run_both_resets();
