@@ -229,7 +229,7 @@
              apb_write(ADDR_CTRL, {30'h0, burst_ctrl[index]});
            end
            writer_busy = 0;
-@@ -1387,8 +1408,12 @@
+@@ -1578,8 +1599,12 @@
      apb_expect(ADDR_TAG_BASE, 32'h5A, 0);
      apb_expect(ADDR_CTRL | 12'h2, 32'h3, 0);
  
@@ -244,7 +244,7 @@
      apb_expect(ADDR_THRESHOLD, 32'h0, 0);
  
      // Read-only registers and offsets above the map
-@@ -1589,6 +1614,7 @@
+@@ -1780,6 +1805,7 @@
      rst_core_n = 1'b0;
      presetn = 1'b0;
      tag_base_value = '0;
@@ -252,7 +252,7 @@
      flush_traffic();
      planned_tag = traffic.tag_base;
      plan_case(traffic);
-@@ -1651,6 +1677,7 @@
+@@ -1842,6 +1868,7 @@
            #((real'(offset) + 0.3) * core_period * 1ns);
            presetn = 1'b0;
            tag_base_value = '0;
@@ -260,7 +260,7 @@
            for (int i = 0; i < BLOCK_SAMPLES; i++) begin
              sample_item item;
              item.data = pool.samples[pool.block_sample[block] + i][23:0];
-@@ -1793,6 +1820,259 @@
+@@ -1984,6 +2011,259 @@
      core_reset_sweep(41);
    endtask
  
@@ -520,7 +520,7 @@
    // Main sequence
    initial begin : main
      if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.5;
-@@ -1811,14 +2091,33 @@
+@@ -2002,18 +2282,37 @@
      case (test_name)
        "workload": run_workload();
        "symrate": run_symrate();
@@ -546,7 +546,11 @@
 +        eco_bursts_alone();
 +        eco_burst_phase();
 +      end
-       "errors": run_errors();
+       "errors": begin
+         run_errors();
+         run_late_start(1);
+       end
+       "late_start": run_late_start();
 -      "core_reset": run_core_reset();
 -      "apb_reset": run_apb_reset();
 +      "core_reset": begin
