@@ -36,15 +36,20 @@ vectors-check:
 	for file in build/vectors/*.hex; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
 	test $$(ls tests/cases/*.hex | wc -l) -eq $$(ls build/vectors/*.hex | wc -l)
 
-# Crossings alone, with random per-bit delays on the handshake wires
+# Crossings alone, with random per-bit delays on the handshake wires and a
+# setup window on the registers without reset (tb/sample_register_window.sv
+# in place of rtl/sample_register.sv)
+CROSSING_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --top-module cfg_sync_tb
+CROSSING_FILES = tb/cfg_sync_tb.sv tb/sample_register_window.sv rtl/sync_2ff.sv rtl/rst_sync.sv
+CROSSING_RUN   = +verilator+rand+reset+2 +iterations=1500
+
 crossing:
 	rm -rf build/crossing
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --top-module cfg_sync_tb \
-	  -Mdir build/crossing -o bench tb/cfg_sync_tb.sv rtl/cfg_sync.sv rtl/sample_register.sv rtl/sync_2ff.sv rtl/rst_sync.sv > build/crossing.log 2>&1
+	$(CROSSING_BUILD) -Mdir build/crossing -o bench $(CROSSING_FILES) rtl/cfg_sync.sv > build/crossing.log 2>&1
 	for seed in 1 2 3; do \
-	  build/crossing/bench +verilator+seed+$$seed +verilator+rand+reset+2 +iterations=1500 > build/crossing/run$$seed.log || exit 1; \
+	  timeout 60 build/crossing/bench +verilator+seed+$$seed $(CROSSING_RUN) > build/crossing/run$$seed.log || exit 1; \
 	  grep -q "^PASS" build/crossing/run$$seed.log || { grep -E "ERROR|FAIL" build/crossing/run$$seed.log | head; exit 1; }; \
-	  grep "^PASS" build/crossing/run$$seed.log; \
+	  echo "seed $$seed"; grep -E "^(worst|resets|PASS)" build/crossing/run$$seed.log; \
 	done
 
 # Testbench on the RTL
