@@ -7,7 +7,7 @@ FLOW           = $(MAKE) --no-print-directory -j1 -f flow/flow.mk
 GLOBAL_PLACED  = build/flow/results/sky130hd/ifdfe/base/3_3_place_gp.odb
 
 .PHONY: test model vectors vectors-check bench function synth floorplan place cts groute \
-        route repair final crossing ci-place ci-global-place early signoff check-clocks check-clocks-bad \
+        route repair final crossing crossing-bad ci-place ci-global-place early signoff check-clocks check-clocks-bad \
         power-sources power-sources-check soft-map-slack soft-map-slack-bad clean test-function test-flow bound-checks \
         check-floorplan-final
 
@@ -17,7 +17,7 @@ GLOBAL_PLACED  = build/flow/results/sky130hd/ifdfe/base/3_3_place_gp.odb
 test:
 	$(MAKE) --no-print-directory -j2 --output-sync=target test-flow test-function
 
-test-function: model vectors-check crossing function bound-checks
+test-function: model vectors-check crossing crossing-bad function bound-checks
 
 test-flow: ci-place
 	$(MAKE) --no-print-directory -j1 power-sources-check early
@@ -51,6 +51,18 @@ crossing:
 	  grep -q "^PASS" build/crossing/run$$seed.log || { grep -E "ERROR|FAIL" build/crossing/run$$seed.log | head; exit 1; }; \
 	  echo "seed $$seed"; grep -E "^(worst|resets|PASS)" build/crossing/run$$seed.log; \
 	done
+
+# The crossings as they were before the sample stage, whose hold registers
+# load straight from the sources, must fail on mixed snapshots both ways.
+crossing-bad:
+	rm -rf build/crossing_bad
+	$(CROSSING_BUILD) -DHOLD_ON_LOAD -Mdir build/crossing_bad -o bench $(CROSSING_FILES) \
+	  tests/cases/crossing_bad/cfg_sync.sv > build/crossing_bad.log 2>&1
+	timeout 60 build/crossing_bad/bench +verilator+seed+1 $(CROSSING_RUN) > build/crossing_bad/run.log
+	grep -q '^FAIL' build/crossing_bad/run.log
+	grep -m 2 'ERROR mixed configuration snapshot: core captured [0-9a-f]*, which the register file has not held' build/crossing_bad/run.log
+	grep -m 2 'ERROR mixed status snapshot' build/crossing_bad/run.log
+	@echo "the crossing bench fails the crossings without the sample stage, as it must"
 
 # Testbench on the RTL
 bench:

@@ -75,7 +75,8 @@ The test command is
     make test
 
 and continuous integration runs it through `.ci/run`. It runs the model's
-tests, the crossing bench, the testbench with coverage and mutants, and the
+tests, the crossing bench (and its bad case, the crossings without the
+sample stage, which must fail), the testbench with coverage and mutants, and the
 flow through global placement with its own checks and `signoff run --early`
 on the globally placed database. A run of `.ci/run` on a clean clone of
 14b87d1 with an empty home folder passed in 824 s (13.7 minutes, run 023),
