@@ -39,8 +39,9 @@ module cfg_sync (
   // loaded bits a mixture of old and cleared values. So each sender loads a
   // sample register first and copies it into the hold register two edges
   // later, only if its live flop still saw no reset at the edge between. The
-  // live flop has a full cycle to settle. A toggle forced by the reset itself
-  // then carries the last whole snapshot.
+  // live flop has a full cycle to settle. The request is cleared by the live
+  // flop too, at an edge with no commit, so a toggle forced by the reset
+  // carries the last whole snapshot and the hold register stays put behind it.
 
   logic        config_request;
   logic        config_acknowledge;
@@ -83,14 +84,16 @@ module cfg_sync (
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       pclk_wait <= 2'd0;
+    end else if (pclk_wait != 2'd2) begin
+      pclk_wait <= pclk_wait + 2'd1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!config_live) begin
       config_request <= 1'b0;
-    end else begin
-      if (pclk_wait != 2'd2) begin
-        pclk_wait <= pclk_wait + 2'd1;
-      end
-      if (config_commit) begin
-        config_request <= !config_request;
-      end
+    end else if (config_commit) begin
+      config_request <= !config_request;
     end
   end
 
@@ -160,14 +163,16 @@ module cfg_sync (
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       core_wait <= 2'd0;
+    end else if (core_wait != 2'd2) begin
+      core_wait <= core_wait + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!status_live) begin
       status_request <= 1'b0;
-    end else begin
-      if (core_wait != 2'd2) begin
-        core_wait <= core_wait + 2'd1;
-      end
-      if (status_commit) begin
-        status_request <= !status_request;
-      end
+    end else if (status_commit) begin
+      status_request <= !status_request;
     end
   end
 
