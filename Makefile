@@ -41,7 +41,7 @@ vectors-check:
 # in place of rtl/sample_register.sv)
 CROSSING_BUILD = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --top-module cfg_sync_tb
 CROSSING_FILES = tb/cfg_sync_tb.sv tb/sample_register_window.sv rtl/sync_2ff.sv rtl/rst_sync.sv
-CROSSING_RUN   = +verilator+rand+reset+2 +iterations=1500
+CROSSING_RUN   = +verilator+rand+reset+2 +iterations=2000
 
 crossing:
 	rm -rf build/crossing

@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Unit testbench of the crossings under both resets, with skewed handshake wires and resets in the setup window of a load
+// Unit testbench of the crossings under both resets, with skewed handshake wires and resets in the setup window of a load or just before its commit
 module cfg_sync_tb;
   localparam real CORE_PERIOD = 12.5;
   localparam real PCLK_PERIOD = 20.0;
@@ -386,7 +386,9 @@ module cfg_sync_tb;
 
   always @(posedge pclk) begin
     realtime figure;
-    if (clear_shown && shown_known && shown_time < core_assert) fail("status_clear", "STATUS back to a count from before the core reset");
+    // A core reset asserted at this edge clears clear_shown only after this
+    // check runs, so its own assertion time is left out.
+    if (clear_shown && shown_known && shown_time < core_assert && core_assert < $realtime) fail("status_clear", "STATUS back to a count from before the core reset");
     if (clear_pending) begin
       figure = $realtime - core_release + PCLK_PERIOD;
       if (shown_known && shown_time > core_assert) begin
@@ -531,6 +533,71 @@ module cfg_sync_tb;
     join
   endtask
 
+  // Resets asserted after the edge that follows a load and before the commit
+  // edge, with the request high and a sample that differs from the hold
+  // register. The commit still happens at that edge, so a request cleared at
+  // once by the reset would start a capture on the other side that can come
+  // before the new hold bits arrive. That capture follows the commit soonest
+  // when the reset comes right after the pclk edge and a clk_core edge 2 to
+  // 4 ns later, so half of the pclk resets are placed there and the rest
+  // anywhere in the cycle.
+  int commit_resets_pclk = 0;
+  int commit_resets_early = 0;
+  int commit_resets_core = 0;
+
+  function automatic realtime core_edge_in();
+    return (core_next_rise > $realtime ? core_next_rise : core_next_rise + CORE_PERIOD) - $realtime;
+  endfunction
+
+  function automatic bit config_before_commit(bit early);
+    if (early && (core_edge_in() < 2.0 || core_edge_in() > 4.0)) return 0;
+    return config_commit && dut.config_request && config_staged != dut.config_hold;
+  endfunction
+
+  function automatic bit status_before_commit();
+    return status_commit && dut.status_request && status_staged != dut.status_hold;
+  endfunction
+
+  task automatic reset_pclk_before_commit(realtime length);
+    bit early = 1'($urandom);
+    int cycles = 0;
+    write_config();
+    do begin
+      @(posedge pclk);
+      #0.05;
+      cycles++;
+      // a new value for the next load when this commit does not qualify
+      if (config_commit && !config_before_commit(early)) write_config();
+    end while (!config_before_commit(early) && cycles < 2000);
+    if (!config_before_commit(early)) begin
+      fail("commit_reset", "no configuration commit with the request high in 2000 pclk cycles");
+      return;
+    end
+    if (early) #($urandom_range(0, 1000) / 1000.0);
+    else #($urandom_range(0, 18500) / 1000.0);
+    if (config_commit && dut.config_request) begin
+      commit_resets_pclk++;
+      if (early) commit_resets_early++;
+    end
+    reset_pclk(length);
+  endtask
+
+  task automatic reset_core_before_commit(realtime length);
+    int cycles = 0;
+    do begin
+      @(posedge clk_core);
+      #0.05;
+      cycles++;
+    end while (!status_before_commit() && cycles < 200);
+    if (!status_before_commit()) begin
+      fail("commit_reset", "no status commit with the request high in 200 clk_core cycles");
+      return;
+    end
+    #($urandom_range(0, 12000) / 1000.0);
+    if (status_commit && dut.status_request) commit_resets_core++;
+    reset_core(length);
+  endtask
+
   // After a core reset, cfg_valid must rise within 16 cycles of the later release
   realtime worst_valid = 0;
   int valids = 0;
@@ -605,7 +672,8 @@ module cfg_sync_tb;
       int kind;
       realtime pclk_length;
       realtime core_length;
-      kind = $urandom_range(0, 7);
+      // every fourth reset just before a commit, on alternate sides
+      kind = (n % 4 == 3) ? 8 + (n / 4) % 2 : $urandom_range(0, 7);
       pclk_length = (n % 3 == 0) ? 4 * PCLK_PERIOD + $urandom_range(0, 200) : 4 * PCLK_PERIOD;
       core_length = (n % 3 == 0) ? 4 * CORE_PERIOD + $urandom_range(0, 200) : 4 * CORE_PERIOD;
 
@@ -636,11 +704,13 @@ module cfg_sync_tb;
              end
            join
         6: reset_pclk_in_window(pclk_length);
-        default: reset_core_in_window(core_length);
+        7: reset_core_in_window(core_length);
+        8: reset_pclk_before_commit(pclk_length);
+        default: reset_core_before_commit(core_length);
       endcase
       resets++;
-      if (kind == 2 || kind == 3 || kind == 7) clear_pending = 1;
-      if (kind >= 2 && kind != 6) check_valid();
+      if (kind == 2 || kind == 3 || kind == 7 || kind == 9) clear_pending = 1;
+      if (kind >= 2 && kind != 6 && kind != 8) check_valid();
       if ((kind == 4 || kind == 5) && core_release < pclk_release) check_late_valid();
       if (debug) $display("%t kind %0d core release %t pclk release %t valid %b", $realtime, kind, core_release * 1000, pclk_release * 1000, cfg_valid);
 
@@ -658,6 +728,11 @@ module cfg_sync_tb;
              window_resets_pclk, mixed_pclk, window_resets_core, mixed_core);
     if (window_resets_pclk < iterations / 16 || window_resets_core < iterations / 16) fail("window", "too few resets in a load window");
     if (mixed_pclk == 0 || mixed_core == 0) fail("window", "no reset in a load window left a mixed sample");
+    $display("resets between a load and its commit: %0d pclk (%0d right after the edge), %0d clk_core",
+             commit_resets_pclk, commit_resets_early, commit_resets_core);
+    if (commit_resets_pclk < iterations / 10 || commit_resets_early < iterations / 25 || commit_resets_core < iterations / 10) begin
+      fail("commit_reset", "too few resets between a load and its commit");
+    end
     if (errors == 0) begin
       $display("PASS %0d resets", resets);
     end else begin
