@@ -53,9 +53,12 @@ crossing:
 	done
 
 # The crossings as they were before the sample stage, whose hold registers
-# load straight from the sources, must fail on mixed snapshots both ways.
+# load straight from the sources, must fail on mixed snapshots both ways. The
+# crossings whose requests the resets cleared at once must fail on a capture
+# that comes before the hold bits arrive, after a pclk reset between a load
+# and its commit.
 crossing-bad:
-	rm -rf build/crossing_bad
+	rm -rf build/crossing_bad build/crossing_bad_request
 	$(CROSSING_BUILD) -DHOLD_ON_LOAD -Mdir build/crossing_bad -o bench $(CROSSING_FILES) \
 	  tests/cases/crossing_bad/cfg_sync.sv > build/crossing_bad.log 2>&1
 	timeout 60 build/crossing_bad/bench +verilator+seed+1 $(CROSSING_RUN) > build/crossing_bad/run.log
@@ -63,6 +66,13 @@ crossing-bad:
 	grep -m 2 'ERROR mixed configuration snapshot: core captured [0-9a-f]*, which the register file has not held' build/crossing_bad/run.log
 	grep -m 2 'ERROR mixed status snapshot' build/crossing_bad/run.log
 	@echo "the crossing bench fails the crossings without the sample stage, as it must"
+	$(CROSSING_BUILD) -Mdir build/crossing_bad_request -o bench $(CROSSING_FILES) \
+	  tests/cases/crossing_bad/cfg_sync_request_reset.sv > build/crossing_bad_request.log 2>&1
+	timeout 60 build/crossing_bad_request/bench +verilator+seed+1 $(CROSSING_RUN) > build/crossing_bad_request/run.log
+	grep -q '^FAIL' build/crossing_bad_request/run.log
+	grep '^resets between a load and its commit' build/crossing_bad_request/run.log
+	grep -m 2 'ERROR core captures configuration bit [0-9]* before it arrives' build/crossing_bad_request/run.log
+	@echo "the crossing bench fails the crossings whose requests a reset clears at once, as it must"
 
 # Testbench on the RTL
 bench:

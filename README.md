@@ -75,9 +75,10 @@ The test command is
     make test
 
 and continuous integration runs it through `.ci/run`. It runs the model's
-tests, the crossing bench (and its bad case, the crossings without the
-sample stage, which must fail), the testbench with coverage and mutants, and the
-flow through global placement with its own checks and `signoff run --early`
+tests, the crossing bench (and its two bad cases, the crossings without the
+sample stage and those whose requests a reset cleared at once, which must
+fail), the testbench with coverage and mutants, and the flow through global
+placement with its own checks and `signoff run --early`
 on the globally placed database. A run of `.ci/run` on a clean clone of
 14b87d1 with an empty home folder passed in 824 s (13.7 minutes, run 023),
 within the aim of 20. The flow group takes all of it: synthesis and
