@@ -413,16 +413,19 @@ clocked ungated and idled by their chip selects.
 Configuration crosses to the core as a snapshot under a toggle handshake.
 While no transfer is open, the pclk side loads a sample of the registers,
 copies it into the hold register two edges later and toggles its request.
-``presetn`` clears neither, so a pclk reset during a transfer cannot mix old
-and default bits in what the core captures. The reset's assertion can still
-fall in the setup window of a load edge and leave the sample a mixture, so
-the copy is made only if a flop that samples the reset saw none at the edge
-between, which gives that flop a full cycle to settle. The core therefore
-only sees whole snapshots, on the toggle that the reset forces too. The core
-side captures the hold register two ``clk_core`` edges after it sees the
-request toggle, and answers with its own toggle. Status crosses back the same
-way against ``rst_core_n``. Only ``sync_2ff`` cells receive a signal from the
-other clock.
+The core side captures the hold register two ``clk_core`` edges after it
+sees the request toggle, and answers with its own toggle. Status crosses
+back the same way against ``rst_core_n``. Only ``sync_2ff`` cells receive a
+signal from the other clock.
+
+``presetn`` clears neither the sample nor the hold register, so a pclk reset
+during a transfer cannot mix old and default bits in what the core captures.
+The reset's assertion can still fall in the setup window of a load edge and
+leave the sample a mixture, so the copy is made only if a flop that samples
+the reset saw none at the edge between, which gives that flop a full cycle
+to settle. The same flop clears the request, at an edge at which no copy is
+made, so the toggle that the reset forces carries the last whole snapshot
+and the hold register stays put while the core captures it.
 
 Each reset asserts asynchronously and releases through its own ``rst_sync``.
 In ``test_mode`` the synchronizers are bypassed.

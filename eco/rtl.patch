@@ -53,7 +53,7 @@
    input  logic [15:0] core_blocks,
    input  logic [7:0]  core_rho,
    input  logic [7:0]  core_short,
-@@ -48,8 +50,9 @@
+@@ -49,8 +51,9 @@
    logic        config_acknowledge_sync;
    logic        config_load;
    logic        config_capture;
@@ -65,7 +65,7 @@
    logic [1:0]  config_stage;
    logic        config_live;
    logic        config_commit;
-@@ -106,9 +109,9 @@
+@@ -109,9 +112,9 @@
      .q   (config_stage)
    );
  
@@ -77,7 +77,7 @@
      .q   (config_sample)
    );
  
-@@ -145,6 +148,17 @@
+@@ -148,6 +151,17 @@
      end
    end
  
