@@ -59,6 +59,23 @@ eco-vectors-check: eco-src
 	cd $(PROJECT_DIR) && test $$(ls eco/cases/*.hex | wc -l) -eq $$(ls $(ECO_VECTORS)/eco/*.hex | wc -l)
 	@echo "eco-vectors-check: base and ECO vectors match the patched generator"
 
+# The crossing bench of the copy, run as make crossing runs the base's. It
+# also writes THRESHOLD and checks the core's copy of it, which follows the
+# other fields by one cycle.
+ECO_CROSSING_DIR   = build/eco/crossing
+ECO_CROSSING_FILES = $(addprefix $(ECO_SRC)/,$(CROSSING_FILES))
+
+.PHONY: eco-crossing
+eco-crossing: eco-src
+	cd $(PROJECT_DIR) && rm -rf $(ECO_CROSSING_DIR)
+	cd $(PROJECT_DIR) && $(CROSSING_BUILD) -Mdir $(ECO_CROSSING_DIR) -o bench $(ECO_CROSSING_FILES) \
+	  $(ECO_SRC)/rtl/cfg_sync.sv > build/eco/crossing.log 2>&1
+	cd $(PROJECT_DIR) && for seed in 1 2 3; do \
+	  timeout 60 $(ECO_CROSSING_DIR)/bench +verilator+seed+$$seed $(CROSSING_RUN) > $(ECO_CROSSING_DIR)/run$$seed.log || exit 1; \
+	  grep -q "^PASS" $(ECO_CROSSING_DIR)/run$$seed.log || { grep -E "ERROR|FAIL" $(ECO_CROSSING_DIR)/run$$seed.log | head; exit 1; }; \
+	  echo "seed $$seed"; grep -E "^(worst|resets|threshold|PASS)" $(ECO_CROSSING_DIR)/run$$seed.log; \
+	done
+
 # Testbench, coverage and mutants on the patched RTL. The configuration takes
 # the copy's design.json from its eco_src variable.
 eco-function: eco-src

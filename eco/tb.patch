@@ -1,3 +1,245 @@
+--- a/tb/cfg_sync_tb.sv
++++ b/tb/cfg_sync_tb.sv
+@@ -5,7 +5,7 @@
+   localparam real PCLK_PERIOD = 20.0;
+   localparam real MAX_SKEW = 10.0;
+ 
+-  // Over a whole run the random writes take nearly every 10-bit value, so a
++  // Over a whole run the random writes take many of the 16-bit values, so a
+   // captured configuration is only compared with the values of the last
+   // microsecond, and a status count with the counter's values of that time.
+   localparam real RECENT = 1000.0;
+@@ -27,14 +27,17 @@
+   logic reg_two_pass = 1;
+   logic reg_qam16 = 0;
+   logic [7:0] reg_tag_base = 0;
++  logic [5:0] reg_threshold = 0;
+   logic [15:0] status_blocks;
+   logic [7:0] status_rho, status_short, status_unopened, status_nolast;
+   logic cfg_valid, cfg_two_pass, cfg_qam16;
+   logic [7:0] cfg_tag_base;
++  logic [5:0] cfg_threshold;
+   logic [15:0] count = 0;
+ 
+-  wire [9:0] registers = {reg_tag_base, reg_qam16, reg_two_pass};
++  wire [15:0] registers = {reg_threshold, reg_tag_base, reg_qam16, reg_two_pass};
+   wire [9:0] core_config = {cfg_tag_base, cfg_qam16, cfg_two_pass};
++  wire [15:0] core_snapshot = {cfg_threshold, core_config};
+   wire [47:0] core_status = {8'(count * 7), 8'(count * 11), 8'(count * 5), 8'(count * 3), count};
+   wire [47:0] pclk_status = {status_nolast, status_unopened, status_short, status_rho, status_blocks};
+ 
+@@ -83,9 +86,9 @@
+   rst_sync u_rst_core_sync (.clk(clk_core), .rst_in_n(rst_core_pin), .test_mode(1'b0), .rst_out_n(rst_core_n));
+ 
+   cfg_sync dut (
+-    .pclk, .presetn, .reg_two_pass, .reg_qam16, .reg_tag_base,
++    .pclk, .presetn, .reg_two_pass, .reg_qam16, .reg_tag_base, .reg_threshold,
+     .status_blocks, .status_rho, .status_short, .status_unopened, .status_nolast,
+-    .clk_core, .rst_core_n, .cfg_valid, .cfg_two_pass, .cfg_qam16, .cfg_tag_base,
++    .clk_core, .rst_core_n, .cfg_valid, .cfg_two_pass, .cfg_qam16, .cfg_tag_base, .cfg_threshold,
+     .core_blocks(count), .core_rho(8'(count * 3)), .core_short(8'(count * 5)),
+     .core_unopened(8'(count * 11)), .core_nolast(8'(count * 7))
+   );
+@@ -95,16 +98,16 @@
+ `ifdef HOLD_ON_LOAD
+   wire config_commit = dut.config_load;
+   wire status_commit = dut.status_load;
+-  wire [9:0] config_staged = registers;
++  wire [15:0] config_staged = registers;
+   wire [47:0] status_staged = core_status;
+-  wire [9:0] config_loaded = dut.config_hold;
++  wire [15:0] config_loaded = dut.config_hold;
+   wire [47:0] status_loaded = dut.status_hold;
+ `else
+   wire config_commit = dut.config_commit;
+   wire status_commit = dut.status_commit;
+-  wire [9:0] config_staged = dut.config_sample;
++  wire [15:0] config_staged = dut.config_sample;
+   wire [47:0] status_staged = dut.status_sample;
+-  wire [9:0] config_loaded = dut.config_sample;
++  wire [15:0] config_loaded = dut.config_sample;
+   wire [47:0] status_loaded = dut.status_sample;
+ `endif
+ 
+@@ -113,14 +116,14 @@
+   // a delay at each change of a bit and flag a capture that comes before the
+   // bit would have arrived.
+   logic [3:0] toggle_late;
+-  realtime config_arrival [10];
++  realtime config_arrival [16];
+   realtime status_arrival [48];
+ 
+   function automatic realtime skew();
+     return $urandom_range(0, int'(MAX_SKEW * 1000)) / 1000.0;
+   endfunction
+ 
+-  for (genvar i = 0; i < 10; i++) begin : g_config
++  for (genvar i = 0; i < 16; i++) begin : g_config
+     always @(dut.config_hold[i]) config_arrival[i] = $realtime + skew();
+   end
+   for (genvar i = 0; i < 48; i++) begin : g_status
+@@ -132,7 +135,7 @@
+   always @(dut.status_acknowledge) toggle_late[3] <= #(skew()) dut.status_acknowledge;
+ 
+   initial begin
+-    for (int i = 0; i < 10; i++) config_arrival[i] = 0;
++    for (int i = 0; i < 16; i++) config_arrival[i] = 0;
+     for (int i = 0; i < 48; i++) status_arrival[i] = 0;
+     toggle_late = 4'd0;
+     #0.001;
+@@ -174,7 +177,7 @@
+   realtime count_left [int];
+   realtime stretch_end [int];
+   logic [15:0] stretch_value [int];
+-  logic [9:0] last_registers = 10'h001;
++  logic [15:0] last_registers = 16'h0001;
+   logic [15:0] last_count = 0;
+   int stretch = 0;
+ 
+@@ -193,7 +196,7 @@
+     stretch_value[stretch] = count;
+   end
+ 
+-  function automatic bit config_recent(logic [9:0] value);
++  function automatic bit config_recent(logic [15:0] value);
+     return value == registers || (config_left.exists(value) && config_left[value] >= $realtime - RECENT);
+   endfunction
+ 
+@@ -204,8 +207,8 @@
+   // A sample holds what was presented at its load, and the hold registers
+   // change only on a commit, to the sample
+   logic started = 0;
+-  logic [9:0] config_presented;
+-  logic [9:0] config_committed;
++  logic [15:0] config_presented;
++  logic [15:0] config_committed;
+   logic config_pending = 0;
+   logic config_known = 0;
+   logic [47:0] status_presented;
+@@ -222,7 +225,7 @@
+ `ifndef HOLD_ON_LOAD
+       if (started && !config_pending) fail("config_commit", "configuration committed without a load");
+       else if (config_pending && config_staged !== config_presented) begin
+-        fail("config_commit", $sformatf("configuration sample %03x committed, %03x presented at its load", config_staged, config_presented));
++        fail("config_commit", $sformatf("configuration sample %04x committed, %04x presented at its load", config_staged, config_presented));
+       end
+       config_pending <= 0;
+ `endif
+@@ -255,23 +258,53 @@
+     if (status_known && dut.status_hold !== status_committed) fail("status_hold", "status hold changed without a commit");
+   end
+ 
+-  // Every configuration capture takes the whole hold register, and that
+-  // value must have been in the register file
+-  logic [9:0] expected_config;
++  // Every configuration capture takes the hold register's fields, and the
++  // threshold follows one cycle later from the same hold. The threshold with
++  // the fields captured before it must have been in the register file.
++  logic [15:0] expected_config;
+   logic expect_capture = 0;
++  logic [5:0] expected_threshold;
++  logic expect_threshold = 0;
++  logic [9:0] captured_fields;
++  logic [5:0] last_threshold;
++  int threshold_copies = 0;
++
+   always @(posedge clk_core) begin
++    if (expect_capture) begin
++      for (int i = 10; i < 16; i++) begin
++        if (config_arrival[i] > $realtime) fail("config_arrival", $sformatf("core copies threshold bit %0d before it arrives", i));
++      end
++    end
+     expect_capture <= rst_core_n && dut.config_capture;
+     expected_config <= dut.config_hold;
++    expect_threshold <= expect_capture;
++    expected_threshold <= expected_config[15:10];
+   end
++
+   always @(negedge clk_core) begin
++    if (expect_capture) begin
++      // a core reset may have cleared the fields since, so take the hold's
++      captured_fields = rst_core_n ? core_config : expected_config[9:0];
++    end
+     if (expect_capture && rst_core_n) begin
+-      if (core_config !== expected_config) fail("config_capture", $sformatf("core captured %03x, hold was %03x", core_config, expected_config));
++      if (core_config !== expected_config[9:0]) fail("config_capture", $sformatf("core captured %03x, hold was %03x", core_config, expected_config[9:0]));
+       if (!cfg_valid) fail("config_capture", "cfg_valid low after a capture");
+-      if (!config_recent(core_config)) begin
+-        fail("config_mixed", $sformatf("mixed configuration snapshot: core captured %03x, which the register file has not held in the last %.0f ns", core_config, RECENT));
+-      end
+     end
+     if (!rst_core_n && (cfg_valid || core_config != 10'b1)) fail("core_defaults", "core side not at its defaults in reset");
++
++    if (expect_threshold) begin
++      threshold_copies++;
++      if (cfg_threshold !== expected_threshold) begin
++        fail("threshold_copy", $sformatf("core threshold %02x one cycle after a capture, hold had %02x at the capture", cfg_threshold, expected_threshold));
++      end
++      if (!config_recent({cfg_threshold, captured_fields})) begin
++        fail("config_mixed", $sformatf("mixed configuration snapshot: core took threshold %02x with fields %03x, which the register file has not held in the last %.0f ns",
++                                       cfg_threshold, captured_fields, RECENT));
++      end
++    end else if (started && cfg_threshold !== last_threshold) begin
++      fail("threshold_copy", $sformatf("core threshold changed from %02x to %02x without a capture one cycle before", last_threshold, cfg_threshold));
++    end
++    last_threshold = cfg_threshold;
+   end
+ 
+   // Every status capture takes the whole hold register, and its count must
+@@ -414,6 +447,7 @@
+     reg_two_pass = 1'($urandom);
+     reg_qam16 = 1'($urandom);
+     reg_tag_base = 8'($urandom);
++    reg_threshold = 6'($urandom);
+     last_write = $realtime - 0.2;
+   endtask
+ 
+@@ -426,7 +460,7 @@
+     start = last_write;
+     fork
+       begin
+-        wait (core_config == registers && cfg_valid);
++        wait (core_snapshot == registers && cfg_valid);
+         // a later capture is needed if the old value happened to match
+         if ($realtime - start > worst_write) worst_write = $realtime - start;
+         writes++;
+@@ -434,7 +468,7 @@
+       #(WRITE_BOUND * CORE_PERIOD);
+     join_any
+     disable fork;
+-    if (core_config != registers) fail("write", $sformatf("write not at the core after %0d cycles", WRITE_BOUND));
++    if (core_snapshot != registers) fail("write", $sformatf("write not at the core after %0d cycles", WRITE_BOUND));
+   endtask
+ 
+   // Resets, at the minimum length or longer, alone or together
+@@ -453,6 +487,7 @@
+     reg_two_pass = 1;
+     reg_qam16 = 0;
+     reg_tag_base = 0;
++    reg_threshold = 0;
+     #(length);
+     presetn_pin = 1;
+     pclk_release = $realtime;
+@@ -478,8 +513,8 @@
+ 
+   task automatic reset_pclk_in_window(realtime length);
+     realtime lead;
+-    logic [9:0] presented;
+-    logic [9:0] previous;
++    logic [15:0] presented;
++    logic [15:0] previous;
+     int cycles = 0;
+     write_config();
+     do begin
+@@ -730,6 +765,8 @@
+     if (mixed_pclk == 0 || mixed_core == 0) fail("window", "no reset in a load window left a mixed sample");
+     $display("resets between a load and its commit: %0d pclk (%0d right after the edge), %0d clk_core",
+              commit_resets_pclk, commit_resets_early, commit_resets_core);
++    $display("threshold copies checked: %0d", threshold_copies);
++    if (threshold_copies == 0) fail("threshold_copy", "no threshold copy checked");
+     if (commit_resets_pclk < iterations / 10 || commit_resets_early < iterations / 25 || commit_resets_core < iterations / 10) begin
+       fail("commit_reset", "too few resets between a load and its commit");
+     end
 --- a/tb/ifdfe_checks.sv
 +++ b/tb/ifdfe_checks.sv
 @@ -172,3 +172,55 @@
