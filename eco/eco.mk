@@ -65,7 +65,7 @@ eco-vectors-check: eco-src
 ECO_CROSSING_DIR   = build/eco/crossing
 ECO_CROSSING_FILES = $(addprefix $(ECO_SRC)/,$(CROSSING_FILES))
 
-.PHONY: eco-crossing
+.PHONY: eco-crossing eco-crossing-bad
 eco-crossing: eco-src
 	cd $(PROJECT_DIR) && rm -rf $(ECO_CROSSING_DIR)
 	cd $(PROJECT_DIR) && $(CROSSING_BUILD) -Mdir $(ECO_CROSSING_DIR) -o bench $(ECO_CROSSING_FILES) \
@@ -75,6 +75,30 @@ eco-crossing: eco-src
 	  grep -q "^PASS" $(ECO_CROSSING_DIR)/run$$seed.log || { grep -E "ERROR|FAIL" $(ECO_CROSSING_DIR)/run$$seed.log | head; exit 1; }; \
 	  echo "seed $$seed"; grep -E "^(worst|resets|threshold|PASS)" $(ECO_CROSSING_DIR)/run$$seed.log; \
 	done
+
+# Each case patches the copy's crossings. With the threshold bits loaded into
+# the hold register at the load, a capture that a reset on either side brings
+# between a load and its commit takes the new threshold with the old fields,
+# which must fail as a mixed snapshot. A threshold copied two cycles after the
+# capture must fail the copy check.
+ECO_CROSSING_BAD = build/eco/crossing_bad
+
+eco-crossing-bad: eco-src
+	cd $(PROJECT_DIR) && rm -rf $(ECO_CROSSING_BAD) && mkdir -p $(ECO_CROSSING_BAD)
+	cd $(PROJECT_DIR) && for fault in threshold_on_load threshold_two_late; do \
+	  cp $(ECO_SRC)/rtl/cfg_sync.sv $(ECO_CROSSING_BAD)/$$fault.sv; \
+	  patch --batch --quiet --fuzz=0 --no-backup-if-mismatch -d $(ECO_CROSSING_BAD) $$fault.sv \
+	    $(PROJECT_DIR)/tests/cases/eco_crossing_bad/$$fault.patch || { echo "eco-crossing-bad: $$fault.patch does not apply"; exit 1; }; \
+	  $(CROSSING_BUILD) -Mdir $(ECO_CROSSING_BAD)/$$fault -o bench $(ECO_CROSSING_FILES) $(ECO_CROSSING_BAD)/$$fault.sv \
+	    > $(ECO_CROSSING_BAD)/$$fault.log 2>&1 || exit 1; \
+	  timeout 60 $(ECO_CROSSING_BAD)/$$fault/bench +verilator+seed+1 $(CROSSING_RUN) > $(ECO_CROSSING_BAD)/$$fault/run.log || exit 1; \
+	  grep -q '^FAIL' $(ECO_CROSSING_BAD)/$$fault/run.log || { echo "eco-crossing-bad: $$fault passed"; exit 1; }; \
+	done
+	cd $(PROJECT_DIR) && grep -m 2 'ERROR mixed configuration snapshot: core took threshold [0-9a-f]* with fields [0-9a-f]*, which the register file has not held' \
+	  $(ECO_CROSSING_BAD)/threshold_on_load/run.log
+	cd $(PROJECT_DIR) && grep -m 2 'ERROR core threshold [0-9a-f]* one cycle after a capture, hold had [0-9a-f]* at the capture' \
+	  $(ECO_CROSSING_BAD)/threshold_two_late/run.log
+	@echo "eco-crossing-bad: the bench fails the threshold loaded at the load and the copy two cycles late, as it must"
 
 # Testbench, coverage and mutants on the patched RTL. The configuration takes
 # the copy's design.json from its eco_src variable.
