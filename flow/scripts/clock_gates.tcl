@@ -69,7 +69,9 @@ proc cluster_sinks {sinks count} {
 
   # k-means can leave a cluster much larger or wider than the rest (run 025:
   # 54 registers over 402 x 569 um, on both sides of u_bank2), and its tree
-  # then sets the insertion delay, so such a cluster is halved again.
+  # then sets the insertion delay, so such a cluster is halved again. A wide
+  # cluster is halved whatever its size (run 027: 14 registers over 94 x
+  # 487 um made the latest tap, and 115 others took 387 balance stages).
   set limit [expr {int(ceil(1.25 * [llength $sinks] / double($count)))}]
   set result {}
   foreach cluster $clusters {
@@ -84,7 +86,7 @@ proc trim_cluster {cluster limit} {
   set ys [lmap sink $cluster {lindex $sink 2}]
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $span
     || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span}]
-  if {[llength $cluster] < 16 || ([llength $cluster] <= $limit && !$wide)} {
+  if {[llength $cluster] < 4 || (!$wide && ([llength $cluster] < 16 || [llength $cluster] <= $limit))} {
     return [list $cluster]
   }
   set result {}

@@ -121,6 +121,16 @@ set fifo_density 80
 create_blockage -region [list $column_x(A) $core_ly [expr {$column_x(A) + $column_width(A)}] $row_y(1)] \
   -max_density $fifo_density
 
+# C12 under column A
+# The banks' read data leave column A's stretch of C12 at its east end, where
+# the transform engine's cells fill the channel too. In run 027 global route
+# kept about 100 overflowed GCells there through 50 extra iterations, with
+# those cells at 41% of the stretch's east half and the read data nets among
+# the sources. A partial blockage lowers that half while the cells spread.
+set read_mouth_density 70
+create_blockage -region [list [expr {$column_x(A) + $column_width(A) / 2.0}] $row_top(1) \
+  [expr {$column_x(A) + $column_width(A)}] $row_y(2)] -max_density $read_mouth_density
+
 utl::info FLW 912 [format "Columns A %.2f, L1 %.2f, B %.2f, L2 %.2f (%.2f wide), C %.2f" \
   $column_x(A) $column_x(L1) $column_x(B) $column_x(L2) $column_width(L2) $column_x(C)]
 utl::info FLW 913 [format "Rows at %.2f, %.2f, %.2f; channels S %.2f, C12 %.2f, C23 %.2f" \

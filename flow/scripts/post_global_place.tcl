@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 
-# ECO room and sample FIFO
+# ECO room, sample FIFO and C12 under column A
 # The partial blockages have done their work once the cells are spread. The
 # detailed placer reads any blockage as a hard one and fails the taps inside
 # it (DPL-0004), so they are removed here.
@@ -14,6 +14,6 @@ foreach blockage [$block getBlockages] {
     incr removed
   }
 }
-if {$removed != 2} {
-  error "post_global_place: found $removed partial blockages, expected the ECO room and the sample FIFO"
+if {$removed != 3} {
+  error "post_global_place: found $removed partial blockages, expected the ECO room, the sample FIFO and C12 under column A"
 }
