@@ -17,7 +17,7 @@ GLOBAL_PLACED  = build/flow/results/sky130hd/ifdfe/base/3_3_place_gp.odb
 test:
 	$(MAKE) --no-print-directory -j2 --output-sync=target test-flow test-function
 
-test-function: model vectors-check crossing crossing-bad function bound-checks
+test-function: model vectors-check crossing crossing-bad eco-crossing eco-crossing-bad function bound-checks
 
 test-flow: ci-place
 	$(MAKE) --no-print-directory -j1 power-sources-check early

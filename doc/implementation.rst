@@ -201,8 +201,10 @@ Continuous integration
 
 ``make test`` runs two groups side by side. The first runs the model's
 tests, checks that the committed vectors are what the model writes, runs the
-crossing bench with three seeds, runs ``signoff run signoff/ifdfe.toml
---only lock,design,bench,coverage,mutants``, and runs the testbench once
+crossing bench with three seeds on both revisions' crossings (``make
+crossing`` and ``make eco-crossing``), each with its bad cases, runs
+``signoff run signoff/ifdfe.toml --only lock,design,bench,coverage,mutants``,
+and runs the testbench once
 more with the flow-control assertions of ``tb/ifdfe_checks.sv`` bound into
 the RTL (``make bound-checks``). Each of its three forced faults must fail on
 its own assertion.

@@ -686,11 +686,13 @@ Configuration
 
 THRESHOLD joins CTRL and TAG_BASE in the configuration snapshot, so a burst
 takes it with the rest of its configuration at its ``smp_start``. The core
-copy of the threshold is captured one cycle after the base's own fields. The
-pclk hold register still holds the same snapshot then, because it changes
-only after the acknowledge has come back through its synchronizer, about
-40 ns later. So one cycle after a start the core copy still holds the value
-that passes, modulation and tag took at that start.
+captures the threshold with the base's own fields into ``threshold_captured``
+and hands it on to its copy ``cfg_threshold`` one cycle later. So one cycle
+after a start the core copy still holds the value that passes, modulation
+and tag took at that start. The copy is not read from the hold register a
+second time, because after a core reset the core can capture twice in
+consecutive cycles, and the pclk side can take the short acknowledge pulse
+as an answer and commit a new snapshot soon after.
 
 Each of the sequencer's four descriptor slots keeps a 6-bit threshold. A
 slot is written one cycle after its allocation, into the slot that the
@@ -702,20 +704,22 @@ block of the burst the threshold kept from it. The decision loop reads the
 slot of its running block, so a new burst never changes the threshold of a
 block in flight. The sample input is not changed.
 
-======================  ==========  ====  ========  ============
-register                unit        bits  clock     reset
-======================  ==========  ====  ========  ============
-``cfg_threshold``       u_apb_regs  6     pclk      presetn
-``config_hold[15:10]``  u_cfg_sync  6     pclk      none
-``capture_late``        u_cfg_sync  1     clk_core  none
-``cfg_threshold``       u_cfg_sync  6     clk_core  none
-``bound_wide``          u_demap     1     dfe_clk   none
-``bound_band``          u_demap     1     dfe_clk   none
-``alloc_late``          u_seq       1     clk_core  none
-``burst_seen``          u_seq       2     clk_core  rst_core_n
-``burst_threshold``     u_seq       6     clk_core  none
-``threshold[0..3]``     u_seq       24    clk_core  none
-======================  ==========  ====  ========  ============
+========================  ==========  ====  ========  ============
+register                  unit        bits  clock     reset
+========================  ==========  ====  ========  ============
+``cfg_threshold``         u_apb_regs  6     pclk      presetn
+``config_sample[15:10]``  u_cfg_sync  6     pclk      none
+``config_hold[15:10]``    u_cfg_sync  6     pclk      none
+``threshold_captured``    u_cfg_sync  6     clk_core  none
+``capture_late``          u_cfg_sync  1     clk_core  none
+``cfg_threshold``         u_cfg_sync  6     clk_core  none
+``bound_wide``            u_demap     1     dfe_clk   none
+``bound_band``            u_demap     1     dfe_clk   none
+``alloc_late``            u_seq       1     clk_core  none
+``burst_seen``            u_seq       2     clk_core  rst_core_n
+``burst_threshold``       u_seq       6     clk_core  none
+``threshold[0..3]``       u_seq       24    clk_core  none
+========================  ==========  ====  ========  ============
 
 The copies without a reset are written before they are read (``cfg_valid``,
 and the slot write that follows every allocation), and so are the range
@@ -743,23 +747,25 @@ because the layout stage then buffers, moves and resizes cells round it
 about 250 cells, which leaves about 150 for the repair. That share is a
 plan, not a measured need, and run 022's repair alone changed about 700.
 
-The patch adds 308 cells (54 of them flops) to the synthesized base and
-removes 7 (``make eco-patch``, run 026). So it counts 315 of the 400 before
-the layout stage runs, which leaves 85 for the repair, against the 150 of
-the aim. The form does not come under 300 cells with both slack estimates
-positive. Without the two range flags it counts 290 and 297, but its
-unsized estimate is negative (below).
+The patch adds 319 cells (66 of them flops) to the synthesized base and
+removes 7 (``make eco-patch``, run 027's synthesis). So it counts 326 of the
+400 before the layout stage runs, which leaves 74 for the repair, against
+the 150 of the aim. Of those, 12 flops carry the threshold through the
+crossing's sample and commit and hand it on a cycle after its capture (see
+Configuration above). The form does not come under 300 cells with both
+slack estimates positive. Without the two range flags it counted 290 and
+297 in run 026, but its unsized estimate is negative (below).
 
 =========================  =====  =====  =======
 unit                       added  flops  removed
 =========================  =====  =====  =======
 u_apb_regs                 21     6      0
-u_cfg_sync                 14     13     0
-u_seq                      60     33     0
+u_cfg_sync                 25     25     0
+u_seq                      59     33     0
 u_dfe_loop                 54     0      1
 u_dfe_loop/u_divider       0      0      3
-u_dfe_loop/u_demap         159    2      3
-total                      308    54     7
+u_dfe_loop/u_demap         160    2      3
+total                      319    66     7
 =========================  =====  =====  =======
 
 The compare cone (the bound terms, both axes' compares and ``zeroed``) is
@@ -791,8 +797,10 @@ no range flags, delay on the cone   290    297         3.572 ns  5.086 ns
 this form, delay on the cone        308    315         4.211 ns  5.655 ns
 ==================================  =====  ==========  ========  ==========
 
-The ``eco_cells`` column counts the patch alone (added and removed). The
-form in ``eco/`` is the last row. Its estimate is about +0.4 ns unsized and
+The ``eco_cells`` column counts the patch alone (added and removed), and
+the table's figures are those of run 026, before the crossing's sample and
+commit and the threshold's capture added 11 cells. The form in ``eco/`` is
+the last row. Its estimate is about +0.4 ns unsized and
 about +1.9 ns sized, where the same logic without the range flags gives
 about -0.2 ns and +1.3 ns. We took the 18 cells of the flags for that
 margin, because a path that misses setup costs the repair far more cells.

@@ -167,7 +167,8 @@ eco-synth: eco-src
 # for delay all the same (eco/eco_map.tcl), which adds 27 cells to the patch
 # (308 for 281, run 026). Both synthesized databases are dumped with their
 # flat names: the base to find the nets that the logic names, the ECO to take
-# its register names.
+# its register names. Registers that synthesis merged take the base's name in
+# the ECO's dump (eco/match_names.py).
 ECO_PATCH_DIR  ?= build/eco/patch
 ECO_PATCH      ?= $(ECO_PATCH_DIR)/threshold.patch
 ECO_LOGIC       = eco/threshold_logic.sv
@@ -192,6 +193,7 @@ eco-patch:
 	cd $(PROJECT_DIR) && test -s $(ECO_PATCH_DIR)/slow_cells.txt
 	cd $(PROJECT_DIR) && DUMP_DB=$(BASE_RESULTS)/1_synth.odb DUMP_OUT=$(ECO_PATCH_DIR)/base_synth.txt $(ECO_DUMP) > /dev/null
 	cd $(PROJECT_DIR) && DUMP_DB=$(ECO_RESULTS)/1_synth.odb DUMP_OUT=$(ECO_PATCH_DIR)/eco_synth.txt $(ECO_DUMP) > /dev/null
+	cd $(PROJECT_DIR) && python3 eco/match_names.py $(ECO_PATCH_DIR)/base_synth.txt $(ECO_PATCH_DIR)/eco_synth.txt
 	cd $(PROJECT_DIR) && python3 -c 'import re, sys; sys.stdout.write(re.sub(r"(\barea\s*:\s*)([0-9.]+)", \
 	  lambda match: match.group(1) + str(100 + float(match.group(2))), open(sys.argv[1]).read()))' \
 	  $(ECO_MAP_SOURCE) > $(ECO_MAP_LIBERTY)

@@ -53,7 +53,7 @@
    input  logic [15:0] core_blocks,
    input  logic [7:0]  core_rho,
    input  logic [7:0]  core_short,
-@@ -49,8 +51,9 @@
+@@ -49,8 +51,10 @@
    logic        config_acknowledge_sync;
    logic        config_load;
    logic        config_capture;
@@ -61,11 +61,12 @@
 -  logic [9:0]  config_hold;
 +  logic [15:0] config_sample;
 +  logic [15:0] config_hold;
++  logic [5:0]  threshold_captured;
 +  logic        capture_late;
    logic [1:0]  config_stage;
    logic        config_live;
    logic        config_commit;
-@@ -109,9 +112,9 @@
+@@ -109,9 +113,9 @@
      .q   (config_stage)
    );
  
@@ -77,18 +78,23 @@
      .q   (config_sample)
    );
  
-@@ -148,6 +151,17 @@
+@@ -148,6 +152,22 @@
      end
    end
  
-+  // The threshold is copied one cycle after the other fields, while the hold
-+  // register still holds the same snapshot. A burst that starts in the capture
-+  // cycle then takes the old threshold with the old fields. No reset is needed,
-+  // because a burst takes the copy only once cfg_valid is set.
++  // The threshold is captured with the other fields and handed on one cycle
++  // later, so a burst that starts in the capture cycle takes the old threshold
++  // with the old fields. It is not read from the hold register a second time,
++  // because after a core reset the pclk side can commit again one acknowledge
++  // pulse after a capture. No reset is needed, because a burst takes the copy
++  // only once cfg_valid is set.
 +  always_ff @(posedge clk_core) begin
 +    capture_late <= config_capture;
++    if (config_capture) begin
++      threshold_captured <= config_hold[15:10];
++    end
 +    if (capture_late) begin
-+      cfg_threshold <= config_hold[15:10];
++      cfg_threshold <= threshold_captured;
 +    end
 +  end
 +

@@ -41,7 +41,7 @@ module eco_apb_regs (
 
 endmodule
 
-// Snapshot, core copy one cycle after the base's fields
+// Snapshot, captured with the base's fields and handed on one cycle later
 (* unit = "u_cfg_sync" *)
 module eco_cfg_sync (
   (* net = "pclk" *)                            input  logic       pclk,
@@ -57,7 +57,9 @@ module eco_cfg_sync (
   // The sample flops sit in the base's sample register instance, so they take its name
   logic [15:10] \u_config_sample/q ;
   logic [15:10] config_hold;
+  logic [5:0]   threshold_captured;
   logic         capture_late;
+  logic         capture;
 
   always_ff @(posedge pclk) begin
     if (config_load) begin
@@ -68,10 +70,15 @@ module eco_cfg_sync (
     end
   end
 
+  assign capture = config_request_sync != config_acknowledge;
+
   always_ff @(posedge clk_core) begin
-    capture_late <= config_request_sync != config_acknowledge;
+    capture_late <= capture;
+    if (capture) begin
+      threshold_captured <= config_hold;
+    end
     if (capture_late) begin
-      cfg_threshold <= config_hold;
+      cfg_threshold <= threshold_captured;
     end
   end
 

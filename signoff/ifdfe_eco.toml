@@ -20,12 +20,12 @@ odb = "$eco_results/6_final.odb"
 gds = "$eco_results/6_final.gds"
 
 # The configuration snapshot gains the threshold: config_hold bits 10 to 15
-# on pclk, captured into cfg_threshold on clk_core by the same handshake.
+# on pclk, captured into threshold_captured on clk_core by the same handshake.
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_sync.config_hold"]
-to = ["u_cfg_sync.cfg_threshold"]
-reason = "the threshold rides in the configuration snapshot (bits 10 to 15 of config_hold on pclk); clk_core captures it into cfg_threshold only after the request toggle has passed u_config_request_sync"
+to = ["u_cfg_sync.threshold_captured"]
+reason = "the threshold rides in the configuration snapshot (bits 10 to 15 of config_hold on pclk); clk_core captures it into threshold_captured, with the other fields, only after the request toggle has passed u_config_request_sync"
 
 # What the ECO may not change is the [frozen] table of the generated file
 # included above, which scripts/eco_frozen.py writes before the layout stage

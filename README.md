@@ -77,7 +77,8 @@ The test command is
 and continuous integration runs it through `.ci/run`. It runs the model's
 tests, the crossing bench (and its two bad cases, the crossings without the
 sample stage and those whose requests a reset cleared at once, which must
-fail), the testbench with coverage and mutants, and the flow through global
+fail), the same bench on the ECO revision's crossings with two bad cases of
+its own, the testbench with coverage and mutants, and the flow through global
 placement with its own checks and `signoff run --early`
 on the globally placed database. A run of `.ci/run` on a clean clone of
 14b87d1 with an empty home folder passed in 824 s (13.7 minutes, run 023),
