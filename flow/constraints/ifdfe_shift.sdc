@@ -9,3 +9,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source flow/constraints/ifdfe_common.sdc
+
+# Reset pins in test mode
+# In test mode the pins also reach the D inputs of the crossings' live flops,
+# which need a clocked arrival. The tester holds both resets released through
+# the shift (the scan shift test does the same), so each pin is referred to
+# its own clock with no budget, and set_max_delay above still bounds it.
+set_input_delay {*}$core_ref 0.0 [get_ports rst_core_n]
+set_input_delay {*}$apb_ref 0.0 [get_ports presetn]
