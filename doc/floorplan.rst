@@ -141,8 +141,12 @@ Three kinds of keep-out shape the placement:
   logic column or strip. The placer would otherwise pack there the logic
   that overflows the columns, and global routing then overflows at the same
   place.
-* partial blockages that lower two areas' density during global placement
-  only: the ECO room (below) at 40%, and S under column A at 80%,
+* partial blockages that lower three areas' density during global placement
+  only: the ECO room (below) at 40%, the east half of C12 under column A at
+  70%, where the banks' read data leave the channel among the transform
+  engine's cells (41% of cells there and about 100 overflowed GCells after
+  50 extra iterations of global route in run 027's first placement), and S
+  under column A at 80%,
   where the sample unit packs its FIFO between the stream pins and
   ``u_bank0``'s write port and a met4 strap pair crosses it (38% of cells
   there after placement in run 025, and a column of overflowed GCells that
@@ -287,11 +291,13 @@ The tree is therefore built in three parts before the tree builder runs.
 
 * Clock gates split by cluster (``clock_gates.tcl``). Each unit's gate is
   cloned once for every cluster of its registers, found by k-means on their
-  locations with about 80 registers a cluster. A cluster larger than 1.25
-  times the mean, or wider than 250 µm either way, is halved again, because
-  its tree would set the insertion delay (one of 54 registers on both sides
-  of ``u_bank2`` took 1.55 ns below its gate in run 025, against 0.76 to
-  1.09 ns for the others). Every clone stands at the centre of its cluster,
+  locations with about 80 registers a cluster. A cluster of 16 or more
+  registers larger than 1.25 times the mean, or any cluster of 4 or more
+  wider than 250 µm either way, is halved again, because its tree would set
+  the insertion delay (one of 54 registers on both sides of ``u_bank2``
+  took 1.55 ns below its gate in run 025, against 0.76 to 1.09 ns for the
+  others, and one of 14 registers over 94 × 487 µm in run 027 made the
+  latest tap, so that 115 of 116 taps took 387 balance stages). Every clone stands at the centre of its cluster,
   moved 5 µm clear of an SRAM where the centre falls on one, with the
   unit's enable and ``scan_en``. The clones compute the same function, so
   equivalence and the scan shift test see the same design. The three gates

@@ -32,7 +32,7 @@ writes. The LEF copy gives every input an antenna gate area of 0.06 µm², and
 the Liberty copy drops the 0.04 ns slew limit on the address and mask pins.
 Sign-off holds the address pins to the SDC's 0.5 ns instead (run record 012).
 
-Synthesis of the RTL gives 83,840 cells (run 027), 2.15 times the
+Synthesis of the RTL gives 83,206 cells (run 027), 2.13 times the
 requirements' estimate of about 39,000 and over the size check's 1.5 times.
 The specification (section Size) gives the count by unit.
 

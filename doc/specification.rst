@@ -452,20 +452,20 @@ Size
 
 The requirements estimate the block at about 39,000 cells, and the size check
 holds synthesis to 1.5 times that, 58,500 cells. The design misses it.
-Synthesis of the RTL with the flow's delay-oriented mapping gives 83,840
-cells (run 027, before scan, buffering and the clock tree), 2.15 times the
-estimate, and the ECO revision's RTL 83,792:
+Synthesis of the RTL with the flow's delay-oriented mapping gives 83,206
+cells (run 027, before scan, buffering and the clock tree), 2.13 times the
+estimate, and the ECO revision's RTL 84,258:
 
 =============  ======  =====  ==========
 unit           cells   flops  area (µm²)
 =============  ======  =====  ==========
-u_xform        38,107  1,627  205,427
-u_dfe_loop     22,990  949    122,280
+u_xform        37,471  1,627  202,987
+u_dfe_loop     22,990  949    122,272
 u_coef         18,160  1,035  98,384
 u_seq          1,346   124    9,615
 u_smp_in       1,227   314    13,913
-others         2,010   414    18,945
-total          83,840  4,463  468,564
+others         2,012   414    18,941
+total          83,206  4,463  466,112
 =============  ======  =====  ==========
 
 Most of the count is the arithmetic that the schedule needs at 80 MHz: the

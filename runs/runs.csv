@@ -50,3 +50,6 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 026,synth,83938 cells,,,,,,,,"ECO patch of the smaller form on run 024's synthesized base: compare cone mapped for delay, the rest for fewest cells, two registered 16QAM range flags; 308 cells added (54 flops) and 7 removed, eco_cells 315 before layout (290 and 297 without the flags); proved equal to the resynthesized patched RTL (eco-prove, round 1); soft map stage 4.211 ns unsized and 5.655 ns with the patch's cells sized against the base's 6.281 ns, no wires (estimate +0.4 and +1.9 ns routed; without the flags -0.2 and +1.3); bench, coverage and mutants pass; layout stage not run"
 025,cts,83938 cells,1.04,0.00,0.36,,,,,"tree designed from the floorplan (gate clones by register cluster, clkinv_16 trunk to 117 taps and the SRAM pins, tree builder below the taps, taps balanced with 201 clkbuf_16 stages), seventh attempt, with the ECO room and the sample FIFO held during global placement; placement estimate at ss: clock check passed, insertion 3.843 ns (run 022: 4.422 at this stage), port spread 0.302 ns, SRAM pins -0.212 to +0.198 ns, no clock net over 0.30 ns; 78 gates, 789 clkbuf_16, 67 clkinv_16"
 025,groute,83938 cells,0.96,0.00,0.36,0,,,,"eighth attempt: overflow cleared after 16 extra iterations, repair after global route with cells pulled into the core and off the SRAMs (13 moved), 4 antenna violations left to the detailed route; setup and hold at the global route estimate; the seventh stopped with DPL-0036 on three wire buffers; earlier attempts kept 599 (tree nets with their own routing rules), 152 and 64 (long-wire buffers), 42 and 25 (sample FIFO at 38% and 28%; total overflow over the layers) after 30 to 50 iterations; detailed route stopped unfinished in its fourth iteration"
+027a,groute,83206 cells,,,,166,,,,"RTL with both mends (channel release, crossings' sample and commit), tree stage with 387 balance stages (one gate clone's 14 registers over 94 x 487 um made the latest tap); global route kept 166 overflowed GCells after 50 extra iterations, about 100 at the east end of C12 under column A and about 40 in S under column A; stopped there"
+027,cts,83206 cells,0.90,0.00,0.38,,,,,"wide clusters halved whatever their size, C12 under column A held to 70 during global placement; placement estimate at ss: clock check passed, insertion 3.811 ns, port spread 0.211 ns, SRAM pins -0.122 to +0.148 ns; 78 gates, 876 clkbuf_16, 59 clkinv_16, 237 balance stages"
+027,groute,83206 cells,0.76,0.00,0.38,0,,,,"overflow cleared between 15 and 20 extra iterations (238, 48 and 21 after 5, 10 and 15); setup and hold at the global route estimate"
