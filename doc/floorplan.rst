@@ -292,12 +292,16 @@ The tree is therefore built in three parts before the tree builder runs.
 * Clock gates split by cluster (``clock_gates.tcl``). Each unit's gate is
   cloned once for every cluster of its registers, found by k-means on their
   locations with about 80 registers a cluster. A cluster of 16 or more
-  registers larger than 1.25 times the mean, or any cluster of 4 or more
+  registers larger than 1.25 times the mean, or any cluster of 2 or more
   wider than 250 µm either way, is halved again, because its tree would set
-  the insertion delay (one of 54 registers on both sides of ``u_bank2``
-  took 1.55 ns below its gate in run 025, against 0.76 to 1.09 ns for the
-  others, and one of 14 registers over 94 × 487 µm in run 027 made the
-  latest tap, so that 115 of 116 taps took 387 balance stages). Every clone stands at the centre of its cluster,
+  the insertion delay or break the clock pin slew limit (one of 54
+  registers on both sides of ``u_bank2`` took 1.55 ns below its gate in run
+  025, against 0.76 to 1.09 ns for the others; one of 14 registers over
+  94 × 487 µm in run 027 made the latest tap, so that 115 of 116 taps took
+  387 balance stages; and in run 027 the core reset synchronizer's two
+  flops by the north edge shared a tap with registers 450 µm away, whose
+  leaf nets gave them 160 ps of clock slew at tt against 150). Every clone
+  stands at the centre of its cluster,
   moved 5 µm clear of an SRAM where the centre falls on one, with the
   unit's enable and ``scan_en``. The clones compute the same function, so
   equivalence and the scan shift test see the same design. The three gates

@@ -13,8 +13,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Clusters by k-means on the register locations, started from a split into
-# equal halves at the median of the wider extent. Registers far from the rest
-# join their nearest cluster rather than forming a cluster of their own.
+# equal halves at the median of the wider extent. k-means lets a register
+# far from the rest join its nearest cluster; trim_cluster then splits off
+# every such register, since a wide cluster is halved down to one register.
 proc halve {sinks count} {
   if {$count <= 1} {
     return [list $sinks]
@@ -70,8 +71,10 @@ proc cluster_sinks {sinks count} {
   # k-means can leave a cluster much larger or wider than the rest (run 025:
   # 54 registers over 402 x 569 um, on both sides of u_bank2), and its tree
   # then sets the insertion delay, so such a cluster is halved again. A wide
-  # cluster is halved whatever its size (run 027: 14 registers over 94 x
-  # 487 um made the latest tap, and 115 others took 387 balance stages).
+  # cluster is halved down to one register (run 027: 14 registers over 94 x
+  # 487 um made the latest tap, and 115 others took 387 balance stages; the
+  # core reset synchronizer's two flops shared a tap with registers 450 um
+  # away, and their leaf nets broke the clock pin slew limit).
   set limit [expr {int(ceil(1.25 * [llength $sinks] / double($count)))}]
   set result {}
   foreach cluster $clusters {
@@ -86,7 +89,7 @@ proc trim_cluster {cluster limit} {
   set ys [lmap sink $cluster {lindex $sink 2}]
   set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $span
     || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $span}]
-  if {[llength $cluster] < 4 || (!$wide && ([llength $cluster] < 16 || [llength $cluster] <= $limit))} {
+  if {[llength $cluster] < 2 || (!$wide && ([llength $cluster] < 16 || [llength $cluster] <= $limit))} {
     return [list $cluster]
   }
   set result {}
