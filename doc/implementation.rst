@@ -123,13 +123,16 @@ Routed repair
 =============
 
 Global-route parasitics miss what detailed routing adds, so ``make repair``
-repairs the routed database against its extracted wires. It runs two rounds,
+repairs the routed database against its extracted wires. It runs three
+rounds (``ROUTED_REPAIR_ROUNDS`` in ``flow/settings/route.mk``),
 each from a fresh extraction at sign-off's maximum RC for the slow corner and
 minimum RC for the fast one. A round repairs slew, capacitance and timing
 with buffers, moves only its new and resized cells, and routes only their
 nets again. The nets that a round creates carry no extracted parasitics in
 its own session, which is why the second round is needed (setup -0.383 ns
-after one round in run 010, +0.365 ns after two in run 011). The antenna
+after one round in run 010, +0.365 ns after two in run 011), and the third
+(run 027 kept 50 pins over the slew limit at ss after two rounds, on nets
+that the second round had created and routed round a detour). The antenna
 rounds, fill and the last extraction follow in a session of their own.
 ``ROUTED_REPAIR = 0`` in ``flow/flow.mk`` turns the stage off, and it then
 passes the routed database on unchanged.

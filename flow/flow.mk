@@ -160,7 +160,7 @@ $(STAMPS)/repair.done: $(STAMPS)/repair.key
 	cp $(RESULTS)/5_3_routed.odb $(RESULTS)/5_route.odb
 ifeq ($(ROUTED_REPAIR),1)
 	rm -f $(RESULTS)/5_4_*.spef $(RESULTS)/5_4_touched_*.txt $(RESULTS)/5_4_rerouted_*.odb $(RESULTS)/5_4_repaired.odb $(RESULTS)/5_4_repaired.sdc
-	for round in 1 2; do \
+	for round in $$(seq 1 $(ROUTED_REPAIR_ROUNDS)); do \
 	  REPAIR_ROUND=$$round $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_extract.tcl \
 	    RUN_LOG_NAME_STEM=5_4_extract_$$round && \
 	  test -s $(RESULTS)/5_4_before_$${round}_max.spef -a -s $(RESULTS)/5_4_before_$${round}_min.spef && \

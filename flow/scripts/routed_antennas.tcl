@@ -2,7 +2,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/scripts/routed_common.tcl
-load_design 5_4_rerouted_2.odb 5_4_rerouted_2.sdc
+set last $::env(ROUTED_REPAIR_ROUNDS)
+load_design 5_4_rerouted_$last.odb 5_4_rerouted_$last.sdc
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
 remove_fillers

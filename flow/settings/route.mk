@@ -28,3 +28,9 @@ export DETAILED_ROUTE_END_ITERATION = 30
 # nets after two rounds).
 export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
+# Rounds of repair on the routed database (flow.mk). Each round's new nets
+# are repaired by the next from their extracted wires; after two rounds,
+# run 027 left 50 pins over the slew limit at ss, all on nets that round 2
+# had created and its incremental route had detoured, so a third round
+# repairs them.
+export ROUTED_REPAIR_ROUNDS = 3
