@@ -64,22 +64,84 @@ proc anchor_net {anchor} {
   return [$iterm getNet]
 }
 
-# The anchor net and every net behind buffers that the flow added after it
+proc is_inverter {inst} {
+  return [regexp {__(inv|clkinv|clkinvlp)_\d+$} [[$inst getMaster] getName]]
+}
+
+# The clones of a clock gate that drives a net. flow/scripts/clock_gates.tcl
+# clones each gate once for each cluster of its registers, as NAME_1,
+# NAME_2 and so on, with the gate's enable and test enable; the clones' CLK
+# pins hang on the trunk, and the flow may have buffered their enables.
+proc gate_clone_nets {net} {
+  set driver [driver_pin $net]
+  if {$driver eq "" || [[$driver getMTerm] getName] ne "GCLK"} {
+    return {}
+  }
+  set gate [$driver getInst]
+  if {[dict exists $::gate_clones [$gate getName]]} {
+    return [dict get $::gate_clones [$gate getName]]
+  }
+  set prefix "[$gate getName]_"
+  set nets {}
+  foreach other [[ord::get_db_block] getInsts] {
+    set name [$other getName]
+    if {[$other getMaster] ne [$gate getMaster] || [string first $prefix $name] != 0
+        || ![string is digit -strict [string range $name [string length $prefix] end]]} {
+      continue
+    }
+    set output [[$other findITerm GCLK] getNet]
+    if {$output ne "NULL"} {
+      lappend nets $output
+    }
+  }
+  dict set ::gate_clones [$gate getName] $nets
+  return $nets
+}
+set ::gate_clones {}
+
+# The anchor net and every net that carries the same signal after it: behind
+# buffers that the flow added, on clock nets behind pairs of inverters (the
+# clk_core trunk of flow/scripts/clock_trunk.tcl is made of clkinv_16), and for a clock
+# gate's output, behind each of its clones. Nets behind an odd number of
+# inverters are walked but not returned.
 proc buffered_nets {net} {
   set nets [list $net]
+  set parity [dict create $net 0]
+  foreach clone [gate_clone_nets $net] {
+    if {![dict exists $parity $clone]} {
+      lappend nets $clone
+      dict set parity $clone 0
+    }
+  }
   for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
+    set current [lindex $nets $index]
+    foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![is_buffer $inst]} {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL" && $output ni $nets} {
+      if {[is_buffer $inst]} {
+        set output [[$inst findITerm X] getNet]
+        set flip 0
+      } elseif {[is_inverter $inst] && [$current getSigType] eq "CLOCK"} {
+        set output [[$inst findITerm Y] getNet]
+        set flip 1
+      } else {
+        continue
+      }
+      if {$output ne "NULL" && ![dict exists $parity $output]} {
         lappend nets $output
+        dict set parity $output [expr {[dict get $parity $current] ^ $flip}]
       }
     }
   }
-  return $nets
+  set same {}
+  foreach net $nets {
+    if {[dict get $parity $net] == 0} {
+      lappend same $net
+    }
+  }
+  return $same
 }
 
 # A flip-flop that a clock leaf drives. Clock gates are sequential
