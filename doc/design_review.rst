@@ -341,7 +341,8 @@ run 017).
      - The trunk's inverters are ``set_dont_touch`` until the tree is
        built.
      - the tree stage of run 025 (no clock net over 0.30 ns at the
-       placement estimate); the routed slew is not measured yet
+       placement estimate); sign-off ``electrical`` of run 028 lists no
+       clock pin over the slew limit
    * - C3
      - The leaf rule of 20 registers within 60 µm (then 30 within 80 µm in
        the settings) was derived from falling edges. The clkbuf_16's rising
@@ -350,7 +351,8 @@ run 017).
      - medium
      - Leaves of at most 20 registers within 50 µm, about 80 fF, derived
        from the rising edge, with about 50 fF in hand.
-     - the tree stage of run 025; sign-off ``clocks`` has not run on it
+     - sign-off ``clocks`` of run 028 (clock pin slew 106.6 ps at
+       tt_025C_1v80)
    * - C4
      - The ECO room takes the loop part only, while the configuration part
        of the patch lands in ``apb_regs``, ``cfg_sync`` and ``u_seq``.

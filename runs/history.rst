@@ -2,8 +2,10 @@
 History of the runs
 ===================
 
-The base revision has had the same final database since run 012, and the
-ECO revision has not yet passed sign-off in any run. This page follows both
+The base revision had the same final database from run 012 to run 022, and
+has been rebuilt since on the floorplan-designed clock tree (run 025) and
+the mended RTL (runs 027 and 028). Neither revision has yet passed sign-off
+in any run. This page follows both
 through the runs that changed them, with the figures of each run. The
 reasons and the tool's own lines are in each run's record, and
 ``runs.csv`` holds the figures by stage.
@@ -30,6 +32,10 @@ run    commit            change                                setup at ss  slew
 016    4d4481c           clean checkout                        +0.303 ns    132 at ss        4.521 ns
 018    10f5a8b           clean checkout                        +0.303 ns    132 / 5 / 0      4.521 ns
 022    adfbd71           clean checkout, release 1.0           +0.303 ns    132 / 5 / 0      4.521 ns
+027    804d5d5 (flow),   clock tree designed from the          –            50 / 6 / 5       3.786 ns
+       31cb327 (RTL)     floorplan, RTL mends
+028    1a83e64           far registers on taps of their own,   +0.160 ns    49 / 3 / 1       4.094 ns
+                         three routed repair rounds
 =====  ================  ====================================  ===========  ===============  =========
 
 From run 012 on, the SRAM address pins are held to the SDC's limit, so the
@@ -38,7 +44,11 @@ run 011). The insertion delay is the latest ``clk_core`` register in our
 clock check against 4.50 ns. Each of runs 012, 016, 018 and 022 ended
 ``SIGNOFF OPEN`` on the listed slew miss, with the clock check failing on
 insertion as listed. ``signoff/pending`` gives the three fixes that were
-tried for each.
+tried for each. Run 027's sign-off was cut off with its machine before it
+gave a verdict: clock pin slew failed there at 160.17 ps on the core reset
+synchronizer, and its slack was not read. Run 028 passed the clock check
+and sign-off's clocks, and its sign-off ended ``SIGNOFF OPEN`` on slew and
+size.
 
 ECO revision
 ============
@@ -137,6 +147,10 @@ run                             commit    time                        beside it
 ``.ci/run`` on a clean clone    14b87d1   13.7 min (824 s)            other work, pinned to 8 CPUs
 ``.ci/run`` on a clean clone    9dd3f95   14.7 min (882 s)            run 025's tree stage
 ``.ci/run`` on a clean clone    8acbdd6   11.2 min (673 s)            run 025's global route
+``make final``, run 028         1a83e64   2 h 18 min                  the ECO's synthesis and patch proof
+                                                                      for its first 25 minutes
+``.ci/run`` on a clean clone    17adcd0   15.7 min (939 s)            run 028's sign-off and ECO stage,
+                                                                      pinned to 4 CPUs
 ==============================  ========  ==========================  ====================================
 
 Of run 022's time, the base's detailed route took 1 hour 19 minutes and the
@@ -154,3 +168,14 @@ an ECO room, and had reached global route when this page was written. Its
 record gives the seven attempts at the tree stage and global route. Run 026
 redesigned the ECO patch to 308 cells added and 7 removed; the ECO stage
 has not been built with it.
+
+Mends of the RTL
+================
+
+Run 027 lays out the base after two mends of the RTL, in both revisions:
+the channel memory's release after a burst that the next start closed late,
+and the crossings' sample and commit, which keep a reset's assertion off
+their hold registers. Its database was lost with its machine before its
+sign-off ended. Run 028 rebuilt it from an empty build folder with two
+fixes of the flow, for the clock pin slew and slew misses that run 027's
+sign-off had shown, in 2 hours 18 minutes.

@@ -53,3 +53,11 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 027a,groute,83206 cells,,,,166,,,,"RTL with both mends (channel release, crossings' sample and commit), tree stage with 387 balance stages (one gate clone's 14 registers over 94 x 487 um made the latest tap); global route kept 166 overflowed GCells after 50 extra iterations, about 100 at the east end of C12 under column A and about 40 in S under column A; stopped there"
 027,cts,83206 cells,0.90,0.00,0.38,,,,,"wide clusters halved whatever their size, C12 under column A held to 70 during global placement; placement estimate at ss: clock check passed, insertion 3.811 ns, port spread 0.211 ns, SRAM pins -0.122 to +0.148 ns; 78 gates, 876 clkbuf_16, 59 clkinv_16, 237 balance stages"
 027,groute,83206 cells,0.76,0.00,0.38,0,,,,"overflow cleared between 15 and 20 extra iterations (238, 48 and 21 after 5, 10 and 15); setup and hold at the global route estimate"
+027,route,83206 cells,,,,,0,,,"detailed route without violations in 1 h 44 min, antenna rounds 121, 17 and 3 diodes"
+027,repair,83206 cells,0.09,0.00,0.07,,,,,"two routed repair rounds at the flow's extraction: before round 1 +0.246/+0.071 ns and 428 slew violators at ss, after round 1 +0.102/+0.070 and 163, after round 2 and antennas +0.090/+0.071 and 50"
+027,final,97730 cells,,,,,,,47.4,"final database; sign-off cut off with its machine before DRC and its project check ended, no verdict: clocks failed (clock pin slew 160.17 ps at tt on the core reset synchronizer's two flops), electrical open (50/6/5 slew pins, worst 1.351 ns), size open, the rest that it printed passed; database lost"
+028,cts,83206 cells,0.89,0.00,0.38,,,,,"1a83e64 from an empty build folder: wide clusters halved down to single registers; 126 taps (30 for ungated registers), 118 delayed by 243 clkbuf_16 stages, tap means 3.532 to 3.773 ns; the core reset synchronizer on a tap of its own"
+028,groute,83206 cells,0.76,0.00,0.38,0,,,,"overflow cleared after 17 extra iterations"
+028,route,83206 cells,,,,,1,,,"30 iterations in 54 min, one met4 spacing violation left at pin din0[11] of u_llr1's SRAM (net u_llr1/sram_in_stub27899), cleared by the detailed route of routed repair round 1"
+028,repair,83206 cells,0.17,0.00,0.09,,0,,,"three routed repair rounds at the flow's extraction: before them +0.164/+0.090 ns and 403 slew violators at ss, before round 2 +0.195/+0.089 and 124, before round 3 +0.192/+0.089 and 65, after round 3 and antennas (45 diodes) +0.167/+0.089 and 49"
+028,final,97723 placed cells,0.16,0.00,0.09,,0,0.645,47.3,"sign-off at ss/ff with its own extraction: setup +0.160 ns, hold +0.089 ns; slew 49/3/1 pins (worst 1.208 ns), clock pin slew 106.6 ps at tt, insertion 4.094 ns, power 127.9 mW, IR drop 0.53%; SIGNOFF OPEN on electrical and size once the pending row of run 027's clock pin slew was gone (the first run failed clocks on that row alone)"
