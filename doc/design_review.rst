@@ -360,7 +360,8 @@ run 017).
      - The floorplan document states where that part goes (free sites
        beside its units at 40 to 55% density, registers on nearby leaves
        with load in hand).
-     - not yet covered: the ECO stage has not been built on run 025
+     - not yet covered: the ECO stage ran on run 028's base, and where
+       the configuration part's cells were placed was not read
    * - C5
      - Gate clones and trunk nodes placed at cluster centres can fall on an
        SRAM, where the net is sized, and detailed placement then moves them

@@ -111,20 +111,18 @@ THRESHOLD register at offset 0x00C of the APB map and the feedback gate
 behind it. Its layout is the base's final database with the change added
 by ``make eco-layout``: ports, pins and their order, the outline, the power
 grid on met5 and the clock tree's buffers are the base's, and sign-off holds
-them to the base database (``[frozen]``). Its 67 new registers join existing
+them to the base database (``[frozen]``). Its 66 new registers join existing
 clock leaves and the existing chains, which grow as in the table above. Only
 the nets that the change touches are routed again, every other net keeping
 the base's wire, and the clock tree keeps its wires but on the leaves that
 gained a register, so the clock latency of the ECO's views differs from the
-base's by a few picoseconds (run 022, release 1.0: latest clk_core register
-4.523 ns against 4.521). The top therefore places both
+base's by some tens of picoseconds (run 028: latest clk_core register
+4.069 ns against the base's 4.094). The top therefore places both
 revisions alike; only the timing views, the netlist, the SPEF and the GDS
 differ. ``make handoff-eco`` writes the ECO's views to ``build/handoff/eco``
 from the ECO stage's final database. No ECO layout has passed sign-off
-(release 1.0, run record 022: setup by 0.202 ns on the port path from
-``smp_start``, whose net the change loads, and slew on demapper nets that the
-repair rounds route round ``u_llr1``), so views written from it are for
-trials at the top only; at ss the ECO misses the input budget of
-``smp_start`` by 0.202 ns, so its timing views ask the top for that input
-that much earlier than the base's do.
+(run record 028: setup misses by 1.640 ns inside the block, on the soft map
+stage through the change's compare cone, and slew on nets that the repair
+rounds route again), so views written from it are for trials at the top
+only.
 With THRESHOLD at 0 the ECO revision behaves as the base.

@@ -163,3 +163,97 @@ looked into further.
 ``.ci/run`` on a clean clone of 17adcd0 with an empty home folder, pinned
 to four CPUs beside the second sign-off run and the ECO stage, passed in
 939 s.
+
+``make handoff`` wrote the base's views from run 028's final database and
+its sign-off parasitics, and ``make handoff-check`` passed on them (51 s).
+
+The ECO revision on run 028's base
+==================================
+
+The ECO's synthesis and patch were rebuilt beside the base's placement
+(``make eco-synth``, ``make eco-prove``: 319 cells added with 66 registers,
+7 removed, equivalent to the resynthesized patched RTL in the first round).
+``make eco-layout`` on run 028's final database stopped at once:
+
+::
+
+    [ERROR FLW-0949] No leaf of port:clk_core drives fewer than 16 registers.
+
+``eco_apply.tcl`` looked for the new registers' clock leaves behind
+buffers only, and the floorplan-designed tree reaches its taps through the
+clkinv_16 trunk and through the clones of each clock gate. From 17adcd0 it
+walks clock nets through pairs of inverters and takes the clones'
+outputs too; ``eco-prove`` passes with it. The stage then ran with 6
+threads beside the base's sign-off. At the ECO stage's own estimates and
+the flow's extraction (setup at ss):
+
+=================================  ===========  ================  ===========
+point                              setup        slew / cap pins   ECO cells
+=================================  ===========  ================  ===========
+placed, before repair              -6.490 ns    1,281 / 41        –
+after repair, placement estimate   -0.075 ns    26 / 0            700
+global route estimate              -2.809 ns    188 / 6           700
+before repair round 1              -4.799 ns    304 / 14          700
+before round 2                     -2.595 ns    148 / 4           979
+before round 3                     -1.972 ns    81 / 0            1,050
+before round 4                     -1.635 ns    74 / 0            1,098
+after round 4                      -1.885 ns    76 / 1            1,138
+=================================  ===========  ================  ===========
+
+``eco/pick_round.py`` kept round 3. The global route detoured 70 of the
+925 changed nets, and each round a few dozen of the nets it routed again
+(45 of 552, 35 of 220). The worst path before round 2 runs through the
+patch's compare cone on the soft map stage, from ``u_dfe_loop/z_re[13]``
+to ``u_dfe_loop/u_demap/tap_select[14]``: 2.6 ns of it are the patch's
+``or4_4`` (1.690 ns) and two slew buffers behind long wires (0.938 and
+1.163 ns), four wire buffers in a row follow, and the capture clock is
+0.54 ns earlier than the launch. The base's soft map stage has 2.113 ns of
+slack, so the patch's cells and wires as placed and routed take about
+3.7 ns (sign-off below: -1.640 ns).
+
+After the antenna session (98 diodes in all) the stage counted 1,196 ECO
+cells (902 added, 5 removed, 289 moved or resized). ``make eco-layout``
+took 2 hours 4 minutes with 6 threads.
+
+``signoff run signoff/ifdfe_eco.toml --record`` took 20 minutes and wrote
+the ECO's figures to ``runs/signoff.csv``:
+
+::
+
+    OPEN  slack        44 of 45 items passed, 206 s
+            fail setup/func/ss_100C_1v60: -1.6397 ns (at least 0), u_dfe_loop/z_re[13]$_DFFE_PP_/Q to u_dfe_loop/u_demap/tap_select[14]$_DFF_P_/D; 80 of 10184 endpoints miss, by 82.68 ns in all
+    FAIL  frozen       7 of 9 items passed, 301 s
+            fail placement: 185 changes: input467 (was 1446.24 1498.72 MX, is 1442.56 1493.28 MX), ...
+            fail listed: 7 frozen.except names that match no change: u_dfe_loop/_2478_, u_dfe_loop/u_demap/_5271_, ...
+    OPEN  goals        5 of 6 items passed, 0 s
+            fail eco_cells: 1278 (at most 400)
+    SIGNOFF FAIL ifdfe-eco (not signed off): 25 passed; failed: frozen; open: size, slack, electrical, goals; not applicable: rebuilt, levels, faults, record
+
+Electrical listed 73 pins over the slew limit at ss_100C_1v60, 45 at
+tt_025C_1v80 and 8 at ff_n40C_1v95 (worst 1.553 ns at
+``u_dfe_loop/u_demap/_5499_/A``); capacitance, hold (+0.088 ns), clocks
+(clock pin slew 116.5 ps, port spread 0.148 ns), DRC, LVS, antennas,
+equivalence, rtl, crossings, bench, coverage (99.9% and 98.7%), mutants
+(86.7% and 95%), power (128.5 mW) and drop (0.54%) passed. The generated
+``[frozen]`` table lets the stage change only the patch's cells, and the
+plan is empty, so every cell that the repair moved or resized fails it;
+its seven removed cells carry the synthesized base's names and match no
+change, while the stage removed five placement buffers. The frozen miss
+is now listed in ``signoff/pending`` with the others, so the next run of
+the same layout would end open; that has not been run.
+
+The project's ECO checks: ``eco-frozen-check``, ``eco-scan-shift`` (9
+chains, 4,460 flops) and ``eco-scan-shift-bad``, ``eco-reset-x`` and
+``eco-reset-x-bad``, ``eco-check-clocks`` (insertion 4.069 ns, port spread
+0.276 ns, SRAM pins -0.188 to +0.129 ns), ``eco-frozen-bad`` and
+``eco-soft-map-slack-bad`` passed; ``eco-soft-map-slack`` failed with the
+setup miss (-1.640 ns over its 80 endpoints). ``make handoff-eco`` was not
+run.
+
+What was not done
+=================
+
+The base's slew and the ECO's setup, slew, size and frozen misses are not
+mended; ``signoff/pending`` lists each with its cause as read here. The
+base's latest register (4.094 ns against run 027's 3.786 ns) was not looked
+into.

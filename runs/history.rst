@@ -53,7 +53,7 @@ size.
 ECO revision
 ============
 
-Every ECO run starts from run 012's final database or a rebuild of it. Setup is sign-off's at
+Every ECO run up to run 022 starts from run 012's final database or a rebuild of it, and run 028 from run 028's base. Setup is sign-off's at
 ss_100C_1v60, and ``eco_cells`` counts the cells added, removed, moved and
 resized against 400.
 
@@ -75,6 +75,8 @@ run    commit              change                               setup at ss  sle
 022    adfbd71             patch mapped for delay on the soft   -0.202 ns    294 / 77 / 28    1,149
                            map and bound units, best round
                            kept
+028    17adcd0             run 028's base (floorplan-designed   -1.640 ns    73 / 45 / 8      1,278
+                           tree) and mended patch
 =====  ==================  ===================================  ===========  ===============  =========
 
 Run 013 wrote no database, and its setup (-0.232 ns) was read at placement
@@ -93,6 +95,8 @@ misses of each run were these:
   0.589 ns), and its third repair round left setup worse than it found it.
 * Run 022 passed the clock checks at 128.7 ps and failed capacitance on one
   pin.
+* Run 028 passed the clock checks at 116.5 ps and failed ``frozen``: the
+  table generated from the patch lets no repair move or resize a base cell.
 
 Two runs stopped before sign-off. Run 020 (bdf52aa) ran round 1 with the
 detour pass and read -0.067 ns and 131 slew violators at the flow's

@@ -18,17 +18,17 @@ ifdfe,wire_length_um,3.00125e+06
 ifdfe-eco,bench_block_cycles,3336
 ifdfe-eco,bench_decision_cycles,2
 ifdfe-eco,bench_latency_cycles,3888
-ifdfe-eco,cell_area_um2,646295
+ifdfe-eco,cell_area_um2,658638
 ifdfe-eco,core_area_um2,3.1266e+06
 ifdfe-eco,die_area_um2,3.20285e+06
-ifdfe-eco,eco_cells,1149
-ifdfe-eco,excepted_endpoints,1532
+ifdfe-eco,eco_cells,1278
+ifdfe-eco,excepted_endpoints,1702
 ifdfe-eco,exceptions,12
-ifdfe-eco,hold_slack_ns,0.067927
+ifdfe-eco,hold_slack_ns,0.087636
 ifdfe-eco,max_delays_ns,72.5
 ifdfe-eco,period_ns,12.5
-ifdfe-eco,power_mw,122.509
-ifdfe-eco,setup_slack_ns,-0.201865
-ifdfe-eco,synth_cells,84061
-ifdfe-eco,timed_endpoints,21341
-ifdfe-eco,wire_length_um,3.06872e+06
+ifdfe-eco,power_mw,128.522
+ifdfe-eco,setup_slack_ns,-1.63968
+ifdfe-eco,synth_cells,84258
+ifdfe-eco,timed_endpoints,21741
+ifdfe-eco,wire_length_um,3.14465e+06
