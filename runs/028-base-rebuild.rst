@@ -247,8 +247,8 @@ chains, 4,460 flops) and ``eco-scan-shift-bad``, ``eco-reset-x`` and
 ``eco-reset-x-bad``, ``eco-check-clocks`` (insertion 4.069 ns, port spread
 0.276 ns, SRAM pins -0.188 to +0.129 ns), ``eco-frozen-bad`` and
 ``eco-soft-map-slack-bad`` passed; ``eco-soft-map-slack`` failed with the
-setup miss (-1.640 ns over its 80 endpoints). ``make handoff-eco`` was not
-run.
+setup miss (-1.640 ns over its 80 endpoints). ``make handoff-eco`` wrote
+the ECO's views and ``make handoff-check`` passed on them (49 s).
 
 What was not done
 =================

@@ -21,8 +21,8 @@ late, which had held `chn_ready` low for good. A reset asserted in the setup
 window of a crossing's load edge can no longer give the other side a
 snapshot that never existed: each crossing samples, commits two edges later
 and clears its request at clock edges. Both revisions have been laid out
-again from the mended RTL and signed off in run 028; neither is signed off
-yet.
+again from the mended RTL and put through sign-off in run 028; neither
+passes yet.
 
 * Base, run 028: not signed off. Its sign-off ends `SIGNOFF OPEN` on two
   listed misses: slew (49 pins over 0.5 ns at ss, 3 at tt, 1 at ff, on nets
