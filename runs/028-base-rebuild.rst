@@ -239,8 +239,13 @@ equivalence, rtl, crossings, bench, coverage (99.9% and 98.7%), mutants
 plan is empty, so every cell that the repair moved or resized fails it;
 its seven removed cells carry the synthesized base's names and match no
 change, while the stage removed five placement buffers. The frozen miss
-is now listed in ``signoff/pending`` with the others, so the next run of
-the same layout would end open; that has not been run.
+is now listed in ``signoff/pending`` with the others, and a second run
+without ``--record`` on the same layout ended:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN ifdfe-eco (not signed off): 26 passed; open: size, frozen, slack, electrical, goals; not applicable: rebuilt, levels, faults
 
 The project's ECO checks: ``eco-frozen-check``, ``eco-scan-shift`` (9
 chains, 4,460 flops) and ``eco-scan-shift-bad``, ``eco-reset-x`` and

@@ -61,4 +61,4 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 028,route,83206 cells,,,,,1,,,"30 iterations in 54 min, one met4 spacing violation left at pin din0[11] of u_llr1's SRAM (net u_llr1/sram_in_stub27899), cleared by the detailed route of routed repair round 1"
 028,repair,83206 cells,0.17,0.00,0.09,,0,,,"three routed repair rounds at the flow's extraction: before them +0.164/+0.090 ns and 403 slew violators at ss, before round 2 +0.195/+0.089 and 124, before round 3 +0.192/+0.089 and 65, after round 3 and antennas (45 diodes) +0.167/+0.089 and 49"
 028,final,97723 placed cells,0.16,0.00,0.09,,0,0.645,47.3,"sign-off at ss/ff with its own extraction: setup +0.160 ns, hold +0.089 ns; slew 49/3/1 pins (worst 1.208 ns), clock pin slew 106.6 ps at tt, insertion 4.094 ns, power 127.9 mW, IR drop 0.53%; SIGNOFF OPEN on electrical and size once the pending row of run 027's clock pin slew was gone (the first run failed clocks on that row alone)"
-028e,eco,84258 cells,-1.64,-82.68,0.09,,0,0.659,,"ECO stage on run 028's final database at 17adcd0 (clock leaves found through the trunk and gate clones): patch 319 added (66 registers) and 7 removed; repair rounds before 1 to 4 at the flow's extraction -4.799, -2.595, -1.972, -1.635 ns, round 3 kept; 1,196 ECO cells by the stage, 1,278 by sign-off; sign-off SIGNOFF FAIL (frozen: 185 base cells moved or resized outside the generated table), open slack (80 endpoints of the soft map stage), electrical (73/45/8), goals, size"
+028e,eco,84258 cells,-1.64,-82.68,0.09,,0,0.659,,"ECO stage on run 028's final database at 17adcd0 (clock leaves found through the trunk and gate clones): patch 319 added (66 registers) and 7 removed; repair rounds before 1 to 4 at the flow's extraction -4.799, -2.595, -1.972, -1.635 ns, round 3 kept; 1,196 ECO cells by the stage, 1,278 by sign-off; sign-off SIGNOFF FAIL (frozen: 185 base cells moved or resized outside the generated table), open slack (80 endpoints of the soft map stage), electrical (73/45/8), goals, size; SIGNOFF OPEN (26 passed) once the frozen miss was listed"

@@ -40,9 +40,10 @@ passes yet.
   compare cone; slew is over on 73, 45 and 8 pins; `eco_cells` is 1,278
   against 400; and `frozen` fails on 185 base cells that the stage's repair
   moved or resized outside the table. DRC, LVS, antennas, equivalence,
-  clocks and hold pass. Every miss is now listed in `signoff/pending`
-  (the frozen row after that run). Of the project's ECO checks, the soft
-  map stage's fails with the setup miss, and the others pass.
+  clocks and hold pass. With the frozen miss listed in `signoff/pending`
+  too, a second sign-off of the same layout ends `SIGNOFF OPEN` (26
+  passed). Of the project's ECO checks, the soft map stage's fails with
+  the setup miss, and the others pass.
 
 ## Targets
 
