@@ -234,6 +234,6 @@ What was not done
 -----------------
 
 The final database was lost with the machine before the sign-off ended, so
-run 027 has no sign-off verdict, and run 028 rebuilds it at the commit that
+run 027 has no sign-off verdict and no layout picture, and run 028 rebuilds it at the commit that
 mends the two failures above. The ECO revision was not laid out on run
 027's base.

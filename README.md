@@ -55,7 +55,7 @@ checks.
 | target | limit | base, run 028 (1a83e64) | ECO, run 028 (17adcd0) | from |
 |---|---|---|---|---|
 | block period, two passes of 16QAM, samples every cycle (`block_cycles`) | 4,096 cycles | 3,336 | 3,336 | bench `test=workload`, sign-off `bench` |
-| latency, last sample to last LLR (`latency_cycles`) | 4,096 cycles | 3,888 (3,343 at the symbol rate in run 022) | 3,888 | bench `test=workload`, `test=symrate` |
+| latency, last sample to last LLR (`latency_cycles`) | 4,096 cycles | 3,888 (3,343 at the symbol rate in run 022, adfbd71) | 3,888 | bench `test=workload`, `test=symrate` |
 | decision recursion (`decision_cycles`) | 2 cycles a symbol | 2 | 2 | bench `test=workload` |
 | clk_core setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 12.5 ns | met, +0.160 ns | missed, -1.640 ns on 80 endpoints of the soft map stage, from `u_dfe_loop/z_re[13]` through the patch's compare cone to `u_dfe_loop/u_demap/tap_select[14]` | sign-off `slack` |
 | pclk setup, scan shift in both clocks, hold at ss and ff in both modes | 20 ns, 40 ns, 50 ps uncertainty | met, hold +0.089 ns | met, hold +0.088 ns | sign-off `slack` |
