@@ -55,6 +55,7 @@ module cfg_sync (
   logic        config_live;
   logic        config_commit;
   logic [1:0]  pclk_wait;
+  logic        config_apb_live;
 
   logic        status_request;
   logic        status_acknowledge;
@@ -130,7 +131,20 @@ module cfg_sync (
     .q     (config_request_sync)
   );
 
-  assign config_capture = (config_request_sync != config_acknowledge);
+  // A core that leaves reset while presetn is asserted may still see the
+  // request of the last transfer before that reset, which the pclk side
+  // clears only at its second edge. So until the core holds a snapshot it
+  // captures only while its copy of presetn, which its own reset holds low,
+  // shows the pclk side out of reset. After the release that request has
+  // been cleared, and the core waits for the next toggle.
+  sync_2ff u_config_apb_live_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (presetn),
+    .q     (config_apb_live)
+  );
+
+  assign config_capture = (config_request_sync != config_acknowledge) && (cfg_valid || config_apb_live);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
