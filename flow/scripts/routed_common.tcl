@@ -63,3 +63,45 @@ proc antenna_rounds {drc_report} {
   }
   return $rounds
 }
+
+# Antenna diodes of the nets given are removed. Returns each diode's name,
+# master, location, orientation and net, for restore_diodes. A diode is a
+# load to the resizer, which buffers it along with the gates: in run 028 a
+# repair buffer took 31 diodes of one long net from three rounds of the
+# route's antenna repair, and 33 pins of that net were over the slew limit at
+# sign-off.
+proc remove_net_diodes {nets} {
+  set removed {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_ANTENNACELL"} {
+        lappend removed [list [$inst getName] [$master getName] [$inst getLocation] [$inst getOrient] \
+          [$net getName] [[$iterm getMTerm] getName]]
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  return $removed
+}
+
+# The diodes that remove_net_diodes took off nets that are not routed again
+# go back where they were. Returns how many.
+proc restore_diodes {removed rerouted} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach diode $removed {
+    lassign $diode name master location orient net_name pin
+    if {[dict exists $rerouted $net_name]} {
+      continue
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    [$inst findITerm $pin] connect [$block findNet $net_name]
+    incr count
+  }
+  return $count
+}

@@ -46,6 +46,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Diodes of the nets over the slew limit go before the repair, so that no
+# buffer takes them. Those of the nets that the repair leaves alone come
+# back before legalization.
+set violators {}
+foreach net [slew_violator_nets] {
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
+    lappend violators $db_net
+  }
+}
+set diodes [remove_net_diodes $violators]
+utl::info FLW 967 "Routed repair: [llength $diodes] diodes of [llength $violators] nets over the slew limit removed"
+
 # Repair
 # Only buffers may be chosen, so that repair resizes no
 # logic: resizing 1,145 cells of run 008 sent 3,804 nets back to the router,
@@ -76,6 +89,7 @@ if {$pass eq "apply"} {
   error "REPAIR_PASS is $pass, not plan or apply"
 }
 global_route -start_incremental
+
 # The margins here are smaller than before routing (20% of the slew and
 # capacitance limits, 0.1 ns of hold), since the parasitics are extracted
 # ones: with those margins, run 008's trial sent 2,479 nets back to the
@@ -89,17 +103,28 @@ unset_dont_use [get_lib_cells *]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Only new and resized cells move in legalization
-set held {}
 set changed {}
+set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  } else {
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set changed_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+set restored [restore_diodes $diodes $changed_nets]
+utl::info FLW 968 "Routed repair: $restored diodes restored on nets that are not routed again"
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
 }
 source $::env(FLOW_DIR)/scripts/tie_padding.tcl
@@ -132,7 +157,9 @@ if {$pass eq "plan"} {
   utl::info FLW 964 "Routed repair, plan: [dict size $touched] nets listed"
   exit
 }
+set dropped [remove_net_diodes [dict values $touched]]
 destroy_wires [dict values $touched]
+utl::info FLW 969 "Routed repair: [llength $dropped] diodes of the nets routed again removed"
 utl::info FLW 961 "Routed repair: [llength $changed] new or resized cells, $removed removed, [dict size $touched] nets routed again"
 
 global_route -end_incremental -allow_congestion \
