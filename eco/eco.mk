@@ -213,9 +213,9 @@ ECO_STAGE ?= 1_synth
 ECO_DB_IN ?= $(BASE_RESULTS)/$(ECO_STAGE).odb
 
 eco-apply:
-	cd $(PROJECT_DIR) && rm -f $(ECO_PATCH_DIR)/$(ECO_STAGE).odb
+	cd $(PROJECT_DIR) && rm -f $(ECO_PATCH_DIR)/$(ECO_STAGE).odb $(ECO_PATCH_DIR)/$(ECO_STAGE)_removed.txt
 	cd $(PROJECT_DIR) && ECO_DB_IN=$(ECO_DB_IN) ECO_DB_OUT=$(ECO_PATCH_DIR)/$(ECO_STAGE).odb ECO_PATCH=$(ECO_PATCH) \
-	  ECO_SCAN_REPORT=$(ECO_PATCH_DIR)/$(ECO_STAGE)_scan_chains.txt \
+	  ECO_SCAN_REPORT=$(ECO_PATCH_DIR)/$(ECO_STAGE)_scan_chains.txt ECO_REMOVED_LIST=$(ECO_PATCH_DIR)/$(ECO_STAGE)_removed.txt \
 	  $(ECO_OPENROAD) eco/eco_apply.tcl 2>&1 | tee $(ECO_PATCH_DIR)/$(ECO_STAGE)_apply.log
 	cd $(PROJECT_DIR) && test -s $(ECO_PATCH_DIR)/$(ECO_STAGE).odb
 	cd $(PROJECT_DIR) && ! grep -q "^\[ERROR" $(ECO_PATCH_DIR)/$(ECO_STAGE)_apply.log
@@ -428,22 +428,40 @@ eco-layout-finish:
 # the layout's own cell report never rewrites it (run 022's sign-off was
 # judged against a table made from the result that it judged).
 ECO_FROZEN_PLAN = eco/frozen_plan.txt
-ECO_FROZEN      = python3 scripts/eco_frozen.py $(ECO_PATCH) $(ECO_FROZEN_PLAN) $(ECO_PATCH_DIR)/base_synth.txt
+ECO_FROZEN      = python3 scripts/eco_frozen.py $(ECO_PATCH) $(ECO_FROZEN_PLAN) $(ECO_START_DUMP) $(ECO_START_REMOVED)
 
-.PHONY: eco-frozen eco-frozen-check eco-frozen-bad
-eco-frozen:
-	cd $(PROJECT_DIR) && test -s $(ECO_PATCH) && $(ECO_FROZEN) signoff/ifdfe_eco_frozen.toml
+# The base cells that the patch removes are those that eco_apply.tcl's dead
+# logic pass removes from the start database, the base's final one, which
+# the layout stage patches the same way. The synthesized base's names miss
+# the buffers that the flow put among them: in run 028 the patch listed 7
+# cells that keep loads in the final database, and the stage removed 5
+# placement buffers instead.
+ECO_START_DB      = $(BASE_RESULTS)/6_final.odb
+ECO_START_REMOVED = $(ECO_PATCH_DIR)/6_final_removed.txt
+ECO_START_DUMP    = $(ECO_PATCH_DIR)/base_final.txt
 
-# The committed table must be what the patch and the plan give now.
-eco-frozen-check:
-	cd $(PROJECT_DIR) && test -s $(ECO_PATCH) && $(ECO_FROZEN) build/eco/ifdfe_eco_frozen.toml
+.PHONY: eco-frozen eco-frozen-check eco-frozen-bad eco-frozen-inputs
+eco-frozen-inputs:
+	cd $(PROJECT_DIR) && test -s $(ECO_PATCH) && test -s $(ECO_START_DB)
+	$(MAKE) --no-print-directory eco-apply ECO_STAGE=6_final ECO_DB_IN=$(ECO_START_DB) > /dev/null
+	cd $(PROJECT_DIR) && test -f $(ECO_START_REMOVED)
+	cd $(PROJECT_DIR) && DUMP_DB=$(ECO_START_DB) DUMP_OUT=$(ECO_START_DUMP) $(ECO_DUMP) > /dev/null
+	cd $(PROJECT_DIR) && test -s $(ECO_START_DUMP)
+
+eco-frozen: eco-frozen-inputs
+	cd $(PROJECT_DIR) && $(ECO_FROZEN) signoff/ifdfe_eco_frozen.toml
+
+# The committed table must be what the patch, its pass on the start database
+# and the plan give now.
+eco-frozen-check: eco-frozen-inputs
+	cd $(PROJECT_DIR) && $(ECO_FROZEN) build/eco/ifdfe_eco_frozen.toml
 	cd $(PROJECT_DIR) && cmp build/eco/ifdfe_eco_frozen.toml signoff/ifdfe_eco_frozen.toml \
 	  || { echo "eco-frozen-check: signoff/ifdfe_eco_frozen.toml is not what make eco-frozen writes"; exit 1; }
 
 # A plan that names a clock buffer or a clock gate must be refused.
-eco-frozen-bad:
+eco-frozen-bad: eco-frozen-inputs
 	cd $(PROJECT_DIR) && for plan in tests/cases/eco_frozen_bad/*.txt; do \
-	  if python3 scripts/eco_frozen.py $(ECO_PATCH) $$plan $(ECO_PATCH_DIR)/base_synth.txt build/eco/frozen_bad.toml \
+	  if python3 scripts/eco_frozen.py $(ECO_PATCH) $$plan $(ECO_START_DUMP) $(ECO_START_REMOVED) build/eco/frozen_bad.toml \
 	      > build/eco/frozen_bad.log 2>&1; then echo "eco-frozen-bad: $$plan was accepted"; exit 1; fi; \
 	  grep "refused" build/eco/frozen_bad.log || exit 1; done
 	@echo "eco-frozen-bad: every plan with a clock cell was refused"

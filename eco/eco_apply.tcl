@@ -561,6 +561,12 @@ foreach name $listed {
   }
 }
 utl::info FLW 9511 "Removed [llength $removed] cells, $unlisted of them not in the patch's list; $kept listed cells stay."
+utl::info FLW 9515 "Removed cells: [lsort $removed]"
+if {[info exists ::env(ECO_REMOVED_LIST)]} {
+  set stream [open $::env(ECO_REMOVED_LIST) w]
+  puts $stream [join [lsort $removed] "\n"]
+  close $stream
+}
 
 # Scan
 if {$scan} {

@@ -65,6 +65,44 @@ proc cell_count {label} {
       [expr {$added + $removed + $moved}] of $::cell_limit"
   }
 }
+# Base cells that a repair resized get their base masters back, before any
+# legalization, so that no base cell is resized or moved. The resizer cannot
+# hold base cells while it buffers, since it stops on a buffer before a held
+# load (RSZ-3006), and the [frozen] table lets only the plan's cells change:
+# in run 028 the stage's repairs resized 109 base cells and moved 180, and
+# sign-off's frozen check failed on them. Returns how many went back.
+proc restore_base_masters {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::base_cells $name]} {
+      continue
+    }
+    set master [lindex [dict get $::base_cells $name] 0]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr count
+    }
+  }
+  return $count
+}
+
+# The patch's own cells and the stage's buffers are sized up along the worst
+# paths, with every base cell held, after a restore_base_masters
+proc size_new_cells {} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::base_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -setup_margin 0 -repair_tns 100 -max_passes 100 -verbose
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+}
+
 # The base's cells as the stage found them, for the count in a later session:
 # one line a cell with its name, master, place and orientation.
 proc write_base_cells {file_name} {

@@ -201,27 +201,12 @@ eco_timing placed
 # drives. Sizing them up costs no cell, so they are sized first, with every
 # base cell held (run 011's database: setup through the new cells from
 # -13.69 to -2.74 ns with placement parasitics, 40 cells sized up).
-set eco_names {}
-foreach name $eco_added {
-  dict set eco_names $name 1
-}
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {![dict exists $eco_names [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
-repair_timing -setup -sequence "sizeup,swap" -skip_last_gasp -setup_margin 0 -repair_tns 100 -max_passes 100 -verbose
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
-}
+size_new_cells
 estimate_parasitics -placement
 eco_timing sized
 
-# Then buffers and base cells, where the change needs them. A base cell that
-# repair resizes counts as moved. (Holding base cells here stops
-# repair_design, which cannot put a buffer before a held load: RSZ-3006.)
+# Then buffers, where the change needs them. Base cells that the repair
+# resizes get their masters back after each step (restore_base_masters).
 # Every net that the ECO left alone is held, so that repair mends what the
 # change broke and nothing that the base's own closure left. Slew and
 # capacitance are repaired on every net that a new cell drives or loads.
@@ -258,6 +243,7 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+utl::info FLW 977 "Slew repair: [restore_base_masters] base cells back to their masters"
 
 # Nets that repair_design added are driven by new buffers
 foreach inst [$block getInsts] {
@@ -275,6 +261,8 @@ repair_timing -hold -hold_margin 0.02 -verbose
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+utl::info FLW 977 "Timing repair: [restore_base_masters] base cells back to their masters"
+size_new_cells
 
 set eco_added {}
 foreach inst [$block getInsts] {

@@ -17,8 +17,9 @@
 # differ from the base's repair:
 # * The base's repair inserts buffers only, so as to resize no logic. Run
 #   015's violating paths need their gates sized, so timing repair here may
-#   size any cell on them and insert buffers. Resized base cells count as
-#   moved in the ECO's size.
+#   size the patch's cells and the stage's buffers and insert buffers. Base
+#   cells that it resizes get their masters back (restore_base_masters), and
+#   the new cells are sized again with the base held.
 # * The placement check leaves the ties' padding out, as the first session
 #   does (eco_layout.tcl, check_legal): the base's antenna repair put a diode
 #   against a tie, u_soft/u_macro_105, which the kit's DRC passes.
@@ -97,6 +98,7 @@ unset_dont_use [get_lib_cells sky130_fd_sc_hd__buf_*]
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4}]
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+utl::info FLW 977 "Slew repair: [restore_base_masters] base cells back to their masters"
 repair_slew_leftovers {} 0
 unset_dont_use [get_lib_cells *]
 set_dont_use [get_lib_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4}]
@@ -104,6 +106,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_gate_cloning -setup_margin 0.05 \
   -repair_tns 100 -max_passes 100 -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
+utl::info FLW 977 "Timing repair: [restore_base_masters] base cells back to their masters"
+size_new_cells
 unset_dont_use [get_lib_cells *]
 set_dont_use $::env(DONT_USE_CELLS)
 
