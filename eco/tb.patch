@@ -502,8 +502,57 @@
            for (int i = 0; i < BLOCK_SAMPLES; i++) begin
              sample_item item;
              item.data = pool.samples[pool.block_sample[block] + i][23:0];
-@@ -1984,6 +2011,259 @@
-     core_reset_sweep(41);
+@@ -1989,7 +2016,9 @@
+   // assertion, with presetn held far past its minimum. The core must take no stream beat until
+   // presetn is released, raise its ready outputs in time after that, and run the burst offered
+   // from its release with the default configuration. The prior configuration differs from the
+-  // defaults in the modulation and the tag, so a stale snapshot shows in the beat count.
++  // defaults in the modulation and the tag, so a stale snapshot shows in the beat count. Its
++  // THRESHOLD zeroes every symbol, so a stale threshold shows in pass 2's LLRs. Of the case's
++  // blocks with CTRL 1 only those of the first such burst have LLRs that change with it.
+   // The delay grows with the cube of the step number, so that half of the steps fall in the
+   // first 7.5 ns, where the core's release can still meet the last transfer before presetn.
+   // Times are counted in units of 50 ps. The both_resets run ends with this one, because the
+@@ -2003,6 +2032,7 @@
+   localparam logic [1:0] PRIOR_CTRL = 2'b11;
+   localparam logic [7:0] PRIOR_TAG_BASE = 8'hB9;
+   localparam logic [7:0] TAG_BASE_DEFAULT = 8'h00;
++  localparam logic [5:0] PRIOR_THRESHOLD = 6'd63;
+ 
+   // First cycle in which each ready output was seen high while the watch is armed, and the
+   // stream beats taken under presetn
+@@ -2036,7 +2066,10 @@
+     require_whole_blocks(c);
+     foreach (c.block_burst[k]) begin
+       if (c.burst_ctrl[c.block_burst[k]] == PRIOR_CTRL) prior_blocks.push_back(k);
+-      if (c.burst_ctrl[c.block_burst[k]] == CTRL_DEFAULT) default_blocks.push_back(k);
++      if (c.burst_ctrl[c.block_burst[k]] == CTRL_DEFAULT &&
++          (default_blocks.size() == 0 || c.block_burst[k] == c.block_burst[default_blocks[0]])) begin
++        default_blocks.push_back(k);
++      end
+     end
+     if (prior_blocks.size() == 0 || default_blocks.size() == 0) begin
+       stop_on_broken_case($sformatf("case %s needs blocks with CTRL %0d and with CTRL %0d", c.name, PRIOR_CTRL,
+@@ -2087,6 +2120,9 @@
+       burst_ctrl_cycle[0] = written;
+       core_reset_release();
+       wait_traffic_done();
++      apb_write(ADDR_THRESHOLD, {26'h0, PRIOR_THRESHOLD});
++      apb_expect(ADDR_THRESHOLD, {26'h0, PRIOR_THRESHOLD}, 0);
++      wait_cycles(CONFIG_ADVANCE);
+ 
+       // Both resets at a random phase
+       // Every reset change below falls 37 ps off the 50 ps grid that holds both clocks' edges, so
+@@ -2113,6 +2149,7 @@
+       #(TIME_UNIT_NS * lead_units * 1ns);
+       presetn = 1'b0;
+       tag_base_value = '0;
++      threshold_value = '0;
+       smp_ready_rise = -1;
+       chn_ready_rise = -1;
+       beats_in_apb_reset = 0;
+@@ -2184,6 +2221,259 @@
+                    RESET_SWEEP_STEPS, earliest_rise, latest_rise, READY_RELEASE_EDGE));
    endtask
  
 +  // ECO revision: zeroed feedback
@@ -762,7 +811,7 @@
    // Main sequence
    initial begin : main
      if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.5;
-@@ -2002,18 +2282,37 @@
+@@ -2202,18 +2492,37 @@
      case (test_name)
        "workload": run_workload();
        "symrate": run_symrate();
@@ -803,6 +852,6 @@
 +        run_apb_reset();
 +        eco_apb_reset_sweep(16);
 +      end
-       "both_resets": run_both_resets();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase
+       "both_resets": begin
+         run_both_resets();
+         run_core_reset_in_apb_reset(1);

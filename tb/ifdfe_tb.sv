@@ -1984,6 +1984,206 @@ module ifdfe_tb;
     core_reset_sweep(41);
   endtask
 
+  // Core reset released under presetn
+  // rst_core_n is asserted ahead of presetn and released at a swept delay after presetn's
+  // assertion, with presetn held far past its minimum. The core must take no stream beat until
+  // presetn is released, raise its ready outputs in time after that, and run the burst offered
+  // from its release with the default configuration. The prior configuration differs from the
+  // defaults in the modulation and the tag, so a stale snapshot shows in the beat count.
+  // The delay grows with the cube of the step number, so that half of the steps fall in the
+  // first 7.5 ns, where the core's release can still meet the last transfer before presetn.
+  // Times are counted in units of 50 ps. The both_resets run ends with this one, because the
+  // bench already has the twelve runs that sign-off allows.
+  localparam int RESET_SWEEP_STEPS = 24;
+  localparam int RESET_SWEEP_UNITS = 1200;
+  localparam real TIME_UNIT_NS = 0.05;
+  localparam real APB_RESET_HOLD_NS = 3500.0;
+  localparam int READY_RELEASE_EDGE = 7;
+  localparam int READY_RELEASE_CYCLES = 16;
+  localparam logic [1:0] PRIOR_CTRL = 2'b11;
+  localparam logic [7:0] PRIOR_TAG_BASE = 8'hB9;
+  localparam logic [7:0] TAG_BASE_DEFAULT = 8'h00;
+
+  // First cycle in which each ready output was seen high while the watch is armed, and the
+  // stream beats taken under presetn
+  bit ready_watch = 1'b0;
+  longint smp_ready_rise = -1;
+  longint chn_ready_rise = -1;
+  int beats_in_apb_reset = 0;
+
+  always @(negedge clk_core) begin : ready_rise_watch
+    if (ready_watch && smp_ready && smp_ready_rise < 0) smp_ready_rise = cycle;
+    if (ready_watch && chn_ready && chn_ready_rise < 0) chn_ready_rise = cycle;
+  end
+
+  always @(posedge clk_core) begin : apb_reset_beats
+    if (ready_watch && rst_core_n && !presetn && ((smp_valid && smp_ready) || (chn_valid && chn_ready))) begin
+      if (beats_in_apb_reset == 0) begin
+        fail($sformatf("stream beat taken while presetn is asserted after a core reset: smp_valid %b smp_ready %b chn_valid %b chn_ready %b",
+                       smp_valid, smp_ready, chn_valid, chn_ready));
+      end
+      beats_in_apb_reset++;
+    end
+  end
+
+  task automatic run_core_reset_in_apb_reset(bit after_run = 0);
+    vector_case c;
+    int prior_blocks[$];
+    int default_blocks[$];
+    int earliest_rise;
+    int latest_rise;
+    load_case(pick_case("channels"), c);
+    require_whole_blocks(c);
+    foreach (c.block_burst[k]) begin
+      if (c.burst_ctrl[c.block_burst[k]] == PRIOR_CTRL) prior_blocks.push_back(k);
+      if (c.burst_ctrl[c.block_burst[k]] == CTRL_DEFAULT) default_blocks.push_back(k);
+    end
+    if (prior_blocks.size() == 0 || default_blocks.size() == 0) begin
+      stop_on_broken_case($sformatf("case %s needs blocks with CTRL %0d and with CTRL %0d", c.name, PRIOR_CTRL,
+                                    CTRL_DEFAULT));
+    end
+    if (cycle + 20000 + 6 * BLOCK_PERIOD * RESET_SWEEP_STEPS > cycle_limit) begin
+      cycle_limit = cycle + 20000 + 6 * BLOCK_PERIOD * RESET_SWEEP_STEPS;
+    end
+    input_pressure = 0;
+    if (!after_run) start_up(8'h00, 0);
+    stop_writer();
+    earliest_rise = READY_RELEASE_CYCLES;
+    latest_rise = -READY_RELEASE_CYCLES;
+
+    for (int step = 0; step < RESET_SWEEP_STEPS; step++) begin
+      int prior_block;
+      int default_block;
+      int expected_count;
+      int offset_units;
+      int lead_units;
+      int delay_units;
+      int first_unit;
+      int last_unit;
+      longint written;
+      longint taken_before;
+      longint released;
+      longint seventh_cycle;
+      longint closed;
+      int rise;
+      string label;
+      prior_block = prior_blocks[step % prior_blocks.size()];
+      default_block = default_blocks[step % default_blocks.size()];
+      offset_units = random_range(0, 1999);
+      lead_units = random_range(int'(4.0 * core_period / TIME_UNIT_NS) + 1, 6400);
+      first_unit = int'(longint'(RESET_SWEEP_UNITS) * step ** 3 / RESET_SWEEP_STEPS ** 3);
+      last_unit = int'(longint'(RESET_SWEEP_UNITS) * (step + 1) ** 3 / RESET_SWEEP_STEPS ** 3) - 1;
+      delay_units = random_range(first_unit, (last_unit > first_unit) ? last_unit : first_unit);
+      label = $sformatf("step %0d, rst_core_n released %0.2f ns after presetn asserted", step, TIME_UNIT_NS * delay_units);
+      last_progress = cycle;
+
+      // Prior configuration and one burst under it
+      core_reset_assert();
+      apb_write(ADDR_CTRL, {30'h0, PRIOR_CTRL});
+      apb_write(ADDR_TAG_BASE, {24'h0, PRIOR_TAG_BASE});
+      written = apb_done_cycle;
+      planned_tag = tag_base_value;
+      plan_block_burst(c, prior_block);
+      burst_ctrl_cycle[0] = written;
+      core_reset_release();
+      wait_traffic_done();
+
+      // Both resets at a random phase
+      // Every reset change below falls 37 ps off the 50 ps grid that holds both clocks' edges, so
+      // the edges counted after presetn's release are never in its time step.
+      @(negedge clk_core);
+      #((TIME_UNIT_NS * offset_units + 0.037) * 1ns);
+      rst_core_n = 1'b0;
+      flush_traffic();
+      for (int i = 0; i < CHANNEL_BEATS; i++) channel_queue.push_back(c.channel[CHANNEL_BEATS * c.block_burst[default_block] + i]);
+      for (int i = 0; i < BLOCK_SAMPLES; i++) begin
+        sample_item item;
+        item.data = c.samples[c.block_sample[default_block] + i][23:0];
+        item.start = i == 0;
+        item.last = i == BLOCK_SAMPLES - 1;
+        item.burst = -1;
+        item.first_of_burst = 0;
+        item.closes_block = 0;
+        item.block = -1;
+        sample_queue.push_back(item);
+      end
+      capture_enable = 1;
+      captured.delete();
+      taken_before = samples_taken;
+      #(TIME_UNIT_NS * lead_units * 1ns);
+      presetn = 1'b0;
+      tag_base_value = '0;
+      smp_ready_rise = -1;
+      chn_ready_rise = -1;
+      beats_in_apb_reset = 0;
+      ready_watch = 1;
+      fork
+        #(TIME_UNIT_NS * delay_units * 1ns) rst_core_n = 1'b1;
+        #(APB_RESET_HOLD_NS * 1ns) presetn = 1'b1;
+      join
+
+      // Nothing taken under presetn
+      released = cycle;
+      if (beats_in_apb_reset > 0) begin
+        note($sformatf("%s: %0d samples and %0d channel beats taken while presetn was asserted", label,
+                       samples_taken - taken_before, channel_taken));
+      end
+      if (smp_ready_rise >= 0 || chn_ready_rise >= 0) begin
+        fail($sformatf("%s: smp_ready rose in cycle %0d and chn_ready in cycle %0d, before presetn's release in cycle %0d",
+                       label, smp_ready_rise, chn_ready_rise, released));
+      end
+
+      // Ready outputs after the release
+      repeat (READY_RELEASE_EDGE) @(posedge pclk);
+      seventh_cycle = cycle;
+      repeat (READY_RELEASE_CYCLES) @(posedge clk_core);
+      @(negedge clk_core);
+      #(core_period * 0.25 * 1ns);
+      ready_watch = 0;
+      if (smp_ready_rise < 0 || chn_ready_rise < 0 || smp_ready_rise > seventh_cycle + READY_RELEASE_CYCLES ||
+          chn_ready_rise > seventh_cycle + READY_RELEASE_CYCLES) begin
+        fail($sformatf("%s: smp_ready rose in cycle %0d and chn_ready in cycle %0d, more than %0d cycles after pclk edge %0d from presetn's release (cycle %0d)",
+                       label, smp_ready_rise, chn_ready_rise, READY_RELEASE_CYCLES, READY_RELEASE_EDGE, seventh_cycle));
+      end else begin
+        rise = int'(((smp_ready_rise > chn_ready_rise) ? smp_ready_rise : chn_ready_rise) - seventh_cycle);
+        if (rise < earliest_rise) earliest_rise = rise;
+        if (rise > latest_rise) latest_rise = rise;
+        note($sformatf("%s, asserted %0.2f ns ahead of it, at phase %0.2f ns: ready outputs up %0d cycles after pclk edge %0d",
+                       label, TIME_UNIT_NS * lead_units, TIME_UNIT_NS * offset_units, rise, READY_RELEASE_EDGE));
+      end
+
+      // The burst with the defaults
+      wait_samples_taken(taken_before + BLOCK_SAMPLES);
+      closed = cycle;
+      while (!(captured.size() > 0 && captured[captured.size() - 1].last) && cycle < closed + 2 * BLOCK_PERIOD) begin
+        @(posedge clk_core);
+      end
+      wait_cycles(20);
+      capture_enable = 0;
+      expected_count = beats_per_block(CTRL_DEFAULT);
+      if (captured.size() != expected_count) begin
+        fail($sformatf("%s: %0d LLR beats for one block, expected %0d of CTRL %0d", label, captured.size(),
+                       expected_count, CTRL_DEFAULT));
+        continue;
+      end
+      for (int j = 0; j < expected_count; j++) begin
+        if (captured[j].tag !== TAG_BASE_DEFAULT || captured[j].last !== (j == expected_count - 1) ||
+            captured[j].data !== c.beats[c.block_beat[default_block] + j][23:0]) begin
+          fail($sformatf("%s: beat %0d: expected data %06h tag %02h last %b, got data %06h tag %02h last %b", label, j,
+                         c.beats[c.block_beat[default_block] + j][23:0], TAG_BASE_DEFAULT, j == expected_count - 1,
+                         captured[j].data, captured[j].tag, captured[j].last));
+          break;
+        end
+      end
+      if (captured[expected_count - 1].taken - closed <= TWO_PASS_LATENCY) begin
+        fail($sformatf("%s: the block ran one pass, %0d cycles from its last sample to its last LLR", label,
+                       captured[expected_count - 1].taken - closed));
+      end
+    end
+    note($sformatf("core reset under presetn over %0d steps: ready outputs up %0d to %0d cycles after pclk edge %0d",
+                   RESET_SWEEP_STEPS, earliest_rise, latest_rise, READY_RELEASE_EDGE));
+  endtask
+
   // Main sequence
   initial begin : main
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 12.5;
@@ -2014,7 +2214,11 @@ module ifdfe_tb;
       "late_start": run_late_start();
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
-      "both_resets": run_both_resets();
+      "both_resets": begin
+        run_both_resets();
+        run_core_reset_in_apb_reset(1);
+      end
+      "core_reset_in_apb_reset": run_core_reset_in_apb_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
