@@ -84,6 +84,12 @@ from = ["u_cfg_sync.config_request", "u_cfg_sync.config_acknowledge", "u_cfg_syn
 reason = "request and acknowledge toggles of the two handshakes, each through a two-flop synchroniser on the receiving clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_apb.second_stage", "presetn"]
+to = ["u_cfg_sync.u_config_apb_live_sync.first_stage"]
+reason = "the APB reset's release, through a two-flop synchroniser on clk_core, so that a core that leaves reset while presetn is asserted takes no snapshot until presetn's release; in scan shift the reset synchroniser is bypassed and presetn reaches it straight"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cfg_sync.config_hold"]
 to = ["u_cfg_sync.cfg_two_pass", "u_cfg_sync.cfg_qam16", "u_cfg_sync.cfg_tag_base"]
