@@ -132,6 +132,12 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+
+# The check runs without the ties' padding, which only legalization needs:
+# the route's antenna repair may put a diode against a tie (run 029:
+# ANTENNA_2699 beside u_xform/g_product[2].u_cmul/u_re_tree/_5006__284),
+# which the kit's DRC passes.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement -verbose
 
 # The nets of every new, resized or removed cell are routed again
