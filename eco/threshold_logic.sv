@@ -50,6 +50,8 @@ module eco_cfg_sync (
   (* net = "u_cfg_sync/config_commit" *)        input  logic       config_commit,
   (* net = "u_cfg_sync/config_request_sync" *)  input  logic       config_request_sync,
   (* net = "u_cfg_sync/config_acknowledge" *)   input  logic       config_acknowledge,
+  (* net = "u_cfg_sync/config_apb_live" *)      input  logic       config_apb_live,
+  (* net = "cfg_valid" *)                       input  logic       cfg_valid,
   (* eco = "u_apb_regs/cfg_threshold" *)        input  logic [5:0] reg_threshold,
   output logic [5:0] cfg_threshold
 );
@@ -70,7 +72,7 @@ module eco_cfg_sync (
     end
   end
 
-  assign capture = config_request_sync != config_acknowledge;
+  assign capture = (config_request_sync != config_acknowledge) && (cfg_valid || config_apb_live);
 
   always_ff @(posedge clk_core) begin
     capture_late <= capture;

@@ -87,10 +87,13 @@ proc remove_net_diodes {nets} {
 }
 
 # The diodes that remove_net_diodes took off nets that are not routed again
-# go back where they were. Returns how many.
+# go back where they were, unconnected, so that legalization finds their
+# sites taken. Returns each one's pin and net for connect_diodes, which runs
+# once the incremental global route has ended: a pin connected while it runs
+# marks the net for routing again.
 proc restore_diodes {removed rerouted} {
   set block [ord::get_db_block]
-  set count 0
+  set pending {}
   foreach diode $removed {
     lassign $diode name master location orient net_name pin
     if {[dict exists $rerouted $net_name]} {
@@ -100,8 +103,15 @@ proc restore_diodes {removed rerouted} {
     $inst setOrient $orient
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
-    [$inst findITerm $pin] connect [$block findNet $net_name]
-    incr count
+    lappend pending [list [$inst findITerm $pin] $net_name]
   }
-  return $count
+  return $pending
+}
+
+proc connect_diodes {pending} {
+  set block [ord::get_db_block]
+  foreach entry $pending {
+    lassign $entry iterm net_name
+    $iterm connect [$block findNet $net_name]
+  }
 }

@@ -117,7 +117,7 @@ foreach inst [$block getInsts] {
   }
 }
 set restored [restore_diodes $diodes $changed_nets]
-utl::info FLW 968 "Routed repair: $restored diodes restored on nets that are not routed again"
+utl::info FLW 968 "Routed repair: [llength $restored] diodes restored on nets that are not routed again"
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -171,6 +171,7 @@ utl::info FLW 961 "Routed repair: [llength $changed] new or resized cells, $remo
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/congestion_routed_repair_$round.rpt
 report_detoured_nets [dict values $touched]
+connect_diodes $restored
 
 set route_args [list -output_drc $reports/5_4_repair_${round}_drc.rpt -verbose 1 \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
