@@ -308,6 +308,10 @@ ECO_LAYOUT_ENV = ECO_DIR=$(PROJECT_DIR)/eco ECO_PATCH=$(PROJECT_DIR)/$(ECO_PATCH
   ECO_SCAN_REPORT=$(PROJECT_DIR)/$(ECO_REPORTS)/eco_scan_chains.txt ECO_BASE_DB=5_base.odb ECO_BASE_SDC=5_base.sdc \
   ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE)
 
+# A detailed route that stops on DRT-1231 runs again with the wire of that
+# pin's net freed (routed_common.tcl, free_no_access_nets).
+NO_ACCESS_PIN = 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p'
+
 eco-layout:
 	$(MAKE) --no-print-directory eco-layout-route
 	$(MAKE) --no-print-directory eco-layout-finish
@@ -320,13 +324,21 @@ eco-layout-route:
 	cd $(PROJECT_DIR) && rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* $(ECO_LOGS)/5_* $(ECO_LOGS)/6_*
 	cd $(PROJECT_DIR) && cp $(ECO_SRAM_VIEWS) $(ECO_WORK)/views/
 	cd $(PROJECT_DIR) && cp $(ECO_ROUTED_IN) $(ECO_RESULTS)/5_base.odb && cp $(ECO_ROUTED_SDC) $(ECO_RESULTS)/5_base.sdc
+	cd $(PROJECT_DIR) && cat /dev/null $$(ls $(dir $(ECO_ROUTED_IN))5_4_no_access_*.txt 2>/dev/null) \
+	  > $(ECO_RESULTS)/5_base_no_access.txt
 	cd $(PROJECT_DIR) && rm -f $(ECO_REPORTS)/eco_base_cells.txt $(ECO_REPORTS)/eco_cells_*.txt
 	cd $(PROJECT_DIR) && if [ $(ECO_GLOBAL_ROUTE) = kept ]; then \
 	  ECO_ROUTE_PASS=plan $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_layout.tcl \
 	    RUN_LOG_NAME_STEM=5_eco_plan && \
 	  ! grep -q "^\[ERROR" $(ECO_LOGS)/5_eco_plan.log && test -s $(ECO_RESULTS)/5_eco_planned.txt || exit 1; fi
-	cd $(PROJECT_DIR) && ECO_ROUTE_PASS=apply $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_layout.tcl \
-	  RUN_LOG_NAME_STEM=5_eco
+	cd $(PROJECT_DIR) && for attempt in 1 2 3; do \
+	  ECO_ROUTE_PASS=apply $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_layout.tcl \
+	    RUN_LOG_NAME_STEM=5_eco; \
+	  test -s $(ECO_RESULTS)/5_eco_routed.odb && break; \
+	  pin=$$(sed -n $(NO_ACCESS_PIN) $(ECO_LOGS)/5_eco.log); \
+	  test -n "$$pin" || exit 1; \
+	  echo "$$pin" >> $(ECO_RESULTS)/5_eco_no_access.txt; \
+	done
 	cd $(PROJECT_DIR) && ! grep -q "^\[ERROR" $(ECO_LOGS)/5_eco.log
 	cd $(PROJECT_DIR) && test -s $(ECO_RESULTS)/5_eco_routed.odb && test -s $(ECO_REPORTS)/eco_base_cells.txt
 
@@ -374,6 +386,7 @@ eco-layout-finish:
 	  $(ECO_LOGS)/5_4_measure_$(ECO_MEASURE_ROUND).log
 	cd $(PROJECT_DIR) && for round in $$(seq $(ECO_REPAIR_FIRST) $(ECO_REPAIR_ROUNDS)); do \
 	  rm -f $(ECO_RESULTS)/5_4_before_$${round}_* $(ECO_RESULTS)/5_4_touched_$$round.txt $(ECO_RESULTS)/5_4_rerouted_$$round.* \
+	    $(ECO_RESULTS)/5_4_no_access_$$round.txt \
 	    $(ECO_RESULTS)/5_4_detoured_$$round.txt $(ECO_LOGS)/5_4_extract_$$round.log $(ECO_LOGS)/5_4_plan_$$round.log \
 	    $(ECO_LOGS)/5_4_detour_$$round.log $(ECO_LOGS)/5_4_repair_$$round.log; done
 	cd $(PROJECT_DIR) && if [ $(ECO_REPAIR_FIRST) = 1 ]; then \
@@ -391,8 +404,14 @@ eco-layout-finish:
 	      RUN_LOG_NAME_STEM=5_4_detour_$$round && \
 	    ! grep -q "^\[ERROR" $(ECO_LOGS)/5_4_detour_$$round.log && test -f $(ECO_RESULTS)/5_4_detoured_$$round.txt; \
 	  else : > $(ECO_RESULTS)/5_4_detoured_$$round.txt; fi && \
-	  REPAIR_ROUND=$$round REPAIR_PASS=apply $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_repair.tcl \
-	    RUN_LOG_NAME_STEM=5_4_repair_$$round && \
+	  for attempt in 1 2 3; do \
+	    REPAIR_ROUND=$$round REPAIR_PASS=apply $(ECO_LAYOUT_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/eco/eco_repair.tcl \
+	      RUN_LOG_NAME_STEM=5_4_repair_$$round; \
+	    test -s $(ECO_RESULTS)/5_4_rerouted_$$round.odb && break; \
+	    pin=$$(sed -n $(NO_ACCESS_PIN) $(ECO_LOGS)/5_4_repair_$$round.log); \
+	    test -n "$$pin" || exit 1; \
+	    echo "$$pin" >> $(ECO_RESULTS)/5_4_no_access_$$round.txt; \
+	  done && \
 	  test -s $(ECO_RESULTS)/5_4_rerouted_$$round.odb || exit 1; \
 	  ! grep -q "^\[ERROR" $(ECO_LOGS)/5_4_repair_$$round.log || exit 1; \
 	done

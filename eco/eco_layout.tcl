@@ -358,33 +358,15 @@ estimate_parasitics -global_routing
 eco_timing global_route
 
 # Detailed route
-# DRT-1231 (a pin without access point) can stop the router. Those nets'
-# wires are destroyed and the route runs again.
+# The nets of pins that a detailed route of the base or of an earlier
+# attempt of this session found without an access point are routed afresh
+# (free_no_access_nets), and eco.mk runs the session again when the route
+# stops on DRT-1231 at another such pin.
+set freed [free_no_access_nets [lsort [glob -nocomplain $::env(RESULTS_DIR)/*no_access*.txt]]]
+utl::info FLW 958 "ECO route: wires of $freed nets with pins that lacked access freed"
 set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1 \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-
-proc route {} {
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
-    if {![catch {detailed_route {*}$::route_args} message]} {
-      return
-    }
-    set nets {}
-    foreach {- inst_name pin_name} [regexp -all -inline {No access point for (\S+)/([^/\s]+) \(} $message] {
-      set inst [$::block findInst $inst_name]
-      if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL" && [[$inst findITerm $pin_name] getNet] ne "NULL"} {
-        lappend nets [[$inst findITerm $pin_name] getNet]
-      }
-    }
-    if {[llength $nets] == 0} {
-      error $message
-    }
-    utl::warn FLW 975 "Detailed route stopped on [llength $nets] pins without access; their wires go and it runs again."
-    destroy_wires $nets
-  }
-  error "detailed route did not complete after $attempt attempts"
-}
-
-route
+detailed_route {*}$route_args
 
 # The antenna rounds run in a session of their own (eco_antennas.tcl), as
 # in the base's repair stage: in run 013 the first round's route in this

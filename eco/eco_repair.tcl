@@ -219,6 +219,8 @@ if {$pass eq "detour"} {
 
 set route_args [list -output_drc $reports/eco_repair_${round}_drc.rpt -verbose 1 \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+set freed [free_no_access_nets [lsort [glob -nocomplain $::env(RESULTS_DIR)/*no_access*.txt]]]
+utl::info FLW 958 "ECO repair: wires of $freed nets with pins that lacked access freed"
 detailed_route {*}$route_args
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_rerouted_$round.odb

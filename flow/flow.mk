@@ -159,7 +159,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 $(STAMPS)/repair.done: $(STAMPS)/repair.key
 	cp $(RESULTS)/5_3_routed.odb $(RESULTS)/5_route.odb
 ifeq ($(ROUTED_REPAIR),1)
-	rm -f $(RESULTS)/5_4_*.spef $(RESULTS)/5_4_touched_*.txt $(RESULTS)/5_4_rerouted_*.odb $(RESULTS)/5_4_repaired.odb $(RESULTS)/5_4_repaired.sdc
+	rm -f $(RESULTS)/5_4_*.spef $(RESULTS)/5_4_touched_*.txt $(RESULTS)/5_4_no_access_*.txt $(RESULTS)/5_4_rerouted_*.odb \
+	  $(RESULTS)/5_4_repaired.odb $(RESULTS)/5_4_repaired.sdc
 	for round in $$(seq 1 $(ROUTED_REPAIR_ROUNDS)); do \
 	  REPAIR_ROUND=$$round $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_extract.tcl \
 	    RUN_LOG_NAME_STEM=5_4_extract_$$round && \
@@ -168,8 +169,15 @@ ifeq ($(ROUTED_REPAIR),1)
 	  REPAIR_ROUND=$$round REPAIR_PASS=plan $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_repair.tcl \
 	    RUN_LOG_NAME_STEM=5_4_plan_$$round && \
 	  test -s $(RESULTS)/5_4_touched_$$round.txt && \
-	  REPAIR_ROUND=$$round REPAIR_PASS=apply $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_repair.tcl \
-	    RUN_LOG_NAME_STEM=5_4_repair_$$round && \
+	  rm -f $(RESULTS)/5_4_no_access_$$round.txt && \
+	  for attempt in 1 2 3; do \
+	    REPAIR_ROUND=$$round REPAIR_PASS=apply $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_repair.tcl \
+	      RUN_LOG_NAME_STEM=5_4_repair_$$round; \
+	    test -s $(RESULTS)/5_4_rerouted_$$round.odb && break; \
+	    pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOGS)/5_4_repair_$$round.log); \
+	    test -n "$$pin" || exit 1; \
+	    echo "$$pin" >> $(RESULTS)/5_4_no_access_$$round.txt; \
+	  done && \
 	  test -s $(RESULTS)/5_4_rerouted_$$round.odb || exit 1; \
 	done
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_antennas.tcl RUN_LOG_NAME_STEM=5_4_antennas

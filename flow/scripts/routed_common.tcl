@@ -115,3 +115,27 @@ proc connect_diodes {pending} {
     $iterm connect [$block findNet $net_name]
   }
 }
+
+# Nets with a pin that a detailed route of this database found without an
+# access point (flow.mk lists them in 5_4_no_access_ROUND.txt) lose their
+# wires, so that the next detailed route reaches them afresh. In run 029 the
+# route of repair round 1 stopped on DRT-1231 at u_xform/source_region's
+# RESET_B as it ripped up the wire of that pin's net, a net that the round
+# had not changed, while the first detailed route had reached the pin from
+# scratch. Returns how many nets had wires.
+proc free_no_access_nets {files} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach file_name $files {
+    set stream [open $file_name]
+    while {[gets $stream pin_name] >= 0} {
+      set inst [$block findInst [file dirname $pin_name]]
+      if {$inst eq "NULL" || [$inst findITerm [file tail $pin_name]] eq "NULL"} {
+        error "no pin $pin_name in the database"
+      }
+      lappend nets [[$inst findITerm [file tail $pin_name]] getNet]
+    }
+    close $stream
+  }
+  return [destroy_wires $nets]
+}

@@ -173,6 +173,10 @@ global_route -end_incremental -allow_congestion \
 report_detoured_nets [dict values $touched]
 connect_diodes $restored
 
+# Nets whose pins an earlier route found without access (free_no_access_nets)
+set freed [free_no_access_nets [lsort [glob -nocomplain $::env(RESULTS_DIR)/5_4_no_access_*.txt]]]
+utl::info FLW 958 "Routed repair: wires of $freed nets with pins that lacked access freed"
+
 set route_args [list -output_drc $reports/5_4_repair_${round}_drc.rpt -verbose 1 \
   -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
