@@ -15,9 +15,7 @@ set base_cells [read_base_cells $reports/eco_base_cells.txt]
 remove_fillers
 source $::env(FLOW_DIR)/scripts/tie_padding.tcl
 
-set freed [free_no_access_nets [lsort [glob -nocomplain $::env(RESULTS_DIR)/*no_access*.txt]]]
-utl::info FLW 958 "ECO antenna rounds: wires of $freed nets with pins that lacked access freed"
-set rounds [antenna_rounds $reports/eco_antennas_drc.rpt]
+set rounds [antenna_rounds $reports/eco_antennas_drc.rpt [lsort [glob -nocomplain $::env(RESULTS_DIR)/*no_access*.txt]]]
 check_antennas -report_file $reports/eco_antennas.log
 utl::info FLW 976 "Antenna repair rounds: $rounds"
 

@@ -9,9 +9,8 @@ set reports $::env(REPORTS_DIR)
 remove_fillers
 source $::env(FLOW_DIR)/scripts/tie_padding.tcl
 
-set freed [free_no_access_nets [lsort [glob -nocomplain $::env(RESULTS_DIR)/5_4_no_access_*.txt]]]
-utl::info FLW 958 "Antenna rounds: wires of $freed nets with pins that lacked access freed"
-antenna_rounds $reports/5_4_antennas_drc.rpt
+utl::info FLW 959 "Antenna rounds: [renumber_diodes] diodes renumbered"
+antenna_rounds $reports/5_4_antennas_drc.rpt [lsort [glob -nocomplain $::env(RESULTS_DIR)/5_4_no_access_*.txt]]
 check_antennas -report_file $reports/routed_repair_antennas.log
 
 filler_placement $::env(FILL_CELLS)

@@ -51,13 +51,17 @@ proc destroy_wires {nets} {
 # session of a repair's or the ECO's own global route, the route after the
 # first diodes stopped with DRT-0352 (runs 010 and 013). A tenth of the ratio
 # is kept in hand, since the flow's own rounds repair to the limit exactly
-# and left one net 0.5% over it (run 009). Returns the number of rounds.
-proc antenna_rounds {drc_report} {
+# and left one net 0.5% over it (run 009). The nets of the pins that the
+# files in no_access list are freed after each diode insertion, just before
+# the route: with one of them freed before it, repair_antennas stopped on
+# signal 11 in run 029. Returns the number of rounds.
+proc antenna_rounds {drc_report {no_access {}}} {
   set route_args [list -output_drc $drc_report -verbose 1 \
     -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
   set rounds 0
   while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas -ratio_margin 10
+    free_no_access_nets $no_access
     detailed_route {*}$route_args
     incr rounds
   }
@@ -138,4 +142,29 @@ proc free_no_access_nets {files} {
     close $stream
   }
   return [destroy_wires $nets]
+}
+
+# Antenna diodes get the names ANTENNA_0 to ANTENNA_N-1 again, in the order
+# of their old numbers. repair_antennas names a new diode after the number of
+# diodes that the block holds, and stops on signal 11 when that name is
+# taken: in run 029 the repair rounds had removed diodes up to ANTENNA_2756
+# and 2,093 were left.
+proc renumber_diodes {} {
+  set diodes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      regexp {(\d+)$} [$inst getName] -> number
+      lappend diodes [list $number $inst]
+    }
+  }
+  set diodes [lsort -integer -index 0 $diodes]
+  foreach entry $diodes {
+    [lindex $entry 1] rename "renumbered_[lindex $entry 0]"
+  }
+  set index 0
+  foreach entry $diodes {
+    [lindex $entry 1] rename "ANTENNA_$index"
+    incr index
+  }
+  return $index
 }
