@@ -52,9 +52,8 @@ proc destroy_wires {nets} {
 # first diodes stopped with DRT-0352 (runs 010 and 013). A tenth of the ratio
 # is kept in hand, since the flow's own rounds repair to the limit exactly
 # and left one net 0.5% over it (run 009). The nets of the pins that the
-# files in no_access list are freed after each diode insertion, just before
-# the route: with one of them freed before it, repair_antennas stopped on
-# signal 11 in run 029. Returns the number of rounds.
+# files in no_access list are freed before each route
+# (free_no_access_nets). Returns the number of rounds.
 proc antenna_rounds {drc_report {no_access {}}} {
   set route_args [list -output_drc $drc_report -verbose 1 \
     -or_seed $::env(OR_SEED) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
