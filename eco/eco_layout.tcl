@@ -190,28 +190,6 @@ proc check_legal {} {
   check_placement -verbose
 }
 
-# Global placement of the patch's logic
-# eco_apply.tcl puts each new cell at the mean of the cells that it connects,
-# where the base leaves few free sites, and legalization alone then spread
-# the compare cone of the soft map stage over places up to 130 um apart, so
-# that its path crossed the same 300 um three times. Placed globally among
-# the held base cells, the new cells move to free room together. The new
-# registers stay at their clock leaves. On run 028's base: 50 of 789
-# changed nets detoured at the global route and setup -1.715 ns at its
-# estimate, against 56 of 825 and -2.688 ns without this step.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"
-      && ([dict exists $base_cells [$inst getName]] || [[$inst getMaster] isSequential])} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-global_placement -skip_initial_place -skip_io -density 0.9 -overflow 0.1
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
 legalize
 check_legal
 
