@@ -148,6 +148,28 @@ nets' wires before the global route starts, then repairs the same way and
 routes. With this, slew at ss went from 321 to 132 pins over the limit (run
 record 012).
 
+Antenna diodes are loads to the resizer, which buffers them along with the
+gates of a net. In run 028 one repair buffer took 31 diodes of a long net
+from three rounds of the route's antenna repair, and 33 pins of that net
+were over the slew limit at sign-off. So a round removes the diodes of the
+nets over the slew limit before it repairs, puts back those of the nets
+that the repair leaves alone, and drops the diodes of every net that it
+routes again. The final antenna rounds add what the new wires need. The
+placement check after legalization leaves out the ties' padding, because
+the route's antenna repair can put a diode against a tie (run 029), which
+the kit's DRC passes.
+
+A detailed route on a routed database can stop on ``DRT-1231`` when it rips
+up the wire of a net whose pin then has no access point, as at
+``u_xform/source_region``'s ``RESET_B`` in run 029, although the first
+detailed route had reached that pin from scratch. ``make repair`` then
+lists the pin and runs the round's apply pass again with that net's wire
+destroyed, and every later route of the database, the ECO stage's
+included, routes the listed nets afresh. Before its rounds, the antenna
+session numbers the diodes from 0 again, because ``repair_antennas`` names
+a new diode after the number of diodes in the block and stops when that
+name is taken.
+
 Extraction runs in a session of its own, and the repair session only reads
 the SPEF. Extraction rewrites the wires in memory, and the detailed router
 then reads wires that end on extension points at off-grid SRAM pins as
@@ -249,10 +271,11 @@ mend such a cell and ran out of memory trying (run record 017).
 ``make eco-layout`` applies the patch to a copy of the base's final
 database. A new register joins the clock leaf of the nearest base flip-flop
 on a leaf with room, and when that flip-flop is over 20 µm away the register
-moves beside it first (run record 019). The first session runs twice, as a
-repair round does. The plan pass patches, sizes the new cells, repairs slew
-on every net that the patch touches and timing through it, legalizes with
-the base's cells held, and lists the changed nets. The apply pass frees
+moves beside it first (run record 019). Each new cell starts at the mean of
+the cells that it connects. The first session runs twice, as a repair round
+does. The plan pass patches, sizes the new cells, repairs slew on every net
+that the patch touches and timing through it, legalizes with the base's
+cells held, and lists the changed nets. The apply pass frees
 those nets' wires, does the same again, and routes only the changed nets,
 globally with no capacity reserve over the kept wires and then in detail
 (``ECO_GLOBAL_ROUTE = kept``). The setting ``full`` routes every signal net
@@ -262,7 +285,16 @@ slew and antenna rules (run 015).
 ``make eco-layout-finish``, which ``make eco-layout`` runs next, then runs
 four repair rounds on the detailed route with the routed wires' extracted
 parasitics (``eco/eco_repair.tcl``). Each round sizes cells and adds buffers,
-and routes only the changed nets again. ``ECO_REPAIR_ROUNDS`` sets the number
+and routes only the changed nets again.
+
+No repair of the stage may resize or move a base cell, because the
+``[frozen]`` table lets only the plan's cells change. The resizer cannot
+hold base cells while it buffers (it stops on a buffer before a held load,
+RSZ-3006), so after each of its steps every base cell that it resized gets
+its master back, before any legalization. The patch's cells and the
+stage's buffers are then sized again with the base held, and in the repair
+rounds a buffer goes halfway along each net that a restored driver leaves
+over the slew limit. ``ECO_REPAIR_ROUNDS`` sets the number
 of rounds and ``ECO_REPAIR_FIRST`` restarts at a later one.
 
 A round can leave timing worse than it found it when its incremental global
@@ -281,13 +313,18 @@ slew, but it took round 1 of run 020 to 2 hours 35 minutes and left 11
 router violations at the iteration limit.
 
 The antenna rounds and fill follow, and then the flow's final steps write
-the revision's GDS, netlist and parasitics. ``make eco-frozen`` writes the
-exceptions of the ``[frozen]`` table from the stage's cell report
-(``signoff/ifdfe_eco_frozen.toml``, generated). ``make eco-signoff`` runs it
-first, so that the sign-off of a clean checkout is judged against the table
-of the layout that it built. It then runs ``signoff run
-signoff/ifdfe_eco.toml`` and the own checks on the ECO's netlist and
-database. Scan shift, four-state reset and soft map slack run with their bad
+the revision's GDS, netlist and parasitics. The ``[frozen]`` table is
+written before the stage (``make eco-frozen``, into the generated
+``signoff/ifdfe_eco_frozen.toml``). Its exceptions are the new registers,
+the cells of ``eco/frozen_plan.txt`` (none), and the base cells that the
+patch removes, as ``eco/eco_apply.tcl`` removes them from the base's final
+database. The synthesized base's names miss the buffers that the flow put
+among them (run 028: the patch named 7 cells, which keep loads in the final
+database, and the stage removed 5 placement buffers). ``make eco-signoff``
+first checks that the committed table is what the patch, its pass on the
+final database and the plan give now (``make eco-frozen-check``). It then
+runs ``signoff run signoff/ifdfe_eco.toml`` and the own checks on the ECO's
+netlist and database. Scan shift, four-state reset and soft map slack run with their bad
 cases, and the soft map check asks for met setup only, since the ECO's gate
 takes the base's 1.5 ns reserve. The clock check runs on the final database
 without a bad case.

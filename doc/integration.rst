@@ -91,15 +91,15 @@ so that the reset pins control the flops directly. Each ``scan_out`` is the
 last flop of its chain ANDed with ``scan_en``, so it reads low in functional
 use, also after reset where a chain ends on a data flop without reset.
 
-Chain lengths in run 028, from the flow's chain report (``scan_chains.txt``
+Chain lengths in run 029, from the flow's chain report (``scan_chains.txt``
 of the final stage for the base, ``eco_scan_chains.txt`` of the ECO stage):
 
 =============  ==========  ==============  ==============
 chain          clock       base            ECO revision
 =============  ==========  ==============  ==============
-0              clk_core    535             537
-1, 3, 5, 7     clk_core    534 each        541 each
-2, 4, 6        clk_core    535 each        541 each
+0              clk_core    535             539
+1, 2, 4, 5, 6  clk_core    535 each        541 each
+3, 7           clk_core    534 each        541 each
 8              pclk        118             136
 =============  ==========  ==============  ==============
 

@@ -427,6 +427,17 @@ to settle. The same flop clears the request, at an edge at which no copy is
 made, so the toggle that the reset forces carries the last whole snapshot
 and the hold register stays put while the core captures it.
 
+Because the request is cleared only at the second ``pclk`` edge after
+``presetn`` asserts, a core that leaves reset in that time could still see
+the request of the last transfer and take the old snapshot. So until the
+core holds a snapshot, it captures only while its own copy of ``presetn``,
+a ``sync_2ff`` that ``rst_core_n`` holds low, shows the pclk side out of
+reset. After the release the request has been cleared, and the core waits
+for the next transfer. The status direction needs no such copy. The pclk
+side first samples the status request at the third ``pclk`` edge after
+``presetn`` is released, at least 40 ns after the release, and the core
+clears it by its second edge after ``rst_core_n`` asserts, within 25 ns.
+
 Each reset asserts asynchronously and releases through its own ``rst_sync``.
 In ``test_mode`` the synchronizers are bypassed.
 

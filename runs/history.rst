@@ -4,7 +4,7 @@ History of the runs
 
 The base revision had the same final database from run 012 to run 022, and
 has been rebuilt since on the floorplan-designed clock tree (run 025) and
-the mended RTL (runs 027 and 028). Neither revision has yet passed sign-off
+the mended RTL (runs 027, 028 and 029). Neither revision has yet passed sign-off
 in any run. This page follows both
 through the runs that changed them, with the figures of each run. The
 reasons and the tool's own lines are in each run's record, and
@@ -36,6 +36,8 @@ run    commit            change                                setup at ss  slew
        31cb327 (RTL)     floorplan, RTL mends
 028    1a83e64           far registers on taps of their own,   +0.160 ns    49 / 3 / 1       4.094 ns
                          three routed repair rounds
+029    840f96b (RTL),    reset mend; rounds take diodes off    -0.251 ns    106 / 21 / 12    3.912 ns
+       0b99bc7 (flow)    the nets they repair
 =====  ================  ====================================  ===========  ===============  =========
 
 From run 012 on, the SRAM address pins are held to the SDC's limit, so the
@@ -48,7 +50,9 @@ tried for each. Run 027's sign-off was cut off with its machine before it
 gave a verdict: clock pin slew failed there at 160.17 ps on the core reset
 synchronizer, and its slack was not read. Run 028 passed the clock check
 and sign-off's clocks, and its sign-off ended ``SIGNOFF OPEN`` on slew and
-size.
+size. Run 029, on the RTL with the reset mend, missed setup by 0.251 ns on
+one endpoint of the transform's multiplier and left more pins over the slew
+limit, most on nets that the repair rounds' routes detoured.
 
 ECO revision
 ============

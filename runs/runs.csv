@@ -62,3 +62,8 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 028,repair,83206 cells,0.17,0.00,0.09,,0,,,"three routed repair rounds at the flow's extraction: before them +0.164/+0.090 ns and 403 slew violators at ss, before round 2 +0.195/+0.089 and 124, before round 3 +0.192/+0.089 and 65, after round 3 and antennas (45 diodes) +0.167/+0.089 and 49"
 028,final,97723 placed cells,0.16,0.00,0.09,,0,0.645,47.3,"sign-off at ss/ff with its own extraction: setup +0.160 ns, hold +0.089 ns; slew 49/3/1 pins (worst 1.208 ns), clock pin slew 106.6 ps at tt, insertion 4.094 ns, power 127.9 mW, IR drop 0.53%; SIGNOFF OPEN on electrical and size once the pending row of run 027's clock pin slew was gone (the first run failed clocks on that row alone)"
 028e,eco,84258 cells,-1.64,-82.68,0.09,,0,0.659,,"ECO stage on run 028's final database at 17adcd0 (clock leaves found through the trunk and gate clones): patch 319 added (66 registers) and 7 removed; repair rounds before 1 to 4 at the flow's extraction -4.799, -2.595, -1.972, -1.635 ns, round 3 kept; 1,196 ECO cells by the stage, 1,278 by sign-off; sign-off SIGNOFF FAIL (frozen: 185 base cells moved or resized outside the generated table), open slack (80 endpoints of the soft map stage), electrical (73/45/8), goals, size; SIGNOFF OPEN (26 passed) once the frozen miss was listed"
+029,cts,83742 cells,0.77,0.00,0.45,,,,,"840f96b (reset mend), every stage redone since the RTL changed: 122 taps (25 for ungated registers), 100 delayed by 203 clkbuf_16 stages, tap means 3.439 to 3.745 ns"
+029,groute,83742 cells,0.60,0.00,0.51,0,,,,"overflow cleared after 38 extra iterations"
+029,route,83742 cells,,,,,2,,,"30 iterations, detailed route 35 min; two met4 spacing violations at u_llr1's SRAM pin stub u_llr1/sram_in_stub28130, cleared by repair round 1"
+029,repair,83742 cells,-0.25,-0.25,0.09,,0,,,"three rounds that move diodes off the nets they repair and drop those of the nets they route again: before them -1.456/+0.095 ns and 545 slew violators at ss, before round 2 -0.254/+0.091 and 163, before round 3 -0.268/+0.091 and 135, after round 3 and antennas (173 diodes) -0.248/+0.091 and 106; round 1's route retried once with the net of u_xform/source_region's RESET_B freed (DRT-1231); antenna session run on its own after a signal 11 in repair_antennas (diode names), stamp set by hand"
+029,final,97848 placed cells,-0.25,-0.25,0.09,,0,0.647,47.5,"sign-off: setup -0.251 ns on 1 endpoint (u_xform/g_product[1].u_cmul/re_sum_q[23]), hold +0.091 ns; slew 106/21/12 pins (worst 1.801 ns), clock pin slew 106.2 ps, power 127.6 mW, IR drop 0.53%; SIGNOFF FAIL on crossings (an entry naming presetn) and slack"
