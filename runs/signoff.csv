@@ -2,19 +2,19 @@ name,figure,value
 ifdfe,bench_block_cycles,3336
 ifdfe,bench_decision_cycles,2
 ifdfe,bench_latency_cycles,3888
-ifdfe,cell_area_um2,644673
+ifdfe,cell_area_um2,646556
 ifdfe,core_area_um2,3.1266e+06
 ifdfe,die_area_um2,3.20285e+06
-ifdfe,excepted_endpoints,1658
+ifdfe,excepted_endpoints,1680
 ifdfe,exceptions,12
-ifdfe,hold_slack_ns,0.089123
+ifdfe,hold_slack_ns,0.090905
 ifdfe,max_delays_ns,72.5
 ifdfe,period_ns,12.5
-ifdfe,power_mw,127.927
-ifdfe,setup_slack_ns,0.159909
-ifdfe,synth_cells,83206
-ifdfe,timed_endpoints,21347
-ifdfe,wire_length_um,3.00125e+06
+ifdfe,power_mw,127.565
+ifdfe,setup_slack_ns,-0.251333
+ifdfe,synth_cells,83742
+ifdfe,timed_endpoints,21366
+ifdfe,wire_length_um,3.0031e+06
 ifdfe-eco,bench_block_cycles,3336
 ifdfe-eco,bench_decision_cycles,2
 ifdfe-eco,bench_latency_cycles,3888

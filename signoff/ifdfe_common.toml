@@ -85,9 +85,9 @@ reason = "request and acknowledge toggles of the two handshakes, each through a 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rst_apb.second_stage", "presetn"]
+from = ["u_rst_apb.second_stage"]
 to = ["u_cfg_sync.u_config_apb_live_sync.first_stage"]
-reason = "the APB reset's release, through a two-flop synchroniser on clk_core, so that a core that leaves reset while presetn is asserted takes no snapshot until presetn's release; in scan shift the reset synchroniser is bypassed and presetn reaches it straight"
+reason = "the APB reset's release, through a two-flop synchroniser on clk_core, so that a core that leaves reset while presetn is asserted takes no snapshot until presetn's release"
 
 [[crossing]]
 scheme = "qualified"
