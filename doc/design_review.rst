@@ -28,7 +28,8 @@ its model (``model/test_eco.py`` in the patched copy).
 Each row also names the run in which its tests last passed. The base's bench
 runs, coverage and mutants are sign-off checks, and passed in run 022
 (``make signoff`` on a clean checkout of adfbd71, release 1.0), as in runs
-016 and 018. The ECO's
+016 and 018, and again in run 029's base sign-off on the RTL with the reset
+mend. The ECO's
 bench runs, coverage and mutants passed in the ECO's sign-off of run 022, as
 in runs 017 and 019. Model tests,
 the bound flow-control checks and the crossing bench are part of ``make
