@@ -57,7 +57,7 @@ limit, most on nets that the repair rounds' routes detoured.
 ECO revision
 ============
 
-Every ECO run up to run 022 starts from run 012's final database or a rebuild of it, and run 028 from run 028's base. Setup is sign-off's at
+Every ECO run up to run 022 starts from run 012's final database or a rebuild of it, runs 028 and 029t from run 028's base, and run 029e from run 029's. Setup is sign-off's at
 ss_100C_1v60, and ``eco_cells`` counts the cells added, removed, moved and
 resized against 400.
 
@@ -81,6 +81,10 @@ run    commit              change                               setup at ss  sle
                            kept
 028    17adcd0             run 028's base (floorplan-designed   -1.640 ns    73 / 45 / 8      1,278
                            tree) and mended patch
+029t   7e2dd5a             trial on run 028's base: base        -1.167 ns    24 at ss         898
+                           masters restored after each repair   (stage)      (stage)
+029e   d604306             run 029's base, reset mend in the    -1.448 ns    50 at ss         874
+                           patch; not signed off                (stage)      (stage)          (stage)
 =====  ==================  ===================================  ===========  ===============  =========
 
 Run 013 wrote no database, and its setup (-0.232 ns) was read at placement
@@ -101,6 +105,12 @@ misses of each run were these:
   pin.
 * Run 028 passed the clock checks at 116.5 ps and failed ``frozen``: the
   table generated from the patch lets no repair move or resize a base cell.
+* Run 029t, a trial on run 028's base with base masters restored after
+  each repair and the table written from the patch's pass on the final
+  database, passed ``frozen`` (run alone); its other checks were not run,
+  and its figures are the stage's at the flow's extraction.
+* Run 029e's antenna session and final steps had not ended when its record
+  was written, and it was not signed off; its figures are the stage's.
 
 Two runs stopped before sign-off. Run 020 (bdf52aa) ran round 1 with the
 detour pass and read -0.067 ns and 131 slew violators at the flow's
