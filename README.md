@@ -36,8 +36,8 @@ this RTL in run 029, and neither revision passes sign-off yet.
   project's own checks (clock insertion 3.912 ns against 4.50, soft map
   stage 1.92 ns against its 1.5 ns reserve). Its sign-off ends
   `SIGNOFF OPEN` with setup, slew and size listed in `signoff/pending`.
-* ECO, run 029: not signed off, and the stage's final steps were cut off
-  by the end of the working session. The patch with the mended capture
+* ECO, run 029: not signed off. Its antenna session and final steps had
+  not ended when these figures were recorded. The patch with the mended capture
   (320 cells added with 66 registers, 7 removed) is proved equivalent to
   the patched RTL on the synthesized base. On run 029's final database the
   stage kept repair round 3, which read setup -1.448 ns on the soft map
@@ -66,13 +66,13 @@ d604306 on that database, which was not signed off (run record 029).
 | mutants caught | 85% and 70% | 86.7% and 90% | not run on this RTL (run 028: 86.7% and 95%) | sign-off `mutants` |
 | cells | about 39,000 (the requirements' estimate), synthesis at most 1.5 times (58,500) | missed: 83,742 after synthesis, 80,577 as the check counts them, 2.07 times the estimate (97,848 placed in the final database) | not read for this patch (run 028: 84,258 after synthesis of the patched RTL, 81,054 as counted) | sign-off `size`, signoff/pending |
 | ECO size: cells added, removed, moved and resized | 400 | – | 874 by the stage's count after the kept round, before its antenna session: 864 added, 10 removed, no base cell moved or resized; sign-off not run (run 028: 1,278) | sign-off `goals` (`eco_cells`) |
-| frozen against the base: ports, pins, pin order, outline, clock tree, placement, met5 and via4 | unchanged but the listed cells | – | FROZEN_VALUE | sign-off `frozen` |
+| frozen against the base: ports, pins, pin order, outline, clock tree, placement, met5 and via4 | unchanged but the listed cells | – | not run on this layout; passed on the stage's trial on run 028's base (sign-off's frozen check run alone), with the table written from the patch's pass on the final database | sign-off `frozen` |
 | outline | die area 3,202,800 to 3,202,900 µm² at 46% ± 2 | 3,202,852 µm², 47.5% routed | as the base | floorplan check (freeze band), sign-off `frozen` |
 | global route overflow | none | 0 after 38 extra iterations | – (changed nets only, over the kept wires) | global route stage |
 | power on the workload, typical corner | none set | 127.6 mW, 81.7 mW of it in the nine SRAMs | not run | sign-off `power` |
 | netlist against RTL | equivalent | pass | patch proved against the resynthesized patched RTL on the synthesized base (make eco-prove); sign-off not run | sign-off `equiv`, `rtl` |
 | detailed route | no violation | 0 router violations, DRC and LVS clean | 0 router violations after each round's route | sign-off `routing`, `drc`, `lvs` |
-| antenna rule | no violation | met | antenna session in progress when the session ended; not read | sign-off `antenna` |
+| antenna rule | no violation | met | the antenna session had not ended when recorded; not read | sign-off `antenna` |
 | port registers' clock arrival from their mean, clock pin slew at typical | 0.5 ns, 150 ps | met, 0.312 ns at ss, clock pin slew 106.2 ps | not run | sign-off `clocks` |
 | SRAM clock pins against their registers | ±0.50 ns | met, -0.214 to +0.291 ns | not run | `make check-clocks`, `make eco-check-clocks` |
 | clock insertion delay, every register | 4.5 ns | met, 3.912 ns at `u_xform/twiddle_re[0][13]`, port registers' spread 0.312 ns against 0.80 | not run | `make check-clocks`, `make eco-check-clocks` |
