@@ -202,9 +202,11 @@ after round 4                      -1.530 ns    34 / 0            882
 No base cell moved or was resized; hold read +0.029 ns from round 2 on.
 ``eco/pick_round.py`` kept round 3. The first session's global route
 detoured 55 of the 824 changed nets, and the rounds 31 of 387, 22 of 93 and 7
-of 61. Its antenna session (160 diodes in its first round) and final steps
-had not ended when this record was written, so neither sign-off nor the
-project's ECO checks ran on this layout.
+of 61. The stage was stopped in its antenna session (160 diodes in its
+first round, whose route had not converged after 15 minutes), before its
+final steps, so neither sign-off nor the project's ECO checks ran on this
+layout. ``make eco-layout-finish ECO_REPAIR_FIRST=5`` goes on from the kept
+round.
 
 The stage's own changes were tried on run 028's base instead, with run
 028's patch, in a copy of its build folder:

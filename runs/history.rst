@@ -109,8 +109,8 @@ misses of each run were these:
   each repair and the table written from the patch's pass on the final
   database, passed ``frozen`` (run alone); its other checks were not run,
   and its figures are the stage's at the flow's extraction.
-* Run 029e's antenna session and final steps had not ended when its record
-  was written, and it was not signed off; its figures are the stage's.
+* Run 029e was stopped in its antenna session, before its final steps, and
+  was not signed off; its figures are the stage's.
 
 Two runs stopped before sign-off. Run 020 (bdf52aa) ran round 1 with the
 detour pass and read -0.067 ns and 131 slew violators at the flow's

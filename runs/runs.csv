@@ -68,4 +68,4 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 029,repair,83742 cells,-0.25,-0.25,0.09,,0,,,"three rounds that move diodes off the nets they repair and drop those of the nets they route again: before them -1.456/+0.095 ns and 545 slew violators at ss, before round 2 -0.254/+0.091 and 163, before round 3 -0.268/+0.091 and 135, after round 3 and antennas (173 diodes) -0.248/+0.091 and 106; round 1's route retried once with the net of u_xform/source_region's RESET_B freed (DRT-1231); antenna session run on its own after a signal 11 in repair_antennas (diode names), stamp set by hand"
 029,final,97848 placed cells,-0.25,-0.25,0.09,,0,0.647,47.5,"sign-off: setup -0.251 ns on 1 endpoint (u_xform/g_product[1].u_cmul/re_sum_q[23]), hold +0.091 ns; slew 106/21/12 pins (worst 1.801 ns), clock pin slew 106.2 ps, power 127.6 mW, IR drop 0.53%; SIGNOFF FAIL on crossings (an entry naming presetn) and slack"
 029t,eco,–,,,0.09,,0,,,"trial: ECO stage with restored base masters on a copy of run 028's base, run 028's patch; rounds before 1 to 4 at the flow's extraction -4.665, -3.426, -2.683, -1.511 ns, after round 4 (kept) -1.167 ns and 24 slew violators; no base cell moved; sign-off run alone for frozen: pass, eco_cells 898"
-029e,eco,–,,,0.03,,0,,,"ECO stage on run 029's final database at d604306: patch 320 added (66 registers), 10 removed from the final database; rounds before 1 to 5 -6.184, -3.166, -1.520, -1.448, -1.530 ns, round 3 kept (50 slew violators, 874 ECO cells, no base cell moved); antenna session and final steps not ended when recorded; not signed off"
+029e,eco,–,,,0.03,,0,,,"ECO stage on run 029's final database at d604306: patch 320 added (66 registers), 10 removed from the final database; rounds before 1 to 5 -6.184, -3.166, -1.520, -1.448, -1.530 ns, round 3 kept (50 slew violators, 874 ECO cells, no base cell moved); stopped in its antenna session before the final steps; not signed off"

@@ -36,8 +36,8 @@ this RTL in run 029, and neither revision passes sign-off yet.
   project's own checks (clock insertion 3.912 ns against 4.50, soft map
   stage 1.92 ns against its 1.5 ns reserve). Its sign-off ends
   `SIGNOFF OPEN` with setup, slew and size listed in `signoff/pending`.
-* ECO, run 029: not signed off. Its antenna session and final steps had
-  not ended when these figures were recorded. The patch with the mended capture
+* ECO, run 029: not signed off. The stage was stopped in its antenna
+  session, before its final steps, so these are its own figures. The patch with the mended capture
   (320 cells added with 66 registers, 7 removed) is proved equivalent to
   the patched RTL on the synthesized base. On run 029's final database the
   stage kept repair round 3, which read setup -1.448 ns on the soft map
@@ -72,7 +72,7 @@ d604306 on that database, which was not signed off (run record 029).
 | power on the workload, typical corner | none set | 127.6 mW, 81.7 mW of it in the nine SRAMs | not run | sign-off `power` |
 | netlist against RTL | equivalent | pass | patch proved against the resynthesized patched RTL on the synthesized base (make eco-prove); sign-off not run | sign-off `equiv`, `rtl` |
 | detailed route | no violation | 0 router violations, DRC and LVS clean | 0 router violations after each round's route | sign-off `routing`, `drc`, `lvs` |
-| antenna rule | no violation | met | the antenna session had not ended when recorded; not read | sign-off `antenna` |
+| antenna rule | no violation | met | the stage was stopped in its antenna session; not read | sign-off `antenna` |
 | port registers' clock arrival from their mean, clock pin slew at typical | 0.5 ns, 150 ps | met, 0.312 ns at ss, clock pin slew 106.2 ps | not run | sign-off `clocks` |
 | SRAM clock pins against their registers | ±0.50 ns | met, -0.214 to +0.291 ns | not run | `make check-clocks`, `make eco-check-clocks` |
 | clock insertion delay, every register | 4.5 ns | met, 3.912 ns at `u_xform/twiddle_re[0][13]`, port registers' spread 0.312 ns against 0.80 | not run | `make check-clocks`, `make eco-check-clocks` |
