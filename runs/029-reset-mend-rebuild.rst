@@ -114,6 +114,11 @@ them mended it.
 Sign-off
 ========
 
+The base's final database:
+
+.. image:: 029-layout.png
+
+
 ``signoff run signoff/ifdfe.toml --record`` on the final database took 20
 minutes and wrote the run's figures to ``runs/signoff.csv``. It ended:
 
@@ -206,7 +211,7 @@ of 61. The stage was stopped in its antenna session (160 diodes in its
 first round, whose route had not converged after 15 minutes), before its
 final steps, so neither sign-off nor the project's ECO checks ran on this
 layout. ``make eco-layout-finish ECO_REPAIR_FIRST=5`` goes on from the kept
-round.
+round. The run wrote no final database, so it has no layout picture.
 
 The stage's own changes were tried on run 028's base instead, with run
 028's patch, in a copy of its build folder:
@@ -249,7 +254,9 @@ new ``make eco-frozen`` wrote for run 028's base, passed:
     FAIL  goals        0 of 5 items passed, 0 s
             fail eco_cells: 898 (at most 400)
 
-The other checks were not run on the trial.
+The other checks were not run on the trial. Its final database:
+
+.. image:: 029t-eco-layout.png
 
 The global placement of the patch's logic was tried on run 028's base up
 to the first session's global route: 50 of 789 changed nets detoured and
