@@ -156,31 +156,58 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 # apply pass frees their wires before the incremental global route starts,
 # then repairs and routes. The flow's run target does not pass the tool's
 # exit status on, so a pass counts as done only once it has written its file.
+# A detailed route that stops on DRT-1231 runs the apply pass again with the
+# wire of that pin's net freed (routed_common.tcl, free_no_access_nets).
+# The rounds on the detailed route (ROUTED_REPAIR_ROUNDS) end in an antenna
+# session; the rounds after it (ROUTED_LATE_ROUNDS) start from its database
+# with its diodes in view, and end in the last antenna session, which fills
+# and writes the stage's result.
+NO_ACCESS_PIN = 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p'
+LATE_FIRST    = $(shell echo $$(($(ROUTED_REPAIR_ROUNDS) + 1)))
+LATE_LAST     = $(shell echo $$(($(ROUTED_REPAIR_ROUNDS) + $(ROUTED_LATE_ROUNDS))))
+
+# One round; $$round is its number, and $(1) the shell words that go before
+# each pass (the late rounds' settings)
+define repair_round
+$(1) REPAIR_ROUND=$$round $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_extract.tcl \
+  RUN_LOG_NAME_STEM=5_4_extract_$$round && \
+test -s $(RESULTS)/5_4_before_$${round}_max.spef -a -s $(RESULTS)/5_4_before_$${round}_min.spef && \
+rm -f $(RESULTS)/5_4_touched_$$round.txt && \
+$(1) REPAIR_ROUND=$$round REPAIR_PASS=plan $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_repair.tcl \
+  RUN_LOG_NAME_STEM=5_4_plan_$$round && \
+test -s $(RESULTS)/5_4_touched_$$round.txt && \
+rm -f $(RESULTS)/5_4_no_access_$$round.txt && \
+for attempt in 1 2 3; do \
+  $(1) REPAIR_ROUND=$$round REPAIR_PASS=apply $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_repair.tcl \
+    RUN_LOG_NAME_STEM=5_4_repair_$$round; \
+  test -s $(RESULTS)/5_4_rerouted_$$round.odb && break; \
+  pin=$$(sed -n $(NO_ACCESS_PIN) $(LOGS)/5_4_repair_$$round.log); \
+  test -n "$$pin" || exit 1; \
+  echo "$$pin" >> $(RESULTS)/5_4_no_access_$$round.txt; \
+done && \
+test -s $(RESULTS)/5_4_rerouted_$$round.odb || exit 1
+endef
+
 $(STAMPS)/repair.done: $(STAMPS)/repair.key
 	cp $(RESULTS)/5_3_routed.odb $(RESULTS)/5_route.odb
 ifeq ($(ROUTED_REPAIR),1)
 	rm -f $(RESULTS)/5_4_*.spef $(RESULTS)/5_4_touched_*.txt $(RESULTS)/5_4_no_access_*.txt $(RESULTS)/5_4_rerouted_*.odb \
-	  $(RESULTS)/5_4_repaired.odb $(RESULTS)/5_4_repaired.sdc
+	  $(RESULTS)/5_4_antennas.odb $(RESULTS)/5_4_antennas.sdc $(RESULTS)/5_4_repaired.odb $(RESULTS)/5_4_repaired.sdc
 	for round in $$(seq 1 $(ROUTED_REPAIR_ROUNDS)); do \
-	  REPAIR_ROUND=$$round $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_extract.tcl \
-	    RUN_LOG_NAME_STEM=5_4_extract_$$round && \
-	  test -s $(RESULTS)/5_4_before_$${round}_max.spef -a -s $(RESULTS)/5_4_before_$${round}_min.spef && \
-	  rm -f $(RESULTS)/5_4_touched_$$round.txt && \
-	  REPAIR_ROUND=$$round REPAIR_PASS=plan $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_repair.tcl \
-	    RUN_LOG_NAME_STEM=5_4_plan_$$round && \
-	  test -s $(RESULTS)/5_4_touched_$$round.txt && \
-	  rm -f $(RESULTS)/5_4_no_access_$$round.txt && \
-	  for attempt in 1 2 3; do \
-	    REPAIR_ROUND=$$round REPAIR_PASS=apply $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_repair.tcl \
-	      RUN_LOG_NAME_STEM=5_4_repair_$$round; \
-	    test -s $(RESULTS)/5_4_rerouted_$$round.odb && break; \
-	    pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOGS)/5_4_repair_$$round.log); \
-	    test -n "$$pin" || exit 1; \
-	    echo "$$pin" >> $(RESULTS)/5_4_no_access_$$round.txt; \
-	  done && \
-	  test -s $(RESULTS)/5_4_rerouted_$$round.odb || exit 1; \
+	  $(call repair_round,); \
 	done
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(SCRIPTS)/routed_antennas.tcl RUN_LOG_NAME_STEM=5_4_antennas
+ifneq ($(ROUTED_LATE_ROUNDS),0)
+	ANTENNA_INPUT=5_4_rerouted_$(ROUTED_REPAIR_ROUNDS) ANTENNA_LAST=0 $(ORFS) NUM_CORES=$(ROUTE_CORES) run \
+	  RUN_SCRIPT=$(SCRIPTS)/routed_antennas.tcl RUN_LOG_NAME_STEM=5_4_antennas_early
+	test -s $(RESULTS)/5_4_antennas.odb
+	for round in $$(seq $(LATE_FIRST) $(LATE_LAST)); do \
+	  input=5_4_rerouted_$$((round - 1)); \
+	  test $$round != $(LATE_FIRST) || input=5_4_antennas; \
+	  $(call repair_round,REPAIR_LATE=1 REPAIR_INPUT=$$input); \
+	done
+endif
+	ANTENNA_INPUT=5_4_rerouted_$(LATE_LAST) ANTENNA_LAST=1 $(ORFS) NUM_CORES=$(ROUTE_CORES) run \
+	  RUN_SCRIPT=$(SCRIPTS)/routed_antennas.tcl RUN_LOG_NAME_STEM=5_4_antennas
 	test -s $(RESULTS)/5_4_repaired.odb
 	cp $(RESULTS)/5_4_repaired.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_repaired.sdc $(RESULTS)/5_route.sdc

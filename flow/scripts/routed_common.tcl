@@ -1,14 +1,47 @@
 # Steps that the routed repair's sessions share
 
 # The routed database that a round starts from: the detailed route's for the
-# first, the previous round's for the others
+# first, the previous round's for the others, and the one that REPAIR_INPUT
+# names (without its extension) where flow.mk sets it: the first antenna
+# session's for the first round after it.
 proc load_round_input {round} {
-  if {$round == 1} {
+  if {[info exists ::env(REPAIR_INPUT)] && $::env(REPAIR_INPUT) ne ""} {
+    load_design $::env(REPAIR_INPUT).odb $::env(REPAIR_INPUT).sdc
+  } elseif {$round == 1} {
     load_design 5_3_routed.odb 5_route.sdc
   } else {
     set previous 5_4_rerouted_[expr {$round - 1}]
     load_design $previous.odb $previous.sdc
   }
+}
+
+# Cells that repair on a routed database may choose. New nets have no
+# extracted parasitics in the session that makes them, so repair sizes their
+# drivers as if they had no wire (run 010: buf_1 buffers on 320 and 790 um of
+# new wire, with 5.5 and 4.5 ns of slew after routing), and buffers smaller
+# than buf_6 are barred. buffers_only allows buffers of buf_6 and up alone,
+# any_cell every cell that the flow uses.
+proc buffers_only {} {
+  set_dont_use [get_lib_cells *]
+  unset_dont_use [get_lib_cells sky130_fd_sc_hd__buf_*]
+  set_dont_use [get_lib_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4}]
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc any_cell {} {
+  unset_dont_use [get_lib_cells *]
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# An incremental global route on a routed database, after
+# pre_global_route.tcl: the routed wires are the real usage, so no capacity
+# is held back on top of them. With the first route's reserve, run 029's
+# repair rounds detoured 17 of 225, 14 of 85 and 10 of 57 nets, which held
+# the worst slew (1.80 ns) and the one setup miss at sign-off, and 133 of the
+# ECO's 1,060 changed nets were detoured (guides 3.3 times their pins'
+# boxes), with setup at -6.8 ns at the global route.
+proc no_capacity_reserve {} {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
 }
 
 # Sign-off times the slow corner with maximum RC and the fast one with minimum
@@ -144,19 +177,24 @@ proc free_no_access_nets {files} {
 }
 
 # Antenna diodes get the names ANTENNA_0 to ANTENNA_N-1 again, in the order
-# of their old numbers. repair_antennas names a new diode after the number of
-# diodes that the block holds, and stops on signal 11 when that name is
-# taken: in run 029 the repair rounds had removed diodes up to ANTENNA_2756
-# and 2,093 were left.
+# of their old numbers, and a diode whose name ends in no number after them,
+# in the order of its name. repair_antennas names a new diode after the
+# number of diodes that the block holds, and stops on signal 11 when that
+# name is taken: in run 029 the repair rounds had removed diodes up to
+# ANTENNA_2756 and 2,093 were left.
 proc renumber_diodes {} {
-  set diodes {}
+  set numbered {}
+  set unnumbered {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-      regexp {(\d+)$} [$inst getName] -> number
-      lappend diodes [list $number $inst]
+      if {[regexp {(\d+)$} [$inst getName] -> number]} {
+        lappend numbered [list $number $inst]
+      } else {
+        lappend unnumbered [list [$inst getName] $inst]
+      }
     }
   }
-  set diodes [lsort -integer -index 0 $diodes]
+  set diodes [concat [lsort -integer -index 0 $numbered] [lsort -index 0 $unnumbered]]
   foreach entry $diodes {
     [lindex $entry 1] rename "renumbered_[lindex $entry 0]"
   }

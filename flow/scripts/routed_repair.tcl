@@ -49,6 +49,13 @@ foreach inst [$block getInsts] {
 # Diodes of the nets over the slew limit go before the repair, so that no
 # buffer takes them. Those of the nets that the repair leaves alone come
 # back before legalization.
+# A round after an antenna session (REPAIR_LATE=1, flow.mk) leaves the diodes
+# in the repair's view instead, since there they are the load that breaks the
+# limit: in run 030b, 101 of the 125 pins over it at sign-off were diodes
+# that the antenna session after the last round had put on seven long nets,
+# and a round that took them off would find those nets within the limit and
+# put the diodes back.
+set late [expr {[info exists ::env(REPAIR_LATE)] && $::env(REPAIR_LATE)}]
 set violators {}
 foreach net [slew_violator_nets] {
   set db_net [sta::sta_to_db_net $net]
@@ -56,36 +63,21 @@ foreach net [slew_violator_nets] {
     lappend violators $db_net
   }
 }
-set diodes [remove_net_diodes $violators]
+set diodes {}
+if {!$late} {
+  set diodes [remove_net_diodes $violators]
+}
 utl::info FLW 967 "Routed repair: [llength $diodes] diodes of [llength $violators] nets over the slew limit removed"
 
 # Repair
-# Only buffers may be chosen, so that repair resizes no
-# logic: resizing 1,145 cells of run 008 sent 3,804 nets back to the router,
-# which still had 8,740 violations after three iterations.
-# New nets have no extracted parasitics in this session, so repair sizes
-# their drivers as if they had no wire (run 010: buf_1 buffers on 320 and
-# 790 um of new wire, with 5.5 and 4.5 ns of slew after routing). Buffers
-# smaller than buf_6 are barred.
-proc buffers_only {} {
-  set_dont_use [get_lib_cells *]
-  unset_dont_use [get_lib_cells sky130_fd_sc_hd__buf_*]
-  set_dont_use [get_lib_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4}]
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-proc any_cell {} {
-  unset_dont_use [get_lib_cells *]
-  set_dont_use $::env(DONT_USE_CELLS)
-}
+# Only buffers may be chosen (buffers_only, routed_common.tcl), so that
+# repair resizes no logic: resizing 1,145 cells of run 008 sent 3,804 nets
+# back to the router, which still had 8,740 violations after three
+# iterations.
 buffers_only
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(FLOW_DIR)/scripts/pre_global_route.tcl
-# The routed wires are the real usage, so no capacity is held back on top of
-# them, as in the ECO stage's routes (eco/eco_repair.tcl): with the first
-# route's reserve, run 029's rounds detoured 17 of 225, 14 of 85 and 10 of
-# 57 nets, and those nets held the worst slew (1.80 ns) and the one setup
-# miss at sign-off.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+no_capacity_reserve
 if {$pass eq "apply"} {
   set planned {}
   set stream [open $touched_list]
@@ -112,15 +104,16 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_slew_leftovers {} 0
 repair_timing -setup -sequence buffer -skip_last_gasp -skip_buffer_removal -setup_margin 0.05 -repair_tns 100 -verbose
 
-# The last round may also size up the cells of the paths that buffering
-# leaves violating: in run 029 one endpoint stayed 0.251 ns late at sign-off
+# The last round on the detailed route, and each round after an antenna
+# session, may also size up the cells of the paths that buffering leaves
+# violating: in run 029 one endpoint stayed 0.251 ns late at sign-off
 # after three rounds of buffers alone, on a path whose drivers in
 # u_xform/g_product[1].u_cmul took no buffer (RSZ-0075). Sizing is kept to
 # the last round's few violating paths, since resizing every cell that
 # wanted it sent 3,804 nets of run 008 back to the router. Pins are not
 # swapped, since a swap changes no master and its nets would keep their
 # wires to the old pins.
-if {$round == $::env(ROUTED_REPAIR_ROUNDS)} {
+if {$round >= $::env(ROUTED_REPAIR_ROUNDS)} {
   any_cell
   repair_timing -setup -sequence sizeup -skip_last_gasp -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -setup_margin 0.05 -repair_tns 100 -verbose
   buffers_only

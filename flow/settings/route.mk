@@ -34,3 +34,11 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
 # had created and its incremental route had detoured, so a third round
 # repairs them.
 export ROUTED_REPAIR_ROUNDS = 3
+# Rounds after the antenna session that ends those rounds (flow.mk). The
+# antenna session of run 030b put 199 diodes on the nets that round 3 had
+# routed again, and at sign-off 101 of the 125 pins over the slew limit were
+# diodes on seven long nets of them; the worst three pins were repair buffers
+# on nets that round 3's route had detoured. A round after the session
+# repairs both, with the diodes in its view, and a last antenna session
+# follows it.
+export ROUTED_LATE_ROUNDS = 1
