@@ -124,20 +124,24 @@ Routed repair
 
 Global-route parasitics miss what detailed routing adds, so ``make repair``
 repairs the routed database against its extracted wires. It runs three
-rounds (``ROUTED_REPAIR_ROUNDS`` in ``flow/settings/route.mk``),
-each from a fresh extraction at sign-off's maximum RC for the slow corner and
+rounds on the detailed route (``ROUTED_REPAIR_ROUNDS`` in
+``flow/settings/route.mk``), an antenna session, one round after it
+(``ROUTED_LATE_ROUNDS``) and a last antenna session, each round from a
+fresh extraction at sign-off's maximum RC for the slow corner and
 minimum RC for the fast one. A round repairs slew, capacitance and timing
 with buffers, moves only its new and resized cells, and routes only their
-nets again. The last round also sizes up the cells of the paths that its
-buffers leave late, without swapping pins: in run 029 one endpoint in
+nets again. The last round on the detailed route and the round after the
+antenna session also size up the cells of the paths that their buffers
+leave late, without swapping pins: in run 029 one endpoint in
 ``u_xform/g_product[1].u_cmul`` stayed 0.251 ns late after three rounds of
 buffers, and in run 030b four cells sized up met it (+0.061 ns at
 sign-off). The nets that a round creates carry no extracted parasitics in
 its own session, which is why the second round is needed (setup -0.383 ns
 after one round in run 010, +0.365 ns after two in run 011), and the third
 (run 027 kept 50 pins over the slew limit at ss after two rounds, on nets
-that the second round had created and routed round a detour). The antenna
-rounds, fill and the last extraction follow in a session of their own.
+that the second round had created and routed round a detour). Each antenna
+session runs in a session of its own, and the last one also fills and
+extracts.
 ``ROUTED_REPAIR = 0`` in ``flow/flow.mk`` turns the stage off, and it then
 passes the routed database on unchanged.
 
@@ -161,7 +165,14 @@ from three rounds of the route's antenna repair, and 33 pins of that net
 were over the slew limit at sign-off. So a round removes the diodes of the
 nets over the slew limit before it repairs, puts back those of the nets
 that the repair leaves alone, and drops the diodes of every net that it
-routes again. The final antenna rounds add what the new wires need. The
+routes again. The antenna rounds add what the new wires need. In run 030b,
+which ended in the antenna session, 101 of the 125 pins over the slew limit
+at sign-off were diodes that the session had put on seven long nets, and
+the three worst were repair buffers on nets that round 3's route had
+detoured. The round after the session starts from its database
+(``REPAIR_INPUT``) and keeps the diodes in the repair's view
+(``REPAIR_LATE``), since there they are the load over the limit, and the
+last antenna session then adds what the nets that it routed again need. The
 placement check after legalization leaves out the ties' padding, because
 the route's antenna repair can put a diode against a tie (run 029), which
 the kit's DRC passes.
@@ -284,7 +295,21 @@ on a leaf with room, and when that flip-flop is over 20 µm away the register
 moves beside it first (run record 019). Each new cell starts at the mean of
 the cells that it connects, taken again over 40 rounds so that chains of
 new cells settle, and a mean that falls on an SRAM or within 10 µm of one
-goes to the nearest point outside (run record 030). The first session runs twice, as a repair round
+goes to the nearest point outside (run record 030). Those means weigh every
+connection alike and so minimize wire, not delay: in run 030e the compare
+cone's last gate sat 450 µm below its one load, drawn there by an input
+whose arrival is early, and five wire buffers carried its output back. So
+once the patch is connected and legalized, its gates (not its registers,
+which stay beside their clock leaves, nor the tie cell) are placed again
+against timing (``eco/eco_layout.tcl``). Each connection of a gate weighs 1
+where the slack at its load pin is positive, and up to
+``ECO_TIMING_WEIGHT`` (20) at the worst pin, with the square of the slack's
+share of the worst. The weighted means are taken over 40 rounds and off the
+SRAMs again, legalized, and timed, twice (``ECO_TIMING_PASSES``). On run
+031's global route, the soft map stage's slack after the first session's
+repair read -0.502 ns with the plain means, and -0.193 to +0.035 ns with
+the weighted ones, over two to four passes and weights of 10 to 40 (run
+record 031). The first session runs twice, as a repair round
 does. The plan pass patches, sizes the new cells, repairs slew on every net
 that the patch touches and timing through it, legalizes with the base's
 cells held, and lists the changed nets. The apply pass frees

@@ -309,9 +309,14 @@ ECO_SRAM_VIEWS  = $(addprefix $(BASE_WORK)/views/,sky130_sram_1kbyte_1rw1r_32x25
 # nine iterations of about eight minutes, not converged when the session
 # ended). Run records 014, 015 and 017.
 ECO_GLOBAL_ROUTE ?= kept
+# The placement of the patch's gates against the soft map stage's timing
+# (eco/eco_layout.tcl): passes, and the weight of the most critical
+# connection against 1 for a connection with positive slack.
+ECO_TIMING_PASSES ?= 2
+ECO_TIMING_WEIGHT ?= 20
 ECO_LAYOUT_ENV = ECO_DIR=$(PROJECT_DIR)/eco ECO_PATCH=$(PROJECT_DIR)/$(ECO_PATCH) \
   ECO_SCAN_REPORT=$(PROJECT_DIR)/$(ECO_REPORTS)/eco_scan_chains.txt ECO_BASE_DB=5_base.odb ECO_BASE_SDC=5_base.sdc \
-  ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE)
+  ECO_GLOBAL_ROUTE=$(ECO_GLOBAL_ROUTE) ECO_TIMING_PASSES=$(ECO_TIMING_PASSES) ECO_TIMING_WEIGHT=$(ECO_TIMING_WEIGHT)
 
 # A detailed route that stops on DRT-1231 runs again with the wire of that
 # pin's net freed (routed_common.tcl, free_no_access_nets).

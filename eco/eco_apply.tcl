@@ -337,17 +337,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A point moved out of one box is checked against every box again, since
+# two boxes' margins may overlap.
 proc off_srams {point} {
   lassign $point x y
-  foreach box $::sram_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set edges [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-      lassign [lindex [lsort -real -index 0 $edges] 0] - x y
+  for {set pass 0} {$pass <= [llength $::sram_boxes]} {incr pass} {
+    set inside 0
+    foreach box $::sram_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set edges [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+          [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -real -index 0 $edges] 0] - x y
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      return [list $x $y]
     }
   }
-  return [list $x $y]
+  utl::error FLW 9516 "No point outside the SRAMs' margins found near $point."
 }
 
 if {$placed} {

@@ -127,11 +127,9 @@ if {$global_route_mode in {full incremental}} {
     global_route -start_incremental
   }
 } elseif {$global_route_mode eq "kept"} {
-  # The kept wires are the real usage, and the base's capacity reserve on top
-  # of them left no room where the soft map stage lies: with it, 133 of the
-  # 1,060 changed nets were detoured (guides 3.3 times their pins' boxes) and
-  # setup read -6.8 ns at the global route.
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+  # The kept wires are the real usage (no_capacity_reserve,
+  # routed_common.tcl).
+  no_capacity_reserve
   if {$route_pass eq "apply"} {
     set planned [read_planned_nets $planned_list]
     if {[llength $planned] == 0} {
@@ -195,6 +193,153 @@ check_legal
 
 estimate_parasitics -placement
 eco_timing placed
+
+# Placement against the stage's timing
+# eco_apply.tcl places each new cell at the plain mean of the cells that it
+# connects, which minimizes wire and knows nothing of timing. In run 030e the
+# compare cone's last gate, eco_cell_166, sat 450 um below its one load
+# eco_cell_165, drawn there by its input from u_dfe_loop/_4017_, whose
+# arrival is early; five wire buffers (1.38 ns) carried its output back up,
+# and the soft map stage missed setup by 0.779 ns at sign-off. Here each
+# connection of a new gate gets a weight from the slack at its load pin, read
+# with placement parasitics on the connected patch: 1 where the slack is
+# positive, rising with the square of the slack's share of the worst to
+# ECO_TIMING_WEIGHT at the worst pin. The gates then go to the weighted means
+# of their connections, taken again until they settle as in eco_apply.tcl,
+# off the SRAMs, and are legalized. New registers stay beside their clock
+# leaves, and the tie cell stays where it is. An input from a base net
+# counts only that net's driver; an output counts every load, and new cells
+# on the same new net count each other. Two loads of one net (no timing arc
+# between them) keep the weight 1, and the tie cell's nets count for nothing,
+# as in eco_apply.tcl. The pass runs ECO_TIMING_PASSES times, each from the
+# slacks of the one before.
+proc pin_slack {iterm} {
+  set pin [sta::find_pin [$iterm getName]]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  set slack [get_property $pin slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : ""}]
+}
+
+# Each movable gate's connections: a list of {other_inst load_iterm} pairs,
+# load_iterm empty where the two are loads of one net.
+proc timed_connections {movable} {
+  set connections {}
+  foreach inst $movable {
+    set list {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in {eco_tie_high eco_tie_low}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        foreach other [$net getITerms] {
+          if {[$other getInst] ne $inst && [$other isInputSignal]} {
+            lappend list [list [$other getInst] $other]
+          }
+        }
+      } elseif {[dict exists $::base_nets [$net getName]]} {
+        set driver [driver_pin $net]
+        if {$driver ne ""} {
+          lappend list [list [$driver getInst] $iterm]
+        }
+      } else {
+        foreach other [$net getITerms] {
+          if {[$other getInst] eq $inst} {
+            continue
+          }
+          lappend list [list [$other getInst] [expr {[$other isOutputSignal] ? $iterm : ""}]]
+        }
+      }
+    }
+    dict set connections $inst $list
+  }
+  return $connections
+}
+
+proc timed_placement {movable passes top} {
+  set rounds $::location_rounds
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set connections [timed_connections $movable]
+    set slacks {}
+    set worst 0.0
+    dict for {inst list} $connections {
+      foreach entry $list {
+        set load [lindex $entry 1]
+        if {$load ne "" && ![dict exists $slacks $load]} {
+          set slack [pin_slack $load]
+          dict set slacks $load $slack
+          if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+          }
+        }
+      }
+    }
+    if {$worst >= 0} {
+      utl::info FLW 9517 "Timed placement, pass $pass: no load pin of a new gate has negative slack."
+      return
+    }
+    set weighted 0
+    dict for {inst list} $connections {
+      set entries {}
+      foreach entry $list {
+        lassign $entry other load
+        set weight 1.0
+        if {$load ne "" && [dict get $slacks $load] ne "" && [dict get $slacks $load] < 0} {
+          set share [expr {min(1.0, [dict get $slacks $load] / $worst)}]
+          set weight [expr {1.0 + ($top - 1.0) * $share * $share}]
+          incr weighted
+        }
+        lappend entries [list $other $weight]
+      }
+      dict set connections $inst $entries
+    }
+    set location {}
+    foreach inst $movable {
+      dict set location $inst [$inst getLocation]
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+      foreach inst $movable {
+        set sum_x 0.0
+        set sum_y 0.0
+        set sum_w 0.0
+        foreach entry [dict get $connections $inst] {
+          lassign $entry other weight
+          set point [expr {[dict exists $location $other] ? [dict get $location $other] : [$other getLocation]}]
+          set sum_x [expr {$sum_x + $weight * [lindex $point 0]}]
+          set sum_y [expr {$sum_y + $weight * [lindex $point 1]}]
+          set sum_w [expr {$sum_w + $weight}]
+        }
+        if {$sum_w > 0} {
+          dict set location $inst [off_srams [list [expr {round($sum_x / $sum_w)}] [expr {round($sum_y / $sum_w)}]]]
+        }
+      }
+    }
+    set moved 0.0
+    foreach inst $movable {
+      lassign [$inst getLocation] x0 y0
+      lassign [dict get $location $inst] x1 y1
+      set moved [expr {$moved + abs($x1 - $x0) + abs($y1 - $y0)}]
+      $inst setLocation $x1 $y1
+    }
+    utl::info FLW 9518 [format "Timed placement, pass %d: worst load pin slack %.3f ns, %d connections weighted, gates moved %.0f um in all" \
+      $pass $worst $weighted [expr {$moved / [$::block getDbUnitsPerMicron]}]]
+    legalize
+    check_legal
+    estimate_parasitics -placement
+    eco_timing timed_$pass
+  }
+}
+
+set movable {}
+foreach name $eco_added {
+  set inst [$block findInst $name]
+  if {![is_register $inst] && $name ne "eco_tie" && [[$inst getMaster] getType] eq "CORE"} {
+    lappend movable $inst
+  }
+}
+timed_placement $movable $::env(ECO_TIMING_PASSES) $::env(ECO_TIMING_WEIGHT)
 
 # Repair
 # The patch's cells come out of a mapping for fewest cells, at the smallest

@@ -72,10 +72,10 @@ foreach inst [$block getInsts] {
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(FLOW_DIR)/scripts/pre_global_route.tcl
 
-# No capacity reserve on top of the routed wires, as in the ECO's first
-# session (eco_layout.tcl, kept): with the base's reserve, 96 of run 015's 609
+# No capacity reserve on top of the routed wires (routed_common.tcl), as in
+# the ECO's first session: with the base's reserve, 96 of run 015's 609
 # rerouted nets of round 1 were detoured.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
+no_capacity_reserve
 set detour_nets {}
 if {$pass eq "apply"} {
   set detour_nets [read_planned_nets $detour_list]
@@ -93,10 +93,7 @@ global_route -start_incremental
 # buffers would be sized as if they had no wire); then timing, with the
 # same buffers and any size of logic cell. Buffers are not removed, since a
 # removed buffer's nets would not be listed for routing.
-set_dont_use [get_lib_cells *]
-unset_dont_use [get_lib_cells sky130_fd_sc_hd__buf_*]
-set_dont_use [get_lib_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4}]
-set_dont_use $::env(DONT_USE_CELLS)
+buffers_only
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 utl::info FLW 977 "Slew repair: [restore_base_masters] base cells back to their masters"
 repair_slew_leftovers {} 0
@@ -108,8 +105,7 @@ repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_gate_cloning -se
 repair_timing -hold -hold_margin 0.02 -verbose
 utl::info FLW 977 "Timing repair: [restore_base_masters] base cells back to their masters"
 size_new_cells
-unset_dont_use [get_lib_cells *]
-set_dont_use $::env(DONT_USE_CELLS)
+any_cell
 
 # Only new and resized cells move in legalization
 set held {}
