@@ -125,12 +125,12 @@ Routed repair
 Global-route parasitics miss what detailed routing adds, so ``make repair``
 repairs the routed database against its extracted wires. It runs three
 rounds on the detailed route (``ROUTED_REPAIR_ROUNDS`` in
-``flow/settings/route.mk``), an antenna session, one round after it
-(``ROUTED_LATE_ROUNDS``) and a last antenna session, each round from a
-fresh extraction at sign-off's maximum RC for the slow corner and
+``flow/settings/route.mk``), an antenna session, and two rounds after it
+(``ROUTED_LATE_ROUNDS``), each followed by an antenna session, each round
+from a fresh extraction at sign-off's maximum RC for the slow corner and
 minimum RC for the fast one. A round repairs slew, capacitance and timing
 with buffers, moves only its new and resized cells, and routes only their
-nets again. The last round on the detailed route and the round after the
+nets again. The last round on the detailed route and the rounds after the
 antenna session also size up the cells of the paths that their buffers
 leave late, without swapping pins: in run 029 one endpoint in
 ``u_xform/g_product[1].u_cmul`` stayed 0.251 ns late after three rounds of
@@ -140,8 +140,8 @@ its own session, which is why the second round is needed (setup -0.383 ns
 after one round in run 010, +0.365 ns after two in run 011), and the third
 (run 027 kept 50 pins over the slew limit at ss after two rounds, on nets
 that the second round had created and routed round a detour). Each antenna
-session runs in a session of its own, and the last one also fills and
-extracts.
+session runs in a session of its own, and those after the late rounds also
+fill and extract.
 ``ROUTED_REPAIR = 0`` in ``flow/flow.mk`` turns the stage off, and it then
 passes the routed database on unchanged.
 
@@ -172,7 +172,20 @@ the three worst were repair buffers on nets that round 3's route had
 detoured. The round after the session starts from its database
 (``REPAIR_INPUT``) and keeps the diodes in the repair's view
 (``REPAIR_LATE``), since there they are the load over the limit, and the
-last antenna session then adds what the nets that it routed again need. The
+antenna session after it adds what the nets that it routed again need. In
+run 031b this took the pins over the limit at ss from 125 to 73, but the
+round's route detoured seven nets in the channels between the west SRAMs
+and at their edges, where it counts every kept wire as a blockage, and
+those held the worst slew (1.424 ns; ``u_ffc/slew_net29398``, 45 µm of
+pins, got 2,263 µm of guides). So in the rounds that
+``ROUTED_STRAIGHT_ROUNDS`` lists (round 5), the nets that the route
+detoured get guides over their pins' box, 10 µm wider on every side, on
+met1 to met4, and the detailed router finds their way there
+(``straight_guides`` in ``routed_guides.tcl``). On run 031b's result such a
+round routed clean and left 30 pins over the limit at ss and none at tt or
+ff, worst 0.610 ns on the clock trunk (run 031c). Such guides for every
+net routed again had left the router converging slowly (run 012's trial),
+so only the detoured nets get them. The
 placement check after legalization leaves out the ties' padding, because
 the route's antenna repair can put a diode against a tie (run 029), which
 the kit's DRC passes.

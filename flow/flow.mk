@@ -159,9 +159,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 # A detailed route that stops on DRT-1231 runs the apply pass again with the
 # wire of that pin's net freed (routed_common.tcl, free_no_access_nets).
 # The rounds on the detailed route (ROUTED_REPAIR_ROUNDS) end in an antenna
-# session; the rounds after it (ROUTED_LATE_ROUNDS) start from its database
-# with its diodes in view, and end in the last antenna session, which fills
-# and writes the stage's result.
+# session. Each round after it (ROUTED_LATE_ROUNDS) starts from the antenna
+# session before it, with its diodes in view, and ends in an antenna session
+# that fills and writes the stage's result; the rounds that
+# ROUTED_STRAIGHT_ROUNDS lists give the nets that their route detoured
+# guides over their pins' box (routed_repair.tcl).
 NO_ACCESS_PIN = 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p'
 LATE_FIRST    = $(shell echo $$(($(ROUTED_REPAIR_ROUNDS) + 1)))
 LATE_LAST     = $(shell echo $$(($(ROUTED_REPAIR_ROUNDS) + $(ROUTED_LATE_ROUNDS))))
@@ -196,19 +198,26 @@ ifeq ($(ROUTED_REPAIR),1)
 	for round in $$(seq 1 $(ROUTED_REPAIR_ROUNDS)); do \
 	  $(call repair_round,); \
 	done
-ifneq ($(ROUTED_LATE_ROUNDS),0)
+ifeq ($(ROUTED_LATE_ROUNDS),0)
+	ANTENNA_INPUT=5_4_rerouted_$(ROUTED_REPAIR_ROUNDS) ANTENNA_LAST=1 $(ORFS) NUM_CORES=$(ROUTE_CORES) run \
+	  RUN_SCRIPT=$(SCRIPTS)/routed_antennas.tcl RUN_LOG_NAME_STEM=5_4_antennas
+	test -s $(RESULTS)/5_4_repaired.odb
+else
 	ANTENNA_INPUT=5_4_rerouted_$(ROUTED_REPAIR_ROUNDS) ANTENNA_LAST=0 $(ORFS) NUM_CORES=$(ROUTE_CORES) run \
 	  RUN_SCRIPT=$(SCRIPTS)/routed_antennas.tcl RUN_LOG_NAME_STEM=5_4_antennas_early
 	test -s $(RESULTS)/5_4_antennas.odb
 	for round in $$(seq $(LATE_FIRST) $(LATE_LAST)); do \
-	  input=5_4_rerouted_$$((round - 1)); \
+	  input=5_4_repaired; \
 	  test $$round != $(LATE_FIRST) || input=5_4_antennas; \
-	  $(call repair_round,REPAIR_LATE=1 REPAIR_INPUT=$$input); \
+	  straight=0; \
+	  case " $(ROUTED_STRAIGHT_ROUNDS) " in *" $$round "*) straight=1;; esac; \
+	  $(call repair_round,REPAIR_LATE=1 REPAIR_INPUT=$$input REPAIR_STRAIGHT_GUIDES=$$straight) && \
+	  rm -f $(RESULTS)/5_4_repaired.odb $(RESULTS)/5_4_repaired.sdc && \
+	  ANTENNA_INPUT=5_4_rerouted_$$round ANTENNA_LAST=1 $(ORFS) NUM_CORES=$(ROUTE_CORES) run \
+	    RUN_SCRIPT=$(SCRIPTS)/routed_antennas.tcl RUN_LOG_NAME_STEM=5_4_antennas_$$round && \
+	  test -s $(RESULTS)/5_4_repaired.odb || exit 1; \
 	done
 endif
-	ANTENNA_INPUT=5_4_rerouted_$(LATE_LAST) ANTENNA_LAST=1 $(ORFS) NUM_CORES=$(ROUTE_CORES) run \
-	  RUN_SCRIPT=$(SCRIPTS)/routed_antennas.tcl RUN_LOG_NAME_STEM=5_4_antennas
-	test -s $(RESULTS)/5_4_repaired.odb
 	cp $(RESULTS)/5_4_repaired.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_repaired.sdc $(RESULTS)/5_route.sdc
 endif

@@ -7,10 +7,11 @@
 # the die's edge, and the detailed router followed them (3,476 um of wire,
 # 0.63 pF, 2.89 ns of slew). The routed repair frees the wires of the nets
 # that it will route again before the global route starts, and reports the
-# nets that are still detoured. Guides of a net's own over its pins' box (run
-# 012's trial) left the detailed router converging slowly (1,068 violations
-# after ten iterations on 54 nets, against 48 with the global route's
-# guides), so neither the flow nor the ECO stage writes guides of its own.
+# nets that are still detoured. Guides of a net's own over its pins' box for
+# every net routed again (run 012's trial) left the detailed router
+# converging slowly (1,068 violations after ten iterations on 54 nets,
+# against 48 with the global route's guides), so only the detoured nets of
+# the rounds that ROUTED_STRAIGHT_ROUNDS lists get them (straight_guides).
 
 # Guide length against the pins' box, in micrometres
 proc guide_length {net} {
@@ -52,4 +53,26 @@ proc report_detoured_nets {nets} {
   utl::info FLW 966 [format "Route guides: %.0f um over %.0f um of pin boxes on %d nets, %d detoured: %s" \
     $guides $box [llength $nets] [llength $detoured] [lmap net [lrange $detoured 0 9] {$net getName}]]
   return [llength $detoured]
+}
+
+# Guides over a net's pins' box, widened by margin on every side, on met1 to
+# met4, each with a via guide to the layer above, in place of the global
+# route's
+proc straight_guides {net margin} {
+  set box [$net getTermBBox]
+  set tech [[ord::get_db] getTech]
+  set layers {}
+  foreach name {met1 met2 met3 met4} {
+    lappend layers [$tech findLayer $name]
+  }
+  $net clearGuides
+  set rect [odb::new_Rect [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  for {set index 0} {$index < [llength $layers]} {incr index} {
+    set layer [lindex $layers $index]
+    odb::dbGuide_create $net $layer $layer $rect 0
+    if {$index + 1 < [llength $layers]} {
+      odb::dbGuide_create $net $layer [lindex $layers [expr {$index + 1}]] $rect 0
+    }
+  }
 }

@@ -39,6 +39,12 @@ export ROUTED_REPAIR_ROUNDS = 3
 # routed again, and at sign-off 101 of the 125 pins over the slew limit were
 # diodes on seven long nets of them; the worst three pins were repair buffers
 # on nets that round 3's route had detoured. A round after the session
-# repairs both, with the diodes in its view, and a last antenna session
-# follows it.
-export ROUTED_LATE_ROUNDS = 1
+# repairs both, with the diodes in its view, and an antenna session follows
+# it. In run 031b that round took the pins over the limit at ss from 125 to
+# 73, but its route detoured seven nets in the channels between the west
+# SRAMs, and those held the worst slew (1.424 ns). A second round after it
+# gives the nets that its route detours guides over their pins' box
+# (ROUTED_STRAIGHT_ROUNDS): run 031c, 30 pins over at ss and none at tt or
+# ff, worst 0.610 ns.
+export ROUTED_LATE_ROUNDS = 2
+export ROUTED_STRAIGHT_ROUNDS = 5
