@@ -91,7 +91,7 @@ so that the reset pins control the flops directly. Each ``scan_out`` is the
 last flop of its chain ANDed with ``scan_en``, so it reads low in functional
 use, also after reset where a chain ends on a data flop without reset.
 
-Chain lengths in run 030 (030b and 030e), from the flow's chain report (``scan_chains.txt``
+Chain lengths in run 031 (031b and 031e, as in run 030), from the flow's chain report (``scan_chains.txt``
 of the final stage for the base, ``eco_scan_chains.txt`` of the ECO stage):
 
 =============  ==========  ==============  ==============
@@ -116,13 +116,13 @@ clock leaves and the existing chains, which grow as in the table above. Only
 the nets that the change touches are routed again, every other net keeping
 the base's wire, and the clock tree keeps its wires but on the leaves that
 gained a register, so the clock latency of the ECO's views differs from the
-base's by some tens of picoseconds (run 030e: port registers' spread
-0.484 ns against the base's 0.312, latest clk_core register 3.894 ns in
-both). The top therefore places both
+base's by some tens of picoseconds (run 031e: port registers' spread
+0.489 ns against the base's 0.491, latest clk_core register 3.889 ns
+against 3.892 ns, on the final databases). The top therefore places both
 revisions alike; only the timing views, the netlist, the SPEF and the GDS
 differ. ``make handoff-eco`` writes the ECO's views to ``build/handoff/eco``
 from the ECO stage's final database. No ECO layout has passed sign-off
-(run record 030: setup misses by 0.779 ns inside the block, on the soft map
+(run record 031: setup misses by 0.266 ns inside the block, on the soft map
 stage through the change's compare cone, and slew on nets that the repair
 rounds route again), so views written from it are for trials at the top
 only.

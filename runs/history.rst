@@ -177,6 +177,11 @@ run                             commit    time                        beside it
                                                                       for its first 25 minutes
 ``.ci/run`` on a clean clone    17adcd0   15.7 min (939 s)            run 028's sign-off and ECO stage,
                                                                       pinned to 4 CPUs
+``make route``, run 031         e1b0b8d   1 h 32 min                  the ECO's synthesis and placement
+                                                                      trials
+``make final``, run 031b        e1b0b8d   1 h 20 min                  a scratch test of the late round
+``make eco-layout``, run 031e   4cbc871   1 h 30 min (10 threads)     the base's sign-off and own checks,
+                                                                      trial 031c
 ==============================  ========  ==========================  ====================================
 
 Of run 022's time, the base's detailed route took 1 hour 19 minutes and the

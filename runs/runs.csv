@@ -74,3 +74,9 @@ run,stage,netlist,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_m
 030b,final,97899 placed cells,0.06,0.00,0.09,,0,0.646,47.5,"sign-off: setup +0.061 ns, hold +0.091 ns; slew 125/4/3 pins (worst 1.307 ns at u_ffc/slew_buffer29401/A; 101 of the 125 at ss are antenna diodes on seven long nets), clock pin slew 106.15 ps, power 127.5 mW, IR drop 0.53%; SIGNOFF OPEN (size, electrical) once the setup row was taken out of signoff/pending"
 029e,eco final,–,-1.42,-27.83,0.03,,0,0.659,,"run 029e's stage finished from its kept round 3 (make eco-layout-finish ECO_REPAIR_FIRST=5 at 3001f87): 2 antenna rounds; sign-off SIGNOFF FAIL on rtl (no partner for 78 product registers that synthesis removes, 12 LLR registers behind them), open size, slack (-1.423 ns, 54 endpoints of the soft map stage), electrical (51 pins at ss only, worst 0.701 ns), goals (eco_cells 874); frozen passed 9 of 9; rtl run alone with those registers listed as retimed: pass"
 030e,eco,83756 cells,-0.78,-5.69,0.09,,0,0.658,,"ECO stage on run 030b's final database at 338f736 (means over 40 rounds and off the SRAMs, compare cone mapped with slow delays and without or4, nor4 and o41): patch 315 added (66 registers), 12 removed from the final database; repair rounds before 1 to 4 at the flow's extraction -4.079, -1.381, -1.645, -1.297 ns, after round 4 (kept) -1.102 ns and 35 slew violators; sign-off SIGNOFF OPEN (size, slack: -0.779 ns on 26 endpoints, electrical: 52/22/16 worst 1.677 ns, goals: eco_cells 831); frozen, rtl, equiv pass; eco-soft-map-slack fails"
+031,route,83742 cells,,,,0,2,,,"make route from an empty build folder at e1b0b8d (RTL and stages up to the detailed route as run 029's): global route clear after 38 extra iterations, detailed route 30 iterations in 57 minutes with 2 violations left, as in run 029; repair rounds 1 to 3 then read as run 030b's"
+031t,eco,–,,,,,,,,"trials of the ECO's first session (plan pass) on run 031's global route database at 4cbc871's scripts: soft map stage after the session's repair at placement parasitics -0.502 ns with plain means, -0.122/+0.035/-0.099 ns with 2 timed passes at weights 10/20/40, -0.193 ns with 3 at 20, -0.073 ns with 4 at 10"
+031b,repair,83742 cells,0.05,0.00,0.09,,0,,,"e1b0b8d: rounds 1 to 3 as run 030b's, then an antenna session (199 diodes, no fill) and round 4 with the diodes in view: before +0.064 ns and 125 slew violators, 20 new or resized cells, 37 nets routed again, 7 detoured; antenna session (54 diodes): +0.050 ns, hold +0.091 ns, 73 slew violators"
+031b,final,97812 placed cells,0.05,0.00,0.09,,0,0.646,47.5,"sign-off: setup +0.047 ns, hold +0.091 ns; slew 73/8/2 pins (worst 1.424 ns at u_bank1/sram_in_buffer27693/A, on nets that round 4's route detoured in the channels between the west SRAMs), clock pin slew 106.15 ps, power 127.5 mW, IR drop 0.53%; SIGNOFF OPEN (size, electrical) with the electrical row of run 030b"
+031c,repair,–,0.06,,0.09,,0,,,"trial, scratch folder, 3 threads, scripts of d6e7864: round 5 on run 031b's repaired database with the diodes in view, 29 nets routed again, the 5 detoured ones given guides over their pins' box; route clean; antenna session; +0.056 ns, hold +0.091 ns, 30 slew violators; sign-off --only electrical on its final database: 30 pins over at ss, none at tt or ff, worst 0.610 ns (clock trunk); no other check run"
+031e,eco,83756 cells,-0.27,-0.42,0.09,,0,0.657,,"ECO stage on run 031b's final database at 4cbc871 (gates placed again against timing, 2 passes at weight 20): first session's repair -0.094 ns at placement parasitics; rounds before 1 to 4 at the flow's extraction -1.981, -0.534, -0.265, -0.938 ns, after round 4 -4.192 ns; round 2 kept (25 slew violators); 102 diodes; sign-off SIGNOFF OPEN (size; slack: setup -0.266 ns on 2 endpoints; electrical: slew 26/7/2, worst 1.066 ns; goals: eco_cells 755, 857 in the stage's own count with its diodes); frozen, rtl, equiv pass; eco-soft-map-slack fails"

@@ -10,7 +10,7 @@ macros, as one flat block that the chip top places eight times. The base
 revision ships without the feedback threshold, and the ECO revision adds it
 to the base's final database.
 
-![Base revision, final database of run 030b](runs/030-layout.png)
+![Base revision, final database of run 031b](runs/031-layout.png)
 
 Release 1.0 is commit adfbd71, rebuilt from a clean checkout and put through
 both sign-offs in run 022. Neither of its revisions is signed off.
@@ -24,76 +24,86 @@ commits two edges later and clears its request at clock edges. A core whose
 reset ends while `presetn` is asserted takes no configuration snapshot
 until `presetn` is released, so it no longer runs a burst with the
 configuration of before both resets. The base has been laid out again from
-this RTL in runs 029 and 030, and neither revision passes sign-off yet.
+this RTL in runs 029 to 031, and neither revision passes sign-off yet.
 
-* Base, run 030b: not signed off. Setup and hold are met (+0.061 ns and
-  +0.091 ns), with the routed repair's rounds routing over the routed wires
-  without the first route's capacity reserve and its last round sizing up
-  the cells of the paths that buffers leave late. Slew is over 0.5 ns on 125
-  pins at ss, 4 at tt and 3 at ff, worst 1.307 ns: 101 of those pins are
-  antenna diodes that the last antenna session put on seven long nets, and
-  the worst are repair buffers on nets that a round's route detoured. Size
-  stays over (80,577 cells as the check counts them against at most
-  58,500). Clocks, crossings, DRC, LVS, antennas, equivalence, bench,
-  coverage and mutants pass, and so do the project's own checks (clock
-  insertion 3.894 ns against 4.50, soft map stage 1.92 ns against its
-  1.5 ns reserve). Its sign-off ends `SIGNOFF OPEN` with slew and size
-  listed in `signoff/pending`.
-* ECO, run 030e: not signed off. On run 030b's final database, with the
-  patch's cells placed off the SRAMs and its compare cone mapped without
-  four-high PMOS stacks, it misses setup by 0.779 ns on 26 endpoints of the
-  soft map stage (run 029e: 1.423 ns), and slew is over 0.5 ns on 52 pins
-  at ss, 22 at tt and 16 at ff, worst 1.677 ns on a base net that a repair
-  round detoured. It adds 819 cells and removes 12, 831 against 400, with
-  no base cell moved or resized, and the frozen check passes. Hold, clocks,
-  crossings, DRC, LVS, antennas, equivalence with the resynthesized patched
-  RTL, the rtl check, bench, coverage and mutants pass. Its sign-off ends
-  `SIGNOFF OPEN` on size, slack, electrical and goals, listed in
-  `signoff/pending`. Of the project's own checks on it, the soft map stage
-  check fails (-0.779 ns against met setup); the others pass.
+The last finished layouts are of run 031: the base at e1b0b8d (run 031b,
+from an empty build folder) and the ECO stage at 4cbc871 on it (run 031e).
+The commit after them, d6e7864, adds a second repair round to the base's
+routed repair stage. Its trial on run 031b's result (031c) meets every slew
+figure listed for the base, but that stage has not been laid out in full,
+and the ECO stage has not been run on it (run record 031).
+
+* Base, run 031b: not signed off. Setup and hold are met (+0.047 ns and
+  +0.091 ns). A repair round now follows the antenna session with its
+  diodes in view, which took the pins over 0.5 ns of slew at ss from 125
+  (run 030b) to 73, but that round's route detoured seven nets in the
+  channels between the west SRAMs, and they hold the worst pins: 8 are over
+  at tt and 2 at ff, worst 1.424 ns. Size stays over (80,577 cells as the
+  check counts them against at most 58,500). Clocks, crossings, DRC, LVS,
+  antennas, equivalence, bench, coverage and mutants pass, and so do the
+  project's own checks (clock insertion 3.892 ns against 4.50, soft map
+  stage 1.92 ns against its 1.5 ns reserve). Its sign-off ends
+  `SIGNOFF OPEN` with slew and size listed in `signoff/pending`.
+* Trial 031c, a second round whose detoured nets get guides over their
+  pins' box, on run 031b's result: sign-off's electrical check alone reads
+  30 pins over at ss, none at tt or ff, worst 0.610 ns on the clock trunk.
+  No other check was run on it.
+* ECO, run 031e: not signed off. With the patch's gates placed again
+  against timing, it misses setup by 0.266 ns on 2 endpoints of the soft
+  map stage (run 030e: 0.779 ns on 26), short of release 1.0's -0.202 ns.
+  Slew is over 0.5 ns on 26 pins at ss, 7 at tt and 2 at ff, worst 1.066 ns
+  on a repair buffer's net in the channel between two SRAMs. Sign-off
+  counts 755 ECO cells against 400 (743 added, 12 removed; run 030e: 831),
+  with no base cell moved or resized, and the frozen check passes. Hold,
+  clocks, crossings, DRC, LVS, antennas, equivalence with the resynthesized
+  patched RTL, the rtl check, bench, coverage and mutants pass. Its
+  sign-off ends `SIGNOFF OPEN` on size, slack, electrical and goals,
+  listed in `signoff/pending`. Of the project's own checks on it, the soft
+  map stage check fails (-0.266 ns against met setup); the others pass.
 
 ## Targets
 
 Both columns come from sign-off and the project's own checks on the final
-databases of run 030: the base's repair stage at 8342d83 from run 029's
-detailed route (`make route` at 840f96b), and the ECO stage at 338f736 on
-that base (run record 030).
+databases of run 031: the base at e1b0b8d from an empty build folder, and
+the ECO stage at 4cbc871 on that base (run record 031). Trial 031c's slew
+figures, from d6e7864's stage, are in the slew row.
 
-| target | limit | base, run 030b | ECO, run 030e | from |
+| target | limit | base, run 031b | ECO, run 031e | from |
 |---|---|---|---|---|
 | block period, two passes of 16QAM, samples every cycle (`block_cycles`) | 4,096 cycles | 3,336 | 3,336 | bench `test=workload`, sign-off `bench` |
 | latency, last sample to last LLR (`latency_cycles`) | 4,096 cycles | 3,888 (3,343 at the symbol rate in run 022, adfbd71) | 3,888 | bench `test=workload`, `test=symrate` |
 | decision recursion (`decision_cycles`) | 2 cycles a symbol | 2 | 2 | bench `test=workload` |
-| clk_core setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 12.5 ns | met, +0.061 ns | missed, -0.779 ns on 26 endpoints of the soft map stage, through the patch's compare cone (listed) | sign-off `slack` |
-| pclk setup, scan shift in both clocks, hold at ss and ff in both modes | 20 ns, 40 ns, 50 ps uncertainty | met, hold +0.091 ns | met, hold +0.090 ns | sign-off `slack` |
+| clk_core setup at ss_100C_1v60, 5% OCV, 0.35 ns uncertainty | 12.5 ns | met, +0.047 ns | missed, -0.266 ns on 2 endpoints of the soft map stage, through the patch's compare cone (listed) | sign-off `slack` |
+| pclk setup, scan shift in both clocks, hold at ss and ff in both modes | 20 ns, 40 ns, 50 ps uncertainty | met, hold +0.091 ns | met, hold +0.093 ns | sign-off `slack` |
 | RTL line and branch coverage | 90% | 99.9% and 98.7% | 99.9% and 98.7% | sign-off `coverage` |
 | mutants caught | 85% and 70% | 86.7% and 90% | 86.7% and 95% | sign-off `mutants` |
-| cells | about 39,000 (the requirements' estimate), synthesis at most 1.5 times (58,500) | missed: 83,742 after synthesis, 80,577 as the check counts them, 2.07 times the estimate (97,899 placed in the final database) | missed: 83,756 after synthesis of the patched RTL, 80,580 as counted (98,809 placed) | sign-off `size`, signoff/pending |
-| ECO size: cells added, removed, moved and resized | 400 | – | missed: 831 (819 added, 12 removed, none moved or resized) | sign-off `goals` (`eco_cells`) |
+| cells | about 39,000 (the requirements' estimate), synthesis at most 1.5 times (58,500) | missed: 83,742 after synthesis, 80,577 as the check counts them, 2.07 times the estimate (97,812 placed in the final database) | missed: 83,756 after synthesis of the patched RTL, 80,580 as counted (98,645 placed) | sign-off `size`, signoff/pending |
+| ECO size: cells added, removed, moved and resized | 400 | – | missed: 755 (743 added, 12 removed, none moved or resized; the stage's own count, which also takes in its 102 antenna diodes, is 857) | sign-off `goals` (`eco_cells`) |
 | frozen against the base: ports, pins, pin order, outline, clock tree, placement, met5 and via4 | unchanged but the listed cells | – | pass (9 of 9), table written from the patch's pass on the base's final database | sign-off `frozen` |
 | outline | die area 3,202,800 to 3,202,900 µm² at 46% ± 2 | 3,202,852 µm², 47.5% routed | as the base | floorplan check (freeze band), sign-off `frozen` |
-| global route overflow | none | 0 after 38 extra iterations (run 029's route) | – (changed nets only, over the kept wires) | global route stage |
-| power on the workload, typical corner | none set | 127.5 mW, 81.7 mW of it in the nine SRAMs | 128.1 mW | sign-off `power` |
+| global route overflow | none | 0 after 38 extra iterations | – (changed nets only, over the kept wires) | global route stage |
+| power on the workload, typical corner | none set | 127.5 mW, 81.7 mW of it in the nine SRAMs | 128.0 mW | sign-off `power` |
 | netlist against RTL | equivalent | pass | pass: equiv against the resynthesized patched RTL, rtl with the product registers that synthesis removes listed as retimed | sign-off `equiv`, `rtl` |
 | detailed route | no violation | 0 router violations, DRC and LVS clean | 0 router violations, DRC and LVS clean | sign-off `routing`, `drc`, `lvs` |
 | antenna rule | no violation | met | met | sign-off `antenna` |
-| port registers' clock arrival from their mean, clock pin slew at typical | 0.5 ns, 150 ps | met, 0.306 ns at ss, clock pin slew 106.2 ps | met, 0.294 ns at ss, clock pin slew 124.4 ps | sign-off `clocks` |
-| SRAM clock pins against their registers | ±0.50 ns | met, -0.209 to +0.303 ns | met, -0.202 to +0.283 ns | `make check-clocks`, `make eco-check-clocks` |
-| clock insertion delay, every register | 4.5 ns | met, 3.894 ns at `u_xform/twiddle_re[0][13]`, port registers' spread 0.312 ns against 0.80 | met, 3.894 ns, port registers' spread 0.484 ns | `make check-clocks`, `make eco-check-clocks` |
+| port registers' clock arrival from their mean, clock pin slew at typical | 0.5 ns, 150 ps | met, 0.304 ns at ss, clock pin slew 106.2 ps | met, 0.295 ns at ss, clock pin slew 124.9 ps | sign-off `clocks` |
+| SRAM clock pins against their registers | ±0.50 ns | met, -0.210 to +0.300 ns | met, -0.202 to +0.280 ns | `make check-clocks`, `make eco-check-clocks` |
+| clock insertion delay, every register | 4.5 ns | met, 3.892 ns at `u_xform/twiddle_re[0][13]`, port registers' spread 0.491 ns against 0.80 (0.312 ns after the tree) | met, 3.889 ns, port registers' spread 0.489 ns | `make check-clocks`, `make eco-check-clocks` |
 | static IR drop per rail | 3% | 0.53%, fed at the met5 strap ends | 0.53% | sign-off `ir` |
-| soft map stage slack (ECO reserve) | 1.5 ns in the base, met setup in the ECO | 1.92 ns routed, with sign-off's slow-corner parasitics | missed, -0.779 ns (the setup miss above; `make eco-soft-map-slack` fails) | `make soft-map-slack`, `make eco-soft-map-slack` |
-| slew at every corner (SRAM address pins held to the SDC's 0.5 ns) | 0.5 ns | 125 pins over at ss_100C_1v60, 4 at tt, 3 at ff, worst 1.307 ns at `u_ffc/slew_buffer29401/A`; 101 of the 125 are antenna diodes on seven long nets (listed) | 52 pins over at ss, 22 at tt, 16 at ff, worst 1.677 ns at `u_xform/g_product[1].u_cmul/place24811/A` (listed) | sign-off `electrical`, signoff/pending |
+| soft map stage slack (ECO reserve) | 1.5 ns in the base, met setup in the ECO | 1.92 ns routed, with sign-off's slow-corner parasitics | missed, -0.266 ns (the setup miss above; `make eco-soft-map-slack` fails) | `make soft-map-slack`, `make eco-soft-map-slack` |
+| slew at every corner (SRAM address pins held to the SDC's 0.5 ns) | 0.5 ns | 73 pins over at ss_100C_1v60, 8 at tt, 2 at ff, worst 1.424 ns at `u_bank1/sram_in_buffer27693/A`, on nets that the late round's route detoured (listed); trial 031c: 30 at ss, none at tt or ff, worst 0.610 ns on the clock trunk | 26 pins over at ss, 7 at tt, 2 at ff, worst 1.066 ns at `u_bank1/slew_buffer29856/A` (listed) | sign-off `electrical`, signoff/pending |
 | capacitance | Liberty limits | met | met | sign-off `electrical` |
 | scan chains and four-state reset | every chain shifts, no control output unknown | 9 chains, 4,396 flops, pass | 9 chains, 4,462 flops, pass | `make scan-shift`, `make reset-x`, `make eco-scan-shift`, `make eco-reset-x` |
 | signal layers, south-edge pin order | met1 to met4, front end's order | as specified | as the base | floorplan check, sign-off `frozen` |
 
-Against the figures listed before the mends: the base's setup is met, and
-its slew counts at ss and tt (125 and 4) are below release 1.0's (132 and
-5), but the count at ff (3 against 0) and the worst pin (1.307 against
-0.875 ns) are not. The ECO's cell count (831) is below release 1.0's
-1,149 and its frozen check passes, but its setup (-0.779 ns) is not as good
-as release 1.0's -0.202 ns. `signoff/pending` gives each miss with its
-cause and the fixes tried.
+Against the figures listed before the mends (release 1.0, run 022): the
+base's setup is met and its slew count at ss (73) is below release 1.0's
+132, but its counts at tt (8 against 5) and ff (2 against 0) and its worst
+pin (1.424 against 0.875 ns) are not; run 030b had met the count at tt.
+Trial 031c is within all four. The ECO's cell count (755) is below release
+1.0's 1,149 and its frozen check passes, but its setup (-0.266 ns) is not
+as good as release 1.0's -0.202 ns. `signoff/pending` gives each miss with
+its cause and the fixes tried.
 
 ## Testing
 
@@ -131,7 +141,7 @@ it. The target fails if any step failed.
 The hand-off views go to `build/handoff/base` with `make handoff` and to
 `build/handoff/eco` with `make handoff-eco`. Each ends with
 `make handoff-check`, which holds the views to each other; both passed on
-run 030's layouts. Note that neither revision's views come from a layout
+run 031's layouts (031b and 031e). Note that neither revision's views come from a layout
 that is signed off. The integration notes
 list the views.
 
