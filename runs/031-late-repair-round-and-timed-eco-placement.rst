@@ -266,14 +266,33 @@ register 3.889 ns, stream port registers' spread 0.489 ns, SRAM clock pins
 miss says (-0.266 ns over 80 endpoints, against met setup), and its bad
 case passed. ``make handoff-eco`` ended with ``HANDOFF CHECK PASS``.
 
+Trial: straight guides in the ECO's round 3
+-------------------------------------------
+
+Round 3 of the stage was run again in a scratch folder from the kept round
+2's database, with the round's four detoured nets given guides over their
+pins' box as in d6e7864's base rounds (a few lines in a scratch copy of
+``eco/eco_repair.tcl``, not committed), and the result extracted and read
+as the stage does. The detailed route ended with no violation after
+holding at 24 for some iterations. Before round 4 it read -0.929 ns and 15
+slew violators, against -0.938 ns and 32 without the guides: the detours
+cost slew, but not the setup that round 3 loses.
+
+CI
+==
+
+``.ci/run`` on a clean clone of c2e13d6 (this record's first commit, whose
+code is the final one of the run) with an empty home folder, pinned to
+eight CPUs beside the ECO trial above, passed in 866 s.
+
 What is open
 ============
 
 * ECO setup: -0.266 ns at sign-off, against -0.202 ns in release 1.0.
-  Rounds 3 and 4 of the stage left the stage worse after their routes
-  detoured nets; the straight guides of d6e7864 are not used by the ECO's
-  rounds yet. The cone's slowest gates could be sized up in a scripted step
-  on the routed database.
+  Rounds 3 and 4 of the stage left it worse (-0.938 and -4.192 ns); the
+  trial above shows that round 3's loss does not come from its detours, and
+  its cause has not been read yet. The cone's slowest gates could be sized
+  up in a scripted step on the routed database.
 * Base slew: run 031b is over at ff (2 pins) and tt (8 pins), worst
   1.424 ns. Trial 031c meets every listed slew figure, but the stage at
   d6e7864 has to be laid out, signed off, and the ECO stage run again on

@@ -182,6 +182,8 @@ run                             commit    time                        beside it
 ``make final``, run 031b        e1b0b8d   1 h 20 min                  a scratch test of the late round
 ``make eco-layout``, run 031e   4cbc871   1 h 30 min (10 threads)     the base's sign-off and own checks,
                                                                       trial 031c
+``.ci/run`` on a clean clone    c2e13d6   14.4 min (866 s)            a trial of the ECO stage, pinned to
+                                                                      8 CPUs
 ==============================  ========  ==========================  ====================================
 
 Of run 022's time, the base's detailed route took 1 hour 19 minutes and the
