@@ -168,6 +168,13 @@ NO_ACCESS_PIN = 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\
 LATE_FIRST    = $(shell echo $$(($(ROUTED_REPAIR_ROUNDS) + 1)))
 LATE_LAST     = $(shell echo $$(($(ROUTED_REPAIR_ROUNDS) + $(ROUTED_LATE_ROUNDS))))
 
+# One antenna session: $(1) the database it starts from, $(2) 1 for a session
+# that fills and writes the stage's result, $(3) its log's name
+define antenna_session
+ANTENNA_INPUT=$(1) ANTENNA_LAST=$(2) $(ORFS) NUM_CORES=$(ROUTE_CORES) run \
+  RUN_SCRIPT=$(SCRIPTS)/routed_antennas.tcl RUN_LOG_NAME_STEM=$(3)
+endef
+
 # One round; $$round is its number, and $(1) the shell words that go before
 # each pass (the late rounds' settings)
 define repair_round
@@ -199,12 +206,10 @@ ifeq ($(ROUTED_REPAIR),1)
 	  $(call repair_round,); \
 	done
 ifeq ($(ROUTED_LATE_ROUNDS),0)
-	ANTENNA_INPUT=5_4_rerouted_$(ROUTED_REPAIR_ROUNDS) ANTENNA_LAST=1 $(ORFS) NUM_CORES=$(ROUTE_CORES) run \
-	  RUN_SCRIPT=$(SCRIPTS)/routed_antennas.tcl RUN_LOG_NAME_STEM=5_4_antennas
+	$(call antenna_session,5_4_rerouted_$(ROUTED_REPAIR_ROUNDS),1,5_4_antennas)
 	test -s $(RESULTS)/5_4_repaired.odb
 else
-	ANTENNA_INPUT=5_4_rerouted_$(ROUTED_REPAIR_ROUNDS) ANTENNA_LAST=0 $(ORFS) NUM_CORES=$(ROUTE_CORES) run \
-	  RUN_SCRIPT=$(SCRIPTS)/routed_antennas.tcl RUN_LOG_NAME_STEM=5_4_antennas_early
+	$(call antenna_session,5_4_rerouted_$(ROUTED_REPAIR_ROUNDS),0,5_4_antennas_early)
 	test -s $(RESULTS)/5_4_antennas.odb
 	for round in $$(seq $(LATE_FIRST) $(LATE_LAST)); do \
 	  input=5_4_repaired; \
@@ -213,8 +218,7 @@ else
 	  case " $(ROUTED_STRAIGHT_ROUNDS) " in *" $$round "*) straight=1;; esac; \
 	  $(call repair_round,REPAIR_LATE=1 REPAIR_INPUT=$$input REPAIR_STRAIGHT_GUIDES=$$straight) && \
 	  rm -f $(RESULTS)/5_4_repaired.odb $(RESULTS)/5_4_repaired.sdc && \
-	  ANTENNA_INPUT=5_4_rerouted_$$round ANTENNA_LAST=1 $(ORFS) NUM_CORES=$(ROUTE_CORES) run \
-	    RUN_SCRIPT=$(SCRIPTS)/routed_antennas.tcl RUN_LOG_NAME_STEM=5_4_antennas_$$round && \
+	  $(call antenna_session,5_4_rerouted_$$round,1,5_4_antennas_$$round) && \
 	  test -s $(RESULTS)/5_4_repaired.odb || exit 1; \
 	done
 endif

@@ -41,7 +41,8 @@ proc detoured_nets {nets} {
   return $detoured
 }
 
-# The nets among those routed again whose guides are still detoured, counted
+# The nets among those routed again whose guides are still detoured,
+# counted and returned
 proc report_detoured_nets {nets} {
   set detoured [detoured_nets $nets]
   set guides 0
@@ -52,18 +53,20 @@ proc report_detoured_nets {nets} {
   }
   utl::info FLW 966 [format "Route guides: %.0f um over %.0f um of pin boxes on %d nets, %d detoured: %s" \
     $guides $box [llength $nets] [llength $detoured] [lmap net [lrange $detoured 0 9] {$net getName}]]
-  return [llength $detoured]
+  return $detoured
 }
 
-# Guides over a net's pins' box, widened by margin on every side, on met1 to
-# met4, each with a via guide to the layer above, in place of the global
-# route's
+# Guides over a net's pins' box, widened by margin on every side, on every
+# routing layer from MIN_ROUTING_LAYER to MAX_ROUTING_LAYER, each with a via
+# guide to the layer above, in place of the global route's
 proc straight_guides {net margin} {
   set box [$net getTermBBox]
   set tech [[ord::get_db] getTech]
   set layers {}
-  foreach name {met1 met2 met3 met4} {
-    lappend layers [$tech findLayer $name]
+  set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  for {set level $lowest} {$level <= $highest} {incr level} {
+    lappend layers [$tech findRoutingLayer $level]
   }
   $net clearGuides
   set rect [odb::new_Rect [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \

@@ -189,11 +189,12 @@ utl::info FLW 961 "Routed repair: [llength $changed] new or resized cells, $remo
 
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $reports/congestion_routed_repair_$round.rpt
-report_detoured_nets [dict values $touched]
+set detoured [report_detoured_nets [dict values $touched]]
 # In the rounds that ROUTED_STRAIGHT_ROUNDS lists (flow.mk sets
 # REPAIR_STRAIGHT_GUIDES), the nets that the incremental route detoured get
-# guides over their pins' box, 10 um wider on every side, on met1 to met4,
-# and the detailed router finds their way there. In run 031b the rounds put
+# guides over their pins' box, 10 um wider on every side, on the routing
+# layers (met1 to met4), and the detailed router finds their way there. In
+# run 031b the rounds put
 # repair buffers in the channels between the SRAMs on the west side and at
 # their edges, and the incremental route sent 60 um nets between them 2 mm
 # round (u_ffc/slew_net29398: 45 um of pins, 2,263 um of guides), since it
@@ -205,12 +206,10 @@ report_detoured_nets [dict values $touched]
 # converged slowly (1,068 violations after ten iterations on 54 nets), so
 # only the detoured nets get them.
 if {[info exists ::env(REPAIR_STRAIGHT_GUIDES)] && $::env(REPAIR_STRAIGHT_GUIDES)} {
-  set straight 0
-  foreach net [detoured_nets [dict values $touched]] {
+  foreach net $detoured {
     straight_guides $net [expr {10 * [$block getDbUnitsPerMicron]}]
-    incr straight
   }
-  utl::info FLW 957 "Routed repair: $straight detoured nets given guides over their pins' box"
+  utl::info FLW 957 "Routed repair: [llength $detoured] detoured nets given guides over their pins' box"
 }
 connect_diodes $restored
 
