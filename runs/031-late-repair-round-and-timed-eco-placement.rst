@@ -129,8 +129,8 @@ again, and the five that its incremental route detoured
 pins' box, 10 µm wider, on met1 to met4. The detailed route ended with no
 violation, and the antenna session after it ran its rounds. At the flow's extraction: setup +0.056 ns, hold
 +0.091 ns, 30 slew violators. The flow's final steps then wrote its final
-database, and ``signoff run signoff/ifdfe.toml --only electrical`` on it
-gave:
+database (no GDS), and ``signoff run signoff/ifdfe.toml --only electrical``
+on it gave:
 
 ::
 
@@ -138,13 +138,18 @@ gave:
             fail slew/func/ss_100C_1v60: 30 pins over; worst clk_trunk_repeater_0_1_0_0_0_1/A 0.6095 ns (at most 0.5), clk_trunk_0_1_0_0_1/A 0.5373 ns (at most 0.5)
             fail slew/shift/ss_100C_1v60: 30 pins over; worst clk_trunk_repeater_0_1_0_0_0_1/A 0.6095 ns (at most 0.5), clk_trunk_0_1_0_0_1/A 0.5373 ns (at most 0.5)
 
+.. image:: 031c-layout.png
+
 No pin is over at tt or ff, and the worst is on the clock trunk, which the
 tree stage owns. d6e7864 makes this round part of the stage
 (``ROUTED_LATE_ROUNDS = 2``, ``ROUTED_STRAIGHT_ROUNDS = 5``). The stage at
 that commit has not been run in the build folder, so it is not known
 whether the flow's 14 threads give the same database as the trial's 3;
 the trial's database had no other sign-off check run on it, and the ECO
-stage has not been run on it.
+stage has not been run on it. f80f9bd later takes the straight guides'
+layers from the flow's routing layers (the same met1 to met4; on this
+trial's round-5 database the old and new procs write the same guides) and
+shares the antenna session's call in ``flow.mk``.
 
 The ECO stage
 =============
@@ -295,5 +300,5 @@ What is open
   up in a scripted step on the routed database.
 * Base slew: run 031b is over at ff (2 pins) and tt (8 pins), worst
   1.424 ns. Trial 031c meets every listed slew figure, but the stage at
-  d6e7864 has to be laid out, signed off, and the ECO stage run again on
-  it.
+  d6e7864 (f80f9bd) has to be laid out, signed off, and the ECO stage run
+  again on it.

@@ -28,8 +28,8 @@ this RTL in runs 029 to 031, and neither revision passes sign-off yet.
 
 The last finished layouts are of run 031: the base at e1b0b8d (run 031b,
 from an empty build folder) and the ECO stage at 4cbc871 on it (run 031e).
-The commit after them, d6e7864, adds a second repair round to the base's
-routed repair stage. Its trial on run 031b's result (031c) meets every slew
+The commit after them, d6e7864 (tidied in f80f9bd), adds a second repair
+round to the base's routed repair stage. Its trial on run 031b's result (031c) meets every slew
 figure listed for the base, but that stage has not been laid out in full,
 and the ECO stage has not been run on it (run record 031).
 
