@@ -288,7 +288,9 @@ CI
 
 ``.ci/run`` on a clean clone of c2e13d6 (this record's first commit, whose
 code is the final one of the run) with an empty home folder, pinned to
-eight CPUs beside the ECO trial above, passed in 866 s.
+eight CPUs beside the ECO trial above, passed in 866 s, and on a clean
+clone of f80f9bd (the last code change), pinned to twelve CPUs with the
+machine otherwise idle, in 867 s.
 
 What is open
 ============

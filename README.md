@@ -119,9 +119,8 @@ its own, the testbench with coverage and mutants (its `both_resets` run ends
 with a core reset released at 24 delays after `presetn` asserts), and the
 flow through global placement with its own checks and `signoff run --early`
 on the globally placed database. A run of `.ci/run` on a clean clone of
-c2e13d6 with an empty home folder, pinned to eight CPUs beside a trial of
-the ECO stage, passed in 866 s (14.4 minutes, run 031), within the aim of
-20. In run 023 (824 s at 14b87d1) the flow group took all of it:
+f80f9bd with an empty home folder, pinned to twelve CPUs, passed in 867 s
+(14.5 minutes, run 031), within the aim of 20. In run 023 (824 s at 14b87d1) the flow group took all of it:
 synthesis and floorplan 163 s, global placement 446 s (it shared the CPUs
 with the mutants), the checks and their bad cases 164 s, and the early
 sign-off 50 s. Release 1.0's CI took 1,517 s.
